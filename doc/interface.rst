@@ -1,0 +1,215 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and their outcomes
+.. ===========================================================================
+
+=========================
+``gse`` ports and registers
+=========================
+
+1 Ports
+=======
+
+The block's ports are listed in the following table. Every port of the
+particle, result and grid interfaces is sampled or driven on the rising edge
+of ``core_clk``, and every register port on the rising edge of ``hclk``.
+
+.. table:: Ports
+
+   =====================  =====  ======  ========  ==============================================
+   Port                   Dir    Width   Clock     Use
+   =====================  =====  ======  ========  ==============================================
+   core_clk               in     1                 core clock, 1.0 GHz
+   core_rst_n             in     1       async     core domain reset, active low
+   hclk                   in     1                 fabric clock, 500 MHz
+   hresetn                in     1       async     register domain reset, active low
+   particle_valid         in     1       core_clk  particle record offered
+   particle_ready         out    1       core_clk  particle record taken
+   particle_data          in     128     core_clk  particle record
+   result_valid           out    1       core_clk  result record offered
+   result_ready           in     1       core_clk  result record taken
+   result_data            out    144     core_clk  result record
+   grid_load_valid        in     1       core_clk  load beat offered
+   grid_load_ready        out    1       core_clk  load beat taken
+   grid_load_data         in     256     core_clk  load beat, eight potentials
+   grid_unload_valid      out    1       core_clk  unload beat offered
+   grid_unload_ready      in     1       core_clk  unload beat taken, and unload request
+   grid_unload_data       out    256     core_clk  unload beat, eight charges
+   hsel                   in     1       hclk      AHB-Lite slave select
+   haddr                  in     8       hclk      byte address
+   htrans                 in     2       hclk      transfer type
+   hwrite                 in     1       hclk      write
+   hsize                  in     3       hclk      transfer size
+   hwdata                 in     32      hclk      write data
+   hready                 in     1       hclk      previous transfer done
+   hreadyout              out    1       hclk      this slave's transfer done
+   hresp                  out    1       hclk      error response
+   hrdata                 out    32      hclk      read data
+   scan_en                in     1       static    scan shift enable
+   scan_in                in     17      both      scan chain inputs
+   scan_out               out    17      both      scan chain outputs
+   =====================  =====  ======  ========  ==============================================
+
+Scan chain 16 is clocked by ``hclk``, and chains 0 to 15 by ``core_clk``.
+
+2 Records
+=========
+
+The particle record is laid out as in the following table. Bits 127:112
+are ignored.
+
+.. table:: Particle record
+
+   ========  ====================================================
+   Bits      Field
+   ========  ====================================================
+   23:0      x, unsigned grid units, 16 fractional bits
+   47:24     y, likewise
+   71:48     z, likewise
+   95:72     q, signed charge
+   111:96    tag
+   127:112   reserved
+   ========  ====================================================
+
+The result record is laid out as in the following table. The values are
+defined in section 3.5 of the block specification.
+
+.. table:: Result record
+
+   ========  ====================================================
+   Bits      Field
+   ========  ====================================================
+   15:0      tag of the particle
+   47:16     energy, signed
+   79:48     x gradient, signed
+   111:80    y gradient, signed
+   143:112   z gradient, signed
+   ========  ====================================================
+
+A grid beat holds bank b's 32-bit value in bits 32b + 31 to 32b. Beat n of a
+transfer is word address n of every bank.
+
+3 Handshakes
+============
+
+A transfer on a valid/ready port completes at a rising edge at which both
+are high. A source that raises valid holds it and its data until the
+transfer completes. Every ready and valid output of the block is low while
+its domain is in reset, from the cycle in which the reset is asserted.
+
+Particle port
+  ``particle_ready`` is high only when a particle can start at once. It is
+  low while the core is in reset, before the first commit after a core reset,
+  while a commit is pending, while a grid transfer or a clear holds the
+  banks or is waiting to start, in interpolate mode while the result FIFO
+  has no free entry for the particle, and for 64/``LANES`` - 1 cycles after
+  each particle is accepted.
+
+Result port
+  ``result_valid`` is high while the result FIFO holds a record. Results
+  leave in the order in which the particles were accepted. Backpressure on
+  this port never stalls the engine, because a particle is accepted only
+  with a free FIFO entry.
+
+Grid load port
+  A load starts when the engine is idle, no commit is pending and
+  ``grid_load_valid`` is high. ``grid_load_ready`` then rises and stays high
+  until exactly 128 beats have been taken. The station may drop
+  ``grid_load_valid`` between beats. Beat n is written to word address n.
+
+Grid unload port
+  An unload is requested by ``grid_unload_ready`` being high while the engine
+  is idle, no commit is pending and no load is requested. The block then
+  offers 128 beats in address order on ``grid_unload_valid``. The station may
+  drop ``grid_unload_ready`` between beats. Note that, unlike the other
+  ports, the block waits for ready before it raises valid at the start of an
+  unload, so the station must not wait for valid before raising ready.
+
+4 Registers
+===========
+
+The register slave is AHB-Lite with a 32-bit data bus. Every register is
+32 bits wide and is accessed as a word (``hsize`` = 2) at an aligned address.
+Reads and writes take no wait state. The registers are listed in the
+following table.
+
+.. table:: Register map
+
+   =======  ========  ======  ===========  ======================================
+   Offset   Name      Access  Reset        Fields
+   =======  ========  ======  ===========  ======================================
+   0x00     CTRL      RW      0x00000000   [0] MODE, [1] COMMIT, [2] CLEAR
+   0x04     CUTOFF    RW      0x00040000   [18:0] rc2, 16 fractional bits
+   0x08     SCALE     RW      0x00001000   [15:0] scale, unsigned 4.12
+   0x0C     ORIGIN    RW      0x00000000   [7:0] x, [15:8] y, [23:16] z
+   0x10     STATUS    RO      see below    [0] PENDING, [1] CORE_RESET,
+                                           [2] CONFIGURED
+   =======  ========  ======  ===========  ======================================
+
+Unlisted bits read as 0 and ignore writes. The fields behave as follows.
+
+.. table:: Register fields
+
+   ===========  ===================================================================
+   Field        Behaviour
+   ===========  ===================================================================
+   MODE         0 is spread, 1 is interpolate. Takes effect at the next commit.
+   COMMIT       Writing 1 requests a commit of CTRL.MODE, CUTOFF, SCALE and ORIGIN
+                as they stand after this write. Reads 1 while the commit is
+                pending. Writing 0 does nothing.
+   CLEAR        Writing 1 together with COMMIT requests a clear of the charge
+                halves when the commit is applied. Reads 0.
+   rc2          Squared cutoff. A write above 0x40000 (two spacings) stores
+                0x40000.
+   scale        Factor from r2 to t.
+   x, y, z      Grid coordinates of the local grid's point (0, 0, 0).
+   PENDING      A commit has been requested and not yet applied. Same as COMMIT.
+   CORE_RESET   The core domain is in reset.
+   CONFIGURED   The core has applied a commit since its last reset.
+   ===========  ===================================================================
+
+A transfer gets a two-cycle ERROR response, and changes no register, when
+it addresses an offset beyond 0x10, has ``haddr[1:0]`` other than 0, has
+``hsize`` other than 2, writes STATUS, or writes CTRL with COMMIT set while
+a commit is pending. An IDLE or BUSY transfer gets a zero-wait OKAY and does
+nothing.
+
+5 Outcomes where requests meet
+==============================
+
+The following table gives the outcome wherever requests can meet on one
+address or resource.
+
+.. table:: Outcomes
+
+   =====================================================  ===============================================================
+   Case                                                   Outcome
+   =====================================================  ===============================================================
+   Commit and a particle, load or unload request in       The commit is served first. The other waits until it has
+   the same idle cycle                                    been applied, and the clear, if any, has finished.
+   Commit while a particle is in the pipeline             New particles stop. The commit is applied once the last
+                                                          point has been written or its result is in the FIFO.
+   Commit during a load or unload                         The transfer runs to its 128th beat. The commit is applied
+                                                          after its last bank write or read.
+   Load and unload requested together                     The load is served first, then the unload.
+   Load or unload request and a particle together         The transfer is served first. The particle waits.
+   A particle hits the same word as an earlier one        Both addends count, in either order, through the bank's
+                                                          forwarding.
+   Unload with backpressure                               Reads stop when the unload FIFO is full. Beats in the FIFO
+                                                          do not hold the banks once the last read has completed.
+   Commit write while a commit is pending                 ERROR response. The pending commit is kept.
+   Write to CUTOFF, SCALE, ORIGIN or CTRL.MODE while a    Accepted. It affects the next commit only.
+   commit is pending
+   Register access while the core is in reset             Completes normally. STATUS reads CORE_RESET = 1. A commit is
+                                                          accepted and stays pending until the core leaves reset.
+   core_rst_n asserted in mid-traffic                     Every core ready and valid output falls in the same cycle.
+                                                          Particles, results and beats in flight are dropped.
+                                                          The register domain is unaffected.
+   First cycle after core_rst_n ends                      particle_ready stays low until a commit has been applied.
+                                                          A commit pending across the reset is applied at once.
+                                                          Grid transfers are served as usual.
+   hresetn asserted in mid-traffic                        The core keeps running with its applied configuration.
+                                                          The registers return to their defaults. A commit in flight
+                                                          is applied whole or not at all.
+   First cycle after hresetn ends                         A transfer is served as usual. The registers read their
+                                                          defaults, and PENDING reads 0.
+   =====================================================  ===============================================================

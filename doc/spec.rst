@@ -1,0 +1,277 @@
+.. ===========================================================================
+.. spec.rst  Maglichen-GSE block specification
+.. ===========================================================================
+
+==========================================
+Maglichen-GSE charge spread engine, ``gse``
+==========================================
+
+1 Design
+========
+
+Maglichen-GSE spreads particle charges onto a local grid and interpolates grid
+potentials back to particles, as the Gaussian-split Ewald step of the
+molecular dynamics node. It is hardened as one flat block, ``gse``, in ASAP7.
+It runs on a 1.0 GHz core clock (``core_clk``) and carries an AHB-Lite
+register slave on a 500 MHz fabric clock (``hclk``). The two clocks are
+asynchronous.
+
+A particle arrives on the particle port as a 128-bit record. The engine walks
+the 4x4x4 grid points around it as eight 2x2x2 sub-cubes. ``LANES`` parallel
+lanes each take one point per cycle, so a particle takes 64/``LANES`` cycles.
+Each lane computes the point's squared distance, masks it against the cutoff
+and the grid, and turns it into a Gaussian weight with a 64-segment table of
+exp(-t). In spread mode the lane adds charge times weight into the point's
+word of the grid. In interpolate mode it reads the point's potential, and the
+engine returns the energy and the three gradient sums in a 144-bit result
+record.
+
+The local grid has 8 x 8 x 16 points (x, y, z). It is held in eight
+``fakeregfile_128x64`` SRAMs (banks), interleaved by coordinate parity. Each
+point has a 32-bit charge accumulator and a 32-bit potential. Two 256-bit
+grid ports load potentials and unload charges, eight points per beat.
+
+``LANES`` is a parameter of ``gse_pkg``. Only 2, 4 and 8 are legal, because
+64/``LANES`` must be a whole number of cycles and each lane must serve the
+same number of banks. The block is built with ``LANES`` = 4 (section 9), and
+the figures in this document are for that value.
+
+2 Number formats
+================
+
+All arithmetic is on integers. A shift written ``>>>`` is arithmetic and
+rounds toward minus infinity, ``>>`` is logical. No intermediate result
+overflows at the widths given in the following table.
+
+.. table:: Fields and intermediate values
+
+   ===========  =======  ===========  ==========================================
+   Name         Bits     Signed       Meaning
+   ===========  =======  ===========  ==========================================
+   x, y, z      24       no           particle coordinate, 16 fractional bits
+   q            24       yes          particle charge
+   tag          16       no           particle tag, returned in the result
+   origin       8        no           grid origin per axis, whole grid units
+   P            25       yes          local position, 16 fractional bits
+   B            10       yes          stencil base per axis, whole units
+   f            16       no           fraction of the local position
+   g            10       yes          grid point per axis, whole units
+   d            19       yes          point minus particle, 16 fractional bits
+   r2           20       no           squared distance, 16 fractional bits
+   t            24       no           scaled squared distance, 16 fractional bits
+   w            16       no           weight, 1.0 = 65,536
+   addend       32       yes          spread addend
+   phi          32       yes          point potential
+   S_e          38       yes          energy sum over the stencil
+   S_x, S_y,    40       yes          gradient sums over the stencil
+   S_z
+   ===========  =======  ===========  ==========================================
+
+3 Function
+==========
+
+3.1 Local position and stencil
+------------------------------
+
+For each axis a of x, y and z, the local position is
+P_a = coordinate_a - origin_a * 65,536, the whole part is I_a = P_a >>> 16,
+and the fraction is f_a = P_a mod 65,536 (the low 16 bits of P_a). The
+stencil base is B_a = I_a - 1.
+
+Sub-cube s (0 to 7) has the axis bits s_x = s[0], s_y = s[1] and
+s_z = s[2]. Bank b (0 to 7) has the axis bits b_x = b[0], b_y = b[1] and
+b_z = b[2]. The point of sub-cube s held in bank b has, per axis, the offset
+k_a = 2 * s_a + (b_a XOR B_a[0]) and the coordinate g_a = B_a + k_a. Its
+parity is b_a, so it is always stored in bank b. The 64 points of a particle
+are distinct, and each bank holds eight of them.
+
+A point is in the grid when 0 <= g_x <= 7, 0 <= g_y <= 7 and
+0 <= g_z <= 15. Its word address in bank b is
+{g_z[3:1], g_y[2:1], g_x[2:1]} (7 bits).
+
+3.2 Distance, cutoff and mask
+-----------------------------
+
+The offset of a point from the particle is
+d_a = (k_a - 1) * 65,536 - f_a, in the range -131,071 to 131,072. The
+squared distance is
+
+   r2 = ((d_x * d_x) >> 16) + ((d_y * d_y) >> 16) + ((d_z * d_z) >> 16)
+
+A point is beyond the cutoff when r2 >= CUTOFF, with CUTOFF read from its
+register (section 6 of the interface description). A point is masked when it
+is beyond the cutoff or outside the grid. A masked point has weight 0, and
+it neither reads nor writes a bank.
+
+Note that with the cutoff at exactly two spacings (0x40000) a particle on a
+grid point sees a symmetric stencil, because the point at distance 2 on the
+far side is masked by ``>=``.
+
+3.3 Weight
+----------
+
+The scaled distance is t = (SCALE * r2) >> 12, with SCALE an unsigned 4.12
+value. The table covers t from 0 to 8.0 in 64 segments of 1/8. When
+t >= 8.0 (t >= 524,288) the weight is 0. Otherwise the segment is
+i = t[18:13] and the fraction within it is u = t[12:0].
+
+The table holds E[i] = floor(65,536 * exp(-i / 8) + 0.5) for i = 0 to 64,
+and the slope D[i] = E[i] - E[i + 1] for i = 0 to 63. E[0] is 65,536 and
+E[64] is 22. The weight is
+
+   w_raw = (E[i] * 8192 - D[i] * u + 4096) >> 13
+
+   w = min(w_raw, 65,535)
+
+which is the linear interpolation rounded half up to 16 unsigned bits. The
+weight saturates at 65,535 because exp(0) rounds to 65,536. The weight of a
+masked point is 0. The table constants in ``gse_exp_table`` are written by
+``model/gen_exp_table.py``.
+
+3.4 Spread mode
+---------------
+
+Every point that is not masked adds
+
+   addend = (q * w) >>> 8
+
+to the charge accumulator of its word, modulo 2^32. The product is 40 bits
+signed, and the addend fits 32 bits (its least value is -2,147,450,880).
+Because addition modulo 2^32 is associative and commutative, the grid does
+not depend on the order of particles or points. Spread mode produces no
+result record.
+
+3.5 Interpolate mode
+--------------------
+
+Every point that is not masked reads phi, the potential half of its word.
+Each point contributes
+
+   e = (w * phi) >>> 16
+
+   a_x = (d_x * w) >>> 16, and likewise a_y and a_z
+
+   c_x = (a_x * phi) >>> 16, and likewise c_y and c_z
+
+A masked point contributes 0 to each sum. The sums over the 64 points are
+S_e = sum of e, and S_x, S_y, S_z = sums of c_x, c_y, c_z. They are exact at
+the widths of section 2, so the order of summation is free. The result
+record holds
+
+   energy = sat32((q * S_e) >>> 16)
+
+   gradient_a = sat32((q * S_a) >>> 16)
+
+where sat32 clamps to the range -2^31 to 2^31 - 1. Interpolate mode writes
+no bank. The gradient is the weighted first moment of the potential. The
+factor -2 * SCALE and the grid spacing that turn it into a force are applied
+by software.
+
+3.6 Grid transfers and clear
+----------------------------
+
+Beat n (0 to 127) of a grid transfer carries word address n of every bank,
+bank b in bits 32b + 31 to 32b, so one beat is one aligned 2x2x2 cube and
+128 beats are the whole grid. A load writes the potential half of each word
+(bits 63:32 of the SRAM word). An unload reads the charge half (bits 31:0).
+A clear writes zero to the charge half of all 1,024 words, one word of each
+bank per cycle, in 128 cycles. Every SRAM write is masked to one half, so the
+other half is kept.
+
+4 Operations and their order
+============================
+
+4.1 Configuration and commit
+----------------------------
+
+The configuration (mode, cutoff, scale and origin) is programmed in the
+register domain and handed to the core by a commit, which is a write of CTRL
+with its COMMIT bit set. A commit may also request a clear. The register
+domain copies the configuration into snapshot registers at the commit, and
+they hold still until the core acknowledges it, so the core never captures a
+partial configuration.
+
+A pending commit stops a new particle, a new grid transfer and a new clear
+from starting. A transfer that has started runs to its 128th beat. The core
+applies the commit once no particle, transfer or clear is in flight. Applying
+takes the snapshot into the core's configuration registers and starts the
+clear, if one was requested.
+
+4.2 Exclusive operations
+------------------------
+
+Spread, interpolate, grid load, grid unload and clear use the banks and are
+mutually exclusive. An operation holds the banks from its first beat, point
+or word until its last bank read or write has completed. Beats of an unload
+that wait in its FIFO do not hold the banks. When several requests meet in
+an idle cycle they are served in the order commit, grid load, grid unload,
+particle.
+
+A particle is accepted only when it can start at a fixed offset, so the
+particle port has no queue ahead of the sequencer and the interpolate
+latency is fixed. Particles in one mode stream back to back, one each
+64/``LANES`` cycles. In interpolate mode a particle is accepted only if the
+result FIFO has a free entry for it, counting results still in the
+pipeline, so the pipeline never stalls. Results return in particle order.
+
+Consecutive particles in spread mode may add to the same word within a few
+cycles. Each bank forwards the writes still in flight into its accumulate
+loop, so every addend counts exactly once.
+
+4.3 Latency and throughput
+--------------------------
+
+The following table gives the interpolate latency, counted from the clock
+edge at which the particle is accepted to the first edge at which its
+result is valid, without backpressure.
+
+.. table:: Interpolate latency at four lanes
+
+   ==========================================  ========
+   Part                                        Cycles
+   ==========================================  ========
+   before the first point issues (a)           TBD
+   point issue, 64/LANES                       16
+   after the last point issues (b)             TBD
+   total, required at most 24 + 64/LANES = 40  TBD
+   ==========================================  ========
+
+The sustained throughput is one particle each 64/``LANES`` cycles in either
+mode, while the result port takes every result.
+
+5 Clocks, resets and modes
+==========================
+
+Each reset pin drives a two-flop reset synchronizer in its own domain, built
+from flops with an asynchronous set, so its output is asserted at once and
+released after two edges of that domain's clock. These synchronizers are not
+scanned. All other flops take a synchronous reset from the synchronizer's
+output, because the ASAP7 scan flops have no asynchronous reset. Every ready
+and valid output is gated by the synchronizer's output, so it is low from
+the cycle in which the reset is asserted. The synchronized reset is also
+ORed into the functional enable of every clock gate, so flops behind a
+closed gate still see their reset.
+
+The following table gives what a reset of one domain alone does.
+
+.. table:: Reset of one domain
+
+   =============  ===============================================  =========================================
+   Reset          Core domain                                      Register domain
+   =============  ===============================================  =========================================
+   core_rst_n     Pipeline, pointers, FIFOs and the applied        Registers are kept. STATUS shows the core
+                  configuration return to reset. Particles,        in reset. A pending commit stays pending
+                  results and beats in flight are dropped. SRAM    and is applied after the core leaves
+                  contents are kept but must be cleared or         reset.
+                  reloaded. The particle port stays closed until
+                  a commit has been applied, and STATUS shows the
+                  core as not configured.
+   hresetn        Keeps running with its applied configuration.    Registers return to their defaults. A
+                                                                   commit in flight is applied whole or not
+                                                                   at all.
+   =============  ===============================================  =========================================
+
+The block has two modes. In ``func`` both clocks run at their rated
+frequency and ``scan_en`` is low. In ``shift`` both clock ports run at
+100 MHz and ``scan_en`` is high. Every flop except the reset synchronizers is
+a mux-scan flop. Scan chains do not cross clock domains.

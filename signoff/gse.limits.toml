@@ -1,0 +1,89 @@
+# Maglichen-GSE engine, level gse: the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# planned size is about 50,000 cells; this ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# each SRAM is taken at 6 mW for power and static IR drop
+[power]
+macro_mw.fakeregfile_128x64 = 6.0
+
+# clocks in functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.060]
+
+# clocks in scan shift mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
+# particle in and result out, abutting the network station
+[[timing.port]]
+name = ["particle_*", "result_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# grid load and unload, through the station's buffers
+[[timing.port]]
+name = ["grid_load_*", "grid_unload_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# AHB-Lite register slave on the fabric clock
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+# sustained throughput: one particle each 64/LANES cycles
+[[goal]]
+figure = "throughput_lane_cycles"
+value = "bench_particle_cycles * bench_lanes"
+max = 64
+
+# interpolate latency at most 24 + 64/LANES cycles
+[[goal]]
+figure = "interp_latency_margin_cycles"
+value = "bench_max_interp_latency_cycles - 64 / bench_lanes"
+max = 24
+
+# the latency is one fixed value over every run
+[[goal]]
+figure = "interp_latency_spread_cycles"
+value = "bench_max_interp_latency_cycles - bench_min_interp_latency_cycles"
+max = 0
