@@ -97,7 +97,10 @@ transfer completes. Every ready and valid output of the block is low while
 its domain is in reset, from the cycle in which the reset is asserted.
 
 Particle port
-  ``particle_ready`` is high only when a particle can start at once. It is
+  ``particle_ready`` is high only when a particle can start at once. It rises
+  in the cycle after ``particle_valid`` is seen, so that a grid request offered
+  in the same cycle can still take precedence. The station must therefore not
+  wait for ``particle_ready`` before it raises ``particle_valid``. It is
   low while the core is in reset, before the first commit after a core reset,
   while a commit is pending, while a grid transfer or a clear holds the
   banks or is waiting to start, in interpolate mode while the result FIFO
@@ -122,15 +125,21 @@ Grid unload port
   offers 128 beats in address order on ``grid_unload_valid``. The station may
   drop ``grid_unload_ready`` between beats. Note that, unlike the other
   ports, the block waits for ready before it raises valid at the start of an
-  unload, so the station must not wait for valid before raising ready.
+  unload, so the station must not wait for valid before raising ready. A new
+  unload does not start while beats of the previous one still wait in the
+  unload FIFO, so a station that holds ready high to drain an unload does not
+  request a second one.
 
 4 Registers
 ===========
 
 The register slave is AHB-Lite with a 32-bit data bus. Every register is
 32 bits wide and is accessed as a word (``hsize`` = 2) at an aligned address.
-Reads and writes take no wait state. The registers are listed in the
-following table.
+Reads and writes take no wait state, except a write of CTRL while a commit is
+pending, which takes one because the COMMIT bit arrives with the write data.
+``hreadyout`` and ``hresp`` are low while the register domain is in reset, so
+no transfer completes then. The registers are listed in the following
+table.
 
 .. table:: Register map
 

@@ -230,10 +230,10 @@ result is valid, without backpressure.
    ==========================================  ========
    Part                                        Cycles
    ==========================================  ========
-   before the first point issues (a)           TBD
+   before the first point issues (a)           2
    point issue, 64/LANES                       16
-   after the last point issues (b)             TBD
-   total, required at most 24 + 64/LANES = 40  TBD
+   after the last point issues (b)             15
+   total, required at most 24 + 64/LANES = 40  33
    ==========================================  ========
 
 The sustained throughput is one particle each 64/``LANES`` cycles in either

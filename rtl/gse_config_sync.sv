@@ -1,0 +1,85 @@
+// ============================================================================
+// gse_config_sync.sv  Commit handshake and status crossing
+// ============================================================================
+
+module gse_config_sync (
+  // Register domain
+  input  logic hclk,
+  input  logic bus_rst,
+  input  logic commit_pending,
+  output logic commit_done,
+  output logic status_core_reset,
+  output logic status_configured,
+
+  // Core domain
+  input  logic core_clk,
+  input  logic core_rst,
+  input  logic commit_apply,
+  input  logic configured,
+  output logic commit_request
+);
+
+  logic request;
+  logic acknowledge_bus;
+  logic request_core;
+  logic acknowledge;
+
+  // ==========================================================================
+  // Register domain
+  // ==========================================================================
+
+  // The request rises only once the previous acknowledge has fallen, so a
+  // commit written during the return phase waits for it.
+  always_ff @(posedge hclk) begin
+    if (bus_rst) begin
+      request <= 1'b0;
+    end else begin
+      request <= ~acknowledge_bus & (request | commit_pending);
+    end
+  end
+
+  assign commit_done = request & acknowledge_bus;
+
+  gse_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk (hclk),
+    .rst (bus_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_bus)
+  );
+
+  gse_sync #(
+    .WIDTH (2)
+  ) u_status_sync (
+    .clk (hclk),
+    .rst (bus_rst),
+    .d   ({configured, core_rst}),
+    .q   ({status_configured, status_core_reset})
+  );
+
+  // ==========================================================================
+  // Core domain
+  // ==========================================================================
+
+  gse_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (request),
+    .q   (request_core)
+  );
+
+  // Acknowledge holds from the apply until the request falls
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= commit_apply | (acknowledge & request_core);
+    end
+  end
+
+  assign commit_request = request_core & ~acknowledge;
+
+endmodule
