@@ -1,0 +1,442 @@
+# ============================================================================
+# check_floorplan.tcl  Placed design against floorplan and scan targets
+# ============================================================================
+
+source flow/settings.tcl
+
+set placed_def    $::env(PLACED_DEF)
+set floorplan_def $::env(FLOORPLAN_DEF)
+set failures      0
+
+proc result {ok name detail} {
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+foreach file [list $placed_def $floorplan_def] {
+  if {![file exists $file]} {
+    puts "FAIL  input                  $file is missing"
+    exit 1
+  }
+}
+
+foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
+  read_lef $lef
+}
+read_def $placed_def
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc micron_area {width height} {
+  expr {double($width) * $height / ($::dbu * $::dbu)}
+}
+
+# ----------------------------------------------------------------------------
+# Start utilization, from the floorplan after the scan swap
+# ----------------------------------------------------------------------------
+
+set cell_area 0.0
+set file [open $floorplan_def]
+set in_components 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master ne "NULL" && [$master getType] ne "CORE_WELLTAP"} {
+      set cell_area [expr {$cell_area + [micron_area [$master getWidth] [$master getHeight]]}]
+    }
+  }
+}
+close $file
+set start [expr {$cell_area / [micron_area [$core dx] [$core dy]]}]
+result [expr {abs($start - $utilization) <= 0.005}] start_utilization \
+  [format "%.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+set ratio [expr {double([$core dx]) / [$core dy]}]
+result [expr {abs($ratio / $aspect_ratio - 1) <= 0.03}] outline \
+  [format "core %.2f x %.2f um, %.3f to 1" [microns [$core dx]] [microns [$core dy]] $ratio]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set placed_area [expr {$placed_area + [micron_area [$box getDX] [$box getDY]]}]
+}
+result 1 utilization [format "%.2f%% after placement, taps included" \
+  [expr {100 * $placed_area / [micron_area [$core dx] [$core dy]]}]]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set slice_width [expr {[$core dx] / double($lanes)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+result [expr {[llength $macros] == 2 * $lanes}] macro_count "[llength $macros] $macro_master"
+
+set macro_faults {}
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  set box  [$inst getBBox]
+  if {![regexp $slice_pattern $name -> slice]} {
+    lappend macro_faults "$name: no slice"
+    continue
+  }
+  set slice_x0 [expr {[$core xMin] + $slice * $slice_width}]
+  set slice_mid [expr {$slice_x0 + $slice_width / 2}]
+  set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $slice_mid}]
+  set orient [$inst getOrient]
+  if {$west && $orient ne "MY" || !$west && $orient ne "R0"} {
+    lappend macro_faults "$name: $orient on the [expr {$west ? "west" : "east"}] side"
+  }
+  if {[$box yMax] != [$core yMax]} {
+    lappend macro_faults "$name: not flush with the north core edge"
+  }
+  if {[$box xMin] < $slice_x0 - 1 || [$box xMax] > $slice_x0 + $slice_width + 1} {
+    lappend macro_faults "$name: outside slice $slice"
+  }
+  if {![string match FIRM [$inst getPlacementStatus]] && ![string match LOCKED [$inst getPlacementStatus]]} {
+    lappend macro_faults "$name: placement status [$inst getPlacementStatus]"
+  }
+}
+result [expr {[llength $macro_faults] == 0}] macro_orientation \
+  [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "banks 2k MY west, 2k+1 R0 east, flush north"}]
+
+# Keep-outs: no standard cell within the halo of a macro
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] macro_halo "$intruders cells within $macro_halo um of a macro"
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+
+# Legalization after the regions are released may move a cell a little
+# across a slice edge.
+set tolerance [expr {2.0 * $dbu}]
+set strays 0
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp $slice_pattern [string map {\\ {}} [$inst getName]] -> slice]} {
+    continue
+  }
+  incr members
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set slice_x0 [expr {[$core xMin] + $slice * $slice_width}]
+  if {$x < $slice_x0 - $tolerance || $x > $slice_x0 + $slice_width + $tolerance} {
+    incr strays
+  }
+}
+result [expr {$members > 0 && $strays == 0}] slice_columns "$strays of $members slice cells outside their column"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return $box
+    }
+  }
+  return ""
+}
+
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    set base $name
+    set bit 0
+  }
+  dict lappend buses $base [list $bit $bterm]
+}
+
+proc edge_faults {buses order edge layers} {
+  set faults {}
+  set previous_layer ""
+  set previous_position ""
+  foreach base $order {
+    if {![dict exists $buses $base]} {
+      lappend faults "$base missing"
+      continue
+    }
+    foreach bit [lsort -integer -index 0 [dict get $buses $base]] {
+      set bterm [lindex $bit 1]
+      set box [pin_box $bterm]
+      if {$box eq ""} {
+        lappend faults "[$bterm getName] unplaced"
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set die [[$bterm getBlock] getDieArea]
+      if {$edge eq "south"} {
+        set on_edge [expr {[$box yMin] == [$die yMin]}]
+        set position [$box xMin]
+        set forward [expr {$previous_position eq "" || $position > $previous_position}]
+      } else {
+        set on_edge [expr {[$box xMin] == [$die xMin]}]
+        set position [$box yMin]
+        set forward [expr {$previous_position eq "" || $position < $previous_position}]
+      }
+      if {!$on_edge} {
+        lappend faults "[$bterm getName] off the $edge edge"
+      }
+      if {$layer ni $layers || $layer eq $previous_layer} {
+        lappend faults "[$bterm getName] on $layer"
+      }
+      if {!$forward} {
+        lappend faults "[$bterm getName] out of order"
+      }
+      set previous_layer $layer
+      set previous_position $position
+    }
+  }
+  return $faults
+}
+
+foreach {edge order layers} [list south $south_order $south_layers west $west_order $west_layers] {
+  set faults [edge_faults $buses $order $edge $layers]
+  result [expr {[llength $faults] == 0}] "pins_$edge" \
+    [expr {[llength $faults] ? [join [lrange $faults 0 9] "; "] : "in order, alternating [join $layers /]"}]
+}
+
+set listed [concat $south_order $west_order]
+set unlisted {}
+dict for {base bits} $buses {
+  if {$base ni $listed} {
+    lappend unlisted $base
+  }
+}
+result [expr {[llength $unlisted] == 0}] pins_listed \
+  [expr {[llength $unlisted] ? "not on an edge list: $unlisted" : "every port has its edge"}]
+
+# Supply pins on the top mesh
+set supply_faults {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M8 M9}} {
+          lappend supply_faults "[$net getName] on $layer"
+        }
+      }
+    }
+  }
+}
+result [expr {[llength $supply_faults] == 0}] supply_pins \
+  [expr {[llength $supply_faults] ? [lsort -unique $supply_faults] : "M8 and M9 only"}]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+proc layer_range_ok {range} {
+  lassign [split $range -] low high
+  set low  [string range $low 1 end]
+  set high [string range $high 1 end]
+  expr {$low >= 1 && $high <= 7 && $low <= $high}
+}
+result [expr {[layer_range_ok $signal_layers] && [layer_range_ok $clock_layers]}] routing_layers \
+  "signal $signal_layers, clock $clock_layers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+}
+
+# The next scan input, or scan output port, that a net reaches through buffers
+proc next_stage {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[is_repeater $inst]} {
+      set found [concat $found [next_stage [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $found
+}
+
+# A synchronizer's first stage takes D from a register of the other domain,
+# through at most the gates of its synchronous reset.
+proc source_flops {net depth} {
+  if {$net eq "NULL" || $depth < 0 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return [list $inst]
+  }
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flops [concat $flops [source_flops [$iterm getNet] [expr {$depth - 1}]]]
+    }
+  }
+  return $flops
+}
+
+proc first_stage {inst scan_flops} {
+  set domain [dict get $scan_flops $inst]
+  foreach source [source_flops [[$inst findITerm D] getNet] $::sync_depth] {
+    if {[dict exists $scan_flops $source] && [dict get $scan_flops $source] ne $domain} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set unscanned {}
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    dict set scan_flops $inst [clock_port [[$inst findITerm CLK] getNet]]
+  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master] &&
+            ![string match DFFASRHQN* $master] && ![[$inst getMaster] isBlock]} {
+    lappend unscanned [$inst getName]
+  }
+}
+result [expr {[llength $unscanned] == 0}] scan_swap \
+  "[dict size $scan_flops] scan flops, [llength $unscanned] other flops besides the reset synchronizers"
+
+set chain_count [expr {$core_chains + $register_chains}]
+set seen [dict create]
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set domain [expr {$chain < $core_chains ? $core_clock : $register_clock}]
+  set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set ends ""
+  while {$net ne "NULL"} {
+    set next [next_stage $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain forks or stops after $length flops"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      set ends $item
+      break
+    }
+    if {[dict exists $seen $item]} {
+      lappend chain_faults "chain $chain meets [$item getName] twice"
+      break
+    }
+    dict set seen $item $chain
+    if {![dict exists $scan_flops $item] || [dict get $scan_flops $item] ne $domain} {
+      lappend chain_faults "chain $chain crosses into [$item getName]"
+    }
+    set last $item
+    incr length
+    set net [[$item findITerm QN] getNet]
+  }
+  if {$ends ne "$scan_out_port\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at '$ends'"
+  }
+  if {$length > 0 && [first_stage $last $scan_flops]} {
+    lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
+  }
+  lappend lengths $length
+}
+
+set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+result [expr {[llength $chain_faults] == 0}] scan_chains \
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "$chain_count chains, each in one domain, lengths $lengths"}]
+result [expr {[dict size $seen] == [dict size $scan_flops]}] scan_coverage \
+  "[dict size $seen] of [dict size $scan_flops] scan flops on a chain"
+result [expr {$spread <= 1}] scan_balance "core chains differ by $spread flops"
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]

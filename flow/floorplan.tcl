@@ -1,0 +1,307 @@
+# ============================================================================
+# floorplan.tcl  Core, macros, regions, pins, taps and power grid
+# ============================================================================
+
+source flow/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $netlist
+link_design $top_module
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Core size
+# ----------------------------------------------------------------------------
+
+# Every flop is counted as its scan twin, so the core is sized for the
+# netlist that is placed.
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $macro_master} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {[llength $macros] != 2 * $lanes} {
+  error "expected [expr {2 * $lanes}] $macro_master macros, found [llength $macros]"
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set row_count   [expr {$row_group * round(sqrt($core_area / $aspect_ratio) / ($row_height * $row_group))}]
+set core_height [expr {$row_count * $row_height}]
+set slice_sites [expr {round($core_area / $core_height / $lanes / $site_width)}]
+set slice_width [expr {$slice_sites * $site_width}]
+set core_width  [expr {$lanes * $slice_width}]
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux  [expr {$core_ux + $core_margin}]
+set die_uy  [expr {$core_uy + $core_margin}]
+
+puts [format "Cell area with scan %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um, %d rows, slices %.3f um, utilization %.2f%%" \
+  $core_width $core_height $row_count $slice_width \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy] \
+  -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Slice k holds banks 2k (west, mirrored) and 2k+1 (east), so that both pin
+# edges face the slice middle and neighbouring slices meet back to back.
+set slices [dict create]
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp $slice_pattern $name -> slice]} {
+    error "macro $name is outside every slice"
+  }
+  dict lappend slices $slice $inst
+}
+
+set macro_master_db [$db findMaster $macro_master]
+set macro_width     [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height    [expr {[$macro_master_db getHeight] / double($dbu)}]
+set macro_y         [expr {$core_uy - $macro_height}]
+
+for {set slice 0} {$slice < $lanes} {incr slice} {
+  set banks {}
+  foreach inst [dict get $slices $slice] {
+    lappend banks [list [$inst getName] $inst]
+  }
+  set banks [lsort -dictionary -index 0 $banks]
+  set slice_x0 [expr {$core_lx + $slice * $slice_width}]
+  set slice_x1 [expr {$slice_x0 + $slice_width}]
+
+  set west_x [expr {$slice == 0 ? $slice_x0 : $slice_x0 + $macro_halo}]
+  set east_x [expr {$slice == $lanes - 1 ? $slice_x1 - $macro_width : $slice_x1 - $macro_halo - $macro_width}]
+
+  place_macro -macro_name [lindex $banks 0 0] -location [list $west_x $macro_y] -orientation MY -exact
+  place_macro -macro_name [lindex $banks 1 0] -location [list $east_x $macro_y] -orientation R0 -exact
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master $tap_master \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Slice regions
+# ----------------------------------------------------------------------------
+
+# Registers join the slice that their name gives. Gates of a flat netlist
+# carry no module name, so each joins the slice, or the port logic, that all
+# its labelled neighbours belong to, over nets of moderate fanout. Labels
+# spread one level a round from every side at once.
+set labels [dict create]
+set open_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  if {[regexp $slice_pattern [string map {\\ {}} [$inst getName]] -> slice]} {
+    dict set labels $inst $slice
+  } elseif {[$master isSequential]} {
+    dict set labels $inst port
+  } else {
+    lappend open_cells $inst
+  }
+}
+
+for {set round 0} {$round < $label_rounds && [llength $open_cells] > 0} {incr round} {
+  set still_open {}
+  set found [dict create]
+  foreach inst $open_cells {
+    set seen [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $label_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $labels $neighbour]} {
+          dict set seen [dict get $labels $neighbour] 1
+        }
+      }
+    }
+    if {[dict size $seen] == 1} {
+      dict set found $inst [lindex [dict keys $seen] 0]
+    } else {
+      lappend still_open $inst
+    }
+  }
+  set labels [dict merge $labels $found]
+  set open_cells $still_open
+}
+
+set strip_top [expr {$core_ly + $row_height * ceil($port_strip / $row_height)}]
+
+for {set slice 0} {$slice < $lanes} {incr slice} {
+  set region [odb::dbRegion_create $block "slice_$slice"]
+  set slice_x0 [expr {$core_lx + $slice * $slice_width}]
+  odb::dbBox_create $region \
+    [expr {round($slice_x0 * $dbu)}] [expr {round($strip_top * $dbu)}] \
+    [expr {round(($slice_x0 + $slice_width) * $dbu)}] [expr {round($core_uy * $dbu)}]
+  odb::dbGroup_create $region "slice_$slice"
+}
+
+set members [dict create]
+dict for {inst label} $labels {
+  if {$label ne "port"} {
+    [$block findGroup "slice_$label"] addInst $inst
+    dict incr members $label
+  }
+}
+for {set slice 0} {$slice < $lanes} {incr slice} {
+  puts "Region slice_$slice holds [dict get $members $slice] cells"
+}
+puts "[llength $open_cells] cells are left to the port strip or between slices"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Ports by bus, least significant bit first
+set buses [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    dict lappend buses $base [list $bit $name]
+  } else {
+    dict lappend buses $name [list 0 $name]
+  }
+}
+
+proc ordered_pins {buses order} {
+  set pins {}
+  foreach base $order {
+    if {![dict exists $buses $base]} {
+      error "port $base is missing"
+    }
+    foreach bit [lsort -integer -index 0 [dict get $buses $base]] {
+      lappend pins [lindex $bit 1]
+    }
+  }
+  return $pins
+}
+
+set south_pins [ordered_pins $buses $south_order]
+set west_pins  [ordered_pins $buses $west_order]
+
+# A pin centre on the nearest track of its layer
+proc on_track {block layer_name coordinate} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set layer [[[$block getDb] getTech] findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set lines [$grid getGridX]
+  } else {
+    set lines [$grid getGridY]
+  }
+  set origin [lindex $lines 0]
+  set step   [expr {[lindex $lines 1] - $origin}]
+  set track  [expr {round(($coordinate * $dbu - $origin) / double($step))}]
+  return [expr {($origin + $track * $step) / double($dbu)}]
+}
+
+# The placer notes every pin that it moves by half its length onto the edge.
+suppress_message PPL 70
+
+# South edge, west to east in station order
+set south_x0   [expr {$core_lx + $pin_edge_margin}]
+set south_step [expr {($core_width - 2 * $pin_edge_margin) / ([llength $south_pins] - 1)}]
+set index 0
+foreach pin $south_pins {
+  set layer [lindex $south_layers [expr {$index % 2}]]
+  set x [on_track $block $layer [expr {$south_x0 + $index * $south_step}]]
+  place_pin -pin_name $pin -layer $layer -location [list $x 0] -force_to_die_boundary
+  incr index
+}
+
+# West edge, north to south, below the westmost macro
+set west_y0   [expr {$macro_y - $macro_halo - $pin_edge_margin}]
+set west_step [expr {($west_y0 - $core_ly - $pin_edge_margin) / ([llength $west_pins] - 1)}]
+set index 0
+foreach pin $west_pins {
+  set layer [lindex $west_layers [expr {$index % 2}]]
+  set y [on_track $block $layer [expr {$west_y0 - $index * $west_step}]]
+  place_pin -pin_name $pin -layer $layer -location [list 0 $y] -force_to_die_boundary
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
+  add_pdn_stripe -grid core -layer $layer \
+    -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# The M5 straps cross each macro and land on its M4 supply stripes.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_stage 1_floorplan

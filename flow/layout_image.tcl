@@ -1,0 +1,26 @@
+# ============================================================================
+# layout_image.tcl  Picture of the placed block
+# ============================================================================
+
+source flow/settings.tcl
+
+foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Supply straps and their pins hide the cells, so this session drops them
+# before drawing.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+save_image -width 1600 $::env(LAYOUT_IMAGE)
