@@ -63,11 +63,13 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 read_libraries
 
 set design_kind [string tolower [file extension $design_file]]
+if {$design_kind ne ".odb"} {
+  foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
+    read_lef $lef
+  }
+}
 switch -- $design_kind {
   .def {
-    foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
-      read_lef $lef
-    }
     set status [catch {read_def $design_file} message]
   }
   .odb {

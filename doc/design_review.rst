@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. design_review.rst  Design review findings and their coverage
+.. ===========================================================================
+
+==========================
+Design review of the plan
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work by engineers who had no part in
+it and got only the requirements and the plan. Each finding below was shown
+with a failing case. The plan was corrected for every one, and the following
+table gives the fix and the test or run that covers it. Bench runs are named
+by their plusargs (``+test=NAME``).
+
+.. table:: Review findings
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   DR-1    serious   A commit arrives after 60 of 128 load       A pending commit only stops a new          bench run ``commit``: commit with and
+                     beats. All ports closed, so beat 61 never   particle or transfer. A started transfer   without clear at beat 60 of a load and of
+                     enters and the commit never applies.        runs to its 128th beat, then the commit    an unload, then the whole grid and the
+                                                                 is applied.                                applied mode are checked
+   DR-2    serious   Load and unload start together. Unload      Load, unload, clear, spread and            bench run ``grid``: load and unload
+                     backpressure makes a read and a write meet  interpolate are mutually exclusive, and a  requested together with bursty unload
+                     on one word at one edge, and the SRAM       transfer holds the banks from its first    backpressure, checking the order of
+                     returns X.                                  beat to its last access.                   service and every unloaded word
+   DR-3    serious   A core reset alone returns the core to its  After a core reset the particle port       bench run ``core_reset``: core reset in
+                     default mode while the registers still      stays closed until a commit is applied,    mid-traffic, particle_ready low and
+                     read interpolate, so the next result never  and STATUS shows the core as not           STATUS not configured, commit, particle
+                     comes.                                      configured.                                in the first open cycle
+   DR-4    serious   A beat pointer behind a closed clock gate   The synchronized reset is ORed into the    bench run ``core_reset``: reset while a
+                     misses its synchronous reset, so the next   functional enable of every clock gate.     load is paused, then a full load; the
+                     load starts at word 64.                                                                four-state simulation after reset
+   DR-5    serious   particle_ready, a flop with synchronous     Reset synchronizers with an asynchronous   bench runs ``core_reset`` and
+                     reset, is still high at the first edge      set, and every ready and valid output      ``bus_reset``: each reset asserted between
+                     after reset is asserted, so a particle is   gated by the synchronizer's output.        edges with valid held high, no handshake
+                     taken and dropped.                                                                     completes until reset ends
+   DR-6    serious   The table and offset stages are about       Stages are cut by slow-corner estimates.   stage-use script on placed and routed
+                     450 ps at SS and the interpolate products   Short steps share a stage with the next    timing, failing below 700 ps
+                     about 1.4 ns, outside 700 to 880 ps.        multiply, multiplies are split.
+   DR-7    serious   The slice copy and lane-to-reduction        Lane stages are paths that start and end   stage-use script, which lists transport
+                     stages carry only wire and cannot reach     inside the lane. Transport paths are       paths in a table of their own
+                     70% of the period.                          listed apart.
+   DR-8    minor     Cutoff 2.0, particle on a grid point. The   A point is beyond the cutoff when          bench run ``edges``: particle on a grid
+                     point at +2 is weighted, its mirror is      r2 >= rc2.                                 point, cutoff 2.0, uniform potential,
+                     outside the stencil, so the gradient is                                                zero gradients expected
+                     not zero.
+   DR-9    minor     A particle on a grid point has t = 0, and   The weight saturates at 65,535.            bench run ``edges``: particle on a grid
+                     exp(0) rounds to 65,536, which truncates                                               point in spread mode, checking that
+                     to 0.                                                                                  point's addend
+   DR-10   minor     Flops that drive the SRAM inputs miss hold  The SRAM clock pins are hung on the        sign-off hold at the fast corner, and the
+                     at FF by 7 to 16 ps, so hold buffers crowd  register tree after clock tree synthesis,  clock record's arrivals at the SRAM pins
+                     the loop strip.                             about 20 ps ahead of the bank flops.       against the bank flops
+   ======  ========  ==========================================  =========================================  ==========================================
+
+2 Checked and found sound
+=========================
+
+The review also worked through these and found no fault: the bank and word
+mapping with one point per bank per sub-cube at 2, 4 and 8 lanes, forwarding
+depth two for consecutive particles that share points, the largest spread
+addend, the beat order, the record widths, the macro and core areas, the pin
+counts against the edge pitches, the accumulate loop near 740 ps at SS, the
+215 um transports, the latency budget and the IR figure.

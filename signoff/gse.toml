@@ -1,0 +1,84 @@
+# ============================================================================
+# gse.toml  Sign-off configuration of the gse block
+# ============================================================================
+
+include = "signoff/gse.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/gse.v"
+def   = "build/final/gse.def"
+gds   = "build/final/gse.gds"
+
+# SRAM views
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/gse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gse_shift.sdc"]
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, so the RTL's scan outputs are tied low"
+
+# ----------------------------------------------------------------------------
+# Port budgets that the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# Scan ports are idle in functional mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# The tester takes a fifth of the 100 MHz shift period on each side
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# The functional ports keep their budgets while the chains shift
+[[timing.port]]
+name      = ["particle_*", "result_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["grid_load_*", "grid_unload_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8
+
+# Clocks, asynchronous resets and the static scan enable
+[[timing.port]]
+name   = ["core_clk", "hclk", "core_rst_n", "hresetn", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
