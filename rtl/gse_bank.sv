@@ -72,68 +72,132 @@ module gse_bank
   end
 
   // --------------------------------------------------------------------------
+  // Charge fetch
+  // --------------------------------------------------------------------------
+
+  logic                  fetch_valid;
+  logic [ADDR_BITS-1:0]  fetch_addr;
+  logic                  add_valid;
+  logic [ADDR_BITS-1:0]  add_addr;
+  logic [VALUE_BITS-1:0] read_charge;
+  logic [VALUE_BITS-1:0] addend_held;
+
+  always_ff @(posedge bank_clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      add_valid   <= 1'b0;
+    end else begin
+      fetch_valid <= read_spread;
+      add_valid   <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    fetch_addr <= read_addr;
+    add_addr   <= fetch_addr;
+  end
+
+  // The addend is registered here, so that the loop starts and ends in the bank
+  always_ff @(posedge bank_clk) begin
+    if (fetch_valid) begin
+      read_charge <= read_data[VALUE_BITS-1:0];
+      addend_held <= addend;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Forwarding among writes in flight
+  // --------------------------------------------------------------------------
+
+  // The charge read misses the three adds before it. The newest sits in sum,
+  // the next in sum_older[0], and the oldest in sum_older[1], whose write
+  // lands at the edge that samples the read, where the macro returns an
+  // unknown word. The select is decoded one cycle ahead, newest first.
+  localparam int DEPTH = 3;
+
+  logic                  added      [DEPTH-1];
+  logic [ADDR_BITS-1:0]  added_addr [DEPTH-1];
+  logic [DEPTH-1:0]      match;
+  logic [DEPTH-1:0]      hit;
+  logic                  hit_none;
+  logic [VALUE_BITS-1:0] sum;
+  logic [VALUE_BITS-1:0] sum_older  [DEPTH-1];
+  logic [VALUE_BITS-1:0] loop_value;
+
+  assign match[0] = add_valid & (fetch_addr == add_addr);
+  assign match[1] = added[0] & (fetch_addr == added_addr[0]);
+  assign match[2] = added[1] & (fetch_addr == added_addr[1]);
+
+  always_ff @(posedge bank_clk) begin
+    if (rst) begin
+      added[0] <= 1'b0;
+      added[1] <= 1'b0;
+      hit      <= '0;
+      hit_none <= 1'b0;
+    end else begin
+      added[0] <= add_valid;
+      added[1] <= added[0];
+      hit[0]   <= match[0];
+      hit[1]   <= match[1] & ~match[0];
+      hit[2]   <= match[2] & ~match[1] & ~match[0];
+      hit_none <= ~|match;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    added_addr[0] <= add_addr;
+    added_addr[1] <= added_addr[0];
+  end
+
+  // --------------------------------------------------------------------------
   // Accumulate loop
   // --------------------------------------------------------------------------
 
-  logic                  add_valid;
-  logic [ADDR_BITS-1:0]  add_addr;
-  logic                  hit_newest;
-  logic                  hit_older;
-  logic                  write_enable;
-  logic [ADDR_BITS-1:0]  write_addr;
-  logic                  write_upper;
-  logic [VALUE_BITS-1:0] sum;
-  logic [VALUE_BITS-1:0] sum_previous;
-  logic [VALUE_BITS-1:0] loop_value;
-
-  // A read misses the two writes still in flight. The newest is written
-  // after the read and sits in sum. The older one is written at the edge
-  // that samples the read, where the macro returns an unknown word, and
-  // sits in sum_previous.
-  always_ff @(posedge bank_clk) begin
-    if (rst) begin
-      add_valid  <= 1'b0;
-      hit_newest <= 1'b0;
-      hit_older  <= 1'b0;
-    end else begin
-      add_valid  <= read_spread;
-      hit_newest <= read_spread & add_valid & (read_addr == add_addr);
-      hit_older  <= read_spread & write_enable & (read_addr == write_addr);
-    end
-  end
+  assign loop_value = ({VALUE_BITS{hit[0]}}   & sum)
+                    | ({VALUE_BITS{hit[1]}}   & sum_older[0])
+                    | ({VALUE_BITS{hit[2]}}   & sum_older[1])
+                    | ({VALUE_BITS{hit_none}} & read_charge);
 
   always_ff @(posedge bank_clk) begin
-    add_addr <= read_addr;
-  end
-
-  always_comb begin
-    if (hit_newest) begin
-      loop_value = sum;
-    end else if (hit_older) begin
-      loop_value = sum_previous;
-    end else begin
-      loop_value = read_data[VALUE_BITS-1:0];
-    end
+    sum          <= loop_value + addend_held;
+    sum_older[0] <= sum;
+    sum_older[1] <= sum_older[0];
   end
 
   // --------------------------------------------------------------------------
   // Write port
   // --------------------------------------------------------------------------
 
+  logic                  write_enable;
+  logic [ADDR_BITS-1:0]  write_addr;
+  logic                  write_upper;
+  logic                  write_grid;
+  logic [VALUE_BITS-1:0] grid_data;
+  logic [VALUE_BITS-1:0] write_data;
+
   always_ff @(posedge bank_clk) begin
     if (rst) begin
       write_enable <= 1'b0;
+      write_grid   <= 1'b0;
     end else begin
       write_enable <= add_valid | grid_write;
+      write_grid   <= grid_write;
     end
   end
 
   always_ff @(posedge bank_clk) begin
-    write_addr   <= grid_write ? grid_addr : add_addr;
-    write_upper  <= grid_write & grid_potential;
-    sum          <= grid_write ? grid_wdata : loop_value + addend;
-    sum_previous <= sum;
+    write_addr  <= grid_write ? grid_addr : add_addr;
+    write_upper <= grid_write & grid_potential;
   end
+
+  // Grid data bypasses the loop on its own register
+  always_ff @(posedge bank_clk) begin
+    if (grid_write) begin
+      grid_data <= grid_wdata;
+    end
+  end
+
+  assign write_data = write_grid ? grid_data : sum;
 
   gse_sram u_sram (
     .clk          (clk),
@@ -143,7 +207,7 @@ module gse_bank
     .write_enable (write_enable),
     .write_addr   (write_addr),
     .write_upper  (write_upper),
-    .write_data   (sum)
+    .write_data   (write_data)
   );
 
   // --------------------------------------------------------------------------
@@ -179,6 +243,6 @@ module gse_bank
     end
   end
 
-  assign busy = read_enable | add_valid | write_enable | data_out | value_held;
+  assign busy = read_enable | fetch_valid | add_valid | added[0] | added[1] | write_enable | data_out | value_held;
 
 endmodule

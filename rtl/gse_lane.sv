@@ -55,9 +55,9 @@ module gse_lane
   localparam int TABLE_BITS    = 17;
   localparam int SLOPE_BITS    = 13;
   localparam int MOMENT_BITS   = 18;
-  localparam int LOW_BITS      = 24;
-  localparam int HIGH_BITS     = 33;
-  localparam int GRAD_BITS     = 34;
+  localparam int TERM_BITS     = R2_BITS + 1;
+  localparam int DIGIT_BITS    = 8;
+  localparam int DIGITS        = VALUE_BITS / DIGIT_BITS;
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -84,7 +84,7 @@ module gse_lane
   logic [FRAC_BITS-1:0]        frac     [3];
   logic [1:0]                  offset   [3];
   logic signed [BASE_BITS-1:0] point    [3];
-  logic [R2_BITS-1:0]          term     [3];
+  logic signed [TERM_BITS-1:0] term     [3];
   logic [2*FRAC_BITS-1:0]      square   [3];
   logic                        in_grid;
   logic [ADDR_BITS-1:0]        addr;
@@ -99,7 +99,8 @@ module gse_lane
 
   // The square of d = (k - 1) * 65536 - f, shifted right 16, is exactly
   // (k - 1)^2 * 65536 - 2 * (k - 1) * f + (f * f >> 16), so only f is
-  // squared. The terms are summed modulo 2^20, where r2 lands exactly.
+  // squared. The terms are kept signed, so that r2 is an exact sum that
+  // the scale digits can multiply term by term.
   for (genvar axis = 0; axis < 3; axis++) begin : g_offset
     assign offset[axis] = {subcube[axis], bank[axis] ^ base[axis][0]};
     assign point[axis]  = base[axis] + $signed(BASE_BITS'(offset[axis]));
@@ -107,10 +108,10 @@ module gse_lane
 
     always_comb begin
       case (offset[axis])
-        2'd0    : term[axis] = 20'h10000 + {3'b0, frac[axis], 1'b0};
+        2'd0    : term[axis] = 21'sh10000 + $signed({4'b0, frac[axis], 1'b0});
         2'd1    : term[axis] = '0;
-        2'd2    : term[axis] = 20'h10000 - {3'b0, frac[axis], 1'b0};
-        default : term[axis] = 20'h40000 - {2'b0, frac[axis], 2'b0};
+        2'd2    : term[axis] = 21'sh10000 - $signed({4'b0, frac[axis], 1'b0});
+        default : term[axis] = 21'sh40000 - $signed({3'b0, frac[axis], 2'b0});
       endcase
     end
   end
@@ -127,7 +128,7 @@ module gse_lane
   logic [1:0]                  s1_offset [3];
   logic [ADDR_BITS-1:0]        s1_addr;
   logic                        s1_in_grid;
-  logic [R2_BITS-1:0]          s1_term;
+  logic signed [TERM_BITS-1:0] s1_term;
   logic [FRAC_BITS-1:0]        s1_square [3];
 
   always_ff @(posedge lane_clk) begin
@@ -155,13 +156,16 @@ module gse_lane
   // Stage 2  distance, cutoff and scale digits
   // --------------------------------------------------------------------------
 
+  logic signed [TERM_BITS-1:0]     r2_terms [4];
   logic [R2_BITS-1:0]              r2;
   logic                            masked;
 
-  assign r2     = s1_term
-                + R2_BITS'(s1_square[0])
-                + R2_BITS'(s1_square[1])
-                + R2_BITS'(s1_square[2]);
+  assign r2_terms[0] = s1_term;
+  assign r2_terms[1] = $signed({5'b0, s1_square[0]});
+  assign r2_terms[2] = $signed({5'b0, s1_square[1]});
+  assign r2_terms[3] = $signed({5'b0, s1_square[2]});
+
+  assign r2     = R2_BITS'(r2_terms[0] + r2_terms[1] + r2_terms[2] + r2_terms[3]);
   assign masked = ~s1_in_grid | (r2 >= R2_BITS'(cfg_cutoff));
 
   logic                            s2_valid;
@@ -181,7 +185,21 @@ module gse_lane
     end
   end
 
-  // Scale split into four digits, added up in stage 3
+  // Scale split into four digits, added up in stage 3. Each digit takes
+  // the four terms of r2 as rows of one sum, so r2 is never carried out
+  // ahead of the products.
+  logic [R2_BITS+PART_BITS-1:0] scaled_part [SCALE_PARTS];
+
+  always_comb begin
+    for (int part = 0; part < SCALE_PARTS; part++) begin
+      scaled_part[part] = '0;
+      for (int row = 0; row < 4; row++) begin
+        scaled_part[part] = scaled_part[part]
+                          + (R2_BITS+PART_BITS)'(r2_terms[row] * $signed({1'b0, cfg_scale[part*PART_BITS +: PART_BITS]}));
+      end
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
     s2_first  <= s1_first;
     s2_last   <= s1_last;
@@ -190,7 +208,7 @@ module gse_lane
     s2_addr   <= s1_addr;
     s2_masked <= masked;
     for (int part = 0; part < SCALE_PARTS; part++) begin
-      s2_scaled[part] <= r2 * cfg_scale[part*PART_BITS +: PART_BITS];
+      s2_scaled[part] <= scaled_part[part];
     end
   end
 
@@ -341,6 +359,7 @@ module gse_lane
   logic [WEIGHT_BITS-1:0]        s5_weight;
   logic signed [MOMENT_BITS-1:0] s5_moment [3];
   logic signed [CHARGE_BITS-1:0] s5_charge;
+  logic [VALUE_BITS-1:0]         s5_potential;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -357,6 +376,7 @@ module gse_lane
     s5_addr   <= s4_addr;
     s5_masked <= s4_masked;
     s5_weight <= s4_weight;
+    s5_potential <= potential;
     for (int axis = 0; axis < 3; axis++) begin
       s5_moment[axis] <= MOMENT_BITS'(moment_full[axis] >>> 16);
     end
@@ -373,14 +393,17 @@ module gse_lane
   // Bank requests
   // --------------------------------------------------------------------------
 
-  // Interpolate reads the potential from stage 2 so that it is back for
-  // stage 6. Spread reads the charge from stage 5, one cycle before its add.
+  // Interpolate reads the potential from stage 1, before the cutoff is
+  // known, so that it is registered here ahead of the stage 6 products.
+  // A point beyond the cutoff reads a word it never uses, because its
+  // weight is zero. Spread reads the charge from stage 5, three cycles
+  // before its add in the bank.
   logic                  request_valid;
   logic [PHASE_BITS-1:0] request_phase;
 
-  assign request_valid = cfg_interp ? (s2_valid & ~s2_masked) : (s5_valid & ~s5_masked);
-  assign request_phase = cfg_interp ? s2_phase : s5_phase;
-  assign bank_addr     = cfg_interp ? s2_addr : s5_addr;
+  assign request_valid = cfg_interp ? (s1_valid & s1_in_grid) : (s5_valid & ~s5_masked);
+  assign request_phase = cfg_interp ? s1_phase : s5_phase;
+  assign bank_addr     = cfg_interp ? s1_addr : s5_addr;
 
   for (genvar bank_index = 0; bank_index < BANKS_PER_SLICE; bank_index++) begin : g_request
     assign bank_request[bank_index] = request_valid & (request_phase == PHASE_BITS'(bank_index));
@@ -390,37 +413,28 @@ module gse_lane
   // Stage 6  products with the potential or the charge
   // --------------------------------------------------------------------------
 
-  // One multiplier pair serves w * q in spread and w * phi in interpolate.
+  // One multiplier set serves w * q in spread and w * phi in interpolate.
   // The charge copy is zero in interpolate mode and the banks return zero
-  // in spread mode, so an OR selects the factor. It is split at bit 16,
-  // where the interpolate shift falls.
+  // in spread mode, so an OR selects the factor. The factor is cut into
+  // byte digits whose products are summed in stage 7.
   logic signed [VALUE_BITS-1:0] factor;
-  logic [15:0]                  factor_low;
-  logic signed [15:0]           factor_high;
-  logic [31:0]                  weight_low;
-  logic signed [HIGH_BITS-1:0]  weight_high;
+  logic signed [DIGIT_BITS:0]   digit [DIGITS];
 
-  assign factor      = potential | VALUE_BITS'(s5_charge);
-  assign factor_low  = factor[15:0];
-  assign factor_high = factor[31:16];
-  assign weight_low  = s5_weight * factor_low;
-  assign weight_high = $signed({1'b0, s5_weight}) * factor_high;
+  assign factor = s5_potential | VALUE_BITS'(s5_charge);
 
-  logic signed [MOMENT_BITS+16:0] moment_low  [3];
-  logic signed [GRAD_BITS-1:0]    moment_high [3];
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_gradient_product
-    assign moment_low[axis]  = s5_moment[axis] * $signed({1'b0, factor_low});
-    assign moment_high[axis] = s5_moment[axis] * factor_high;
+  for (genvar index = 0; index < DIGITS; index++) begin : g_digit
+    if (index == DIGITS - 1) begin : g_top
+      assign digit[index] = $signed({factor[VALUE_BITS-1], factor[index*DIGIT_BITS +: DIGIT_BITS]});
+    end else begin : g_lower
+      assign digit[index] = $signed({1'b0, factor[index*DIGIT_BITS +: DIGIT_BITS]});
+    end
   end
 
-  logic                          s6_valid;
-  logic                          s6_first;
-  logic                          s6_last;
-  logic [LOW_BITS-1:0]           s6_weight_low;
-  logic signed [HIGH_BITS-1:0]   s6_weight_high;
-  logic signed [MOMENT_BITS-1:0] s6_moment_low  [3];
-  logic signed [GRAD_BITS-1:0]   s6_moment_high [3];
+  logic                                  s6_valid;
+  logic                                  s6_first;
+  logic                                  s6_last;
+  logic signed [WEIGHT_BITS+DIGIT_BITS:0] s6_weight_digit [DIGITS];
+  logic signed [MOMENT_BITS+DIGIT_BITS:0] s6_moment_digit [3][DIGITS];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -431,64 +445,103 @@ module gse_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    s6_first       <= s5_first;
-    s6_last        <= s5_last;
-    s6_weight_low  <= LOW_BITS'(weight_low >> 8);
-    s6_weight_high <= weight_high;
-    for (int axis = 0; axis < 3; axis++) begin
-      s6_moment_low[axis]  <= MOMENT_BITS'(moment_low[axis] >>> 16);
-      s6_moment_high[axis] <= moment_high[axis];
+    s6_first <= s5_first;
+    s6_last  <= s5_last;
+    for (int index = 0; index < DIGITS; index++) begin
+      s6_weight_digit[index] <= $signed({1'b0, s5_weight}) * digit[index];
+      for (int axis = 0; axis < 3; axis++) begin
+        s6_moment_digit[axis][index] <= s5_moment[axis] * digit[index];
+      end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7  final adds and accumulation
+  // Stage 7  digit sums
   // --------------------------------------------------------------------------
 
-  logic signed [VALUE_BITS-1:0] energy;
-  logic signed [VALUE_BITS-1:0] spread_sum;
-  logic signed [GRAD_BITS-1:0]  gradient [3];
+  localparam int ENERGY_WIDE = WEIGHT_BITS + VALUE_BITS + 1;
+  localparam int GRAD_WIDE   = MOMENT_BITS + VALUE_BITS;
 
-  // Both fit 32 bits, so the adds are taken modulo 2^32
-  assign energy     = VALUE_BITS'(s6_weight_high) + VALUE_BITS'(s6_weight_low >> 8);
-  assign spread_sum = VALUE_BITS'(s6_weight_high <<< 8) + VALUE_BITS'(s6_weight_low);
+  logic signed [ENERGY_WIDE-1:0] energy_full;
+  logic signed [GRAD_WIDE-1:0]   gradient_full [3];
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_gradient
-    assign gradient[axis] = s6_moment_high[axis] + GRAD_BITS'(s6_moment_low[axis]);
+  always_comb begin
+    energy_full = '0;
+    for (int index = 0; index < DIGITS; index++) begin
+      energy_full = energy_full + (ENERGY_WIDE'(s6_weight_digit[index]) <<< (index * DIGIT_BITS));
+    end
   end
 
-  logic                          s7_sum_valid;
-  logic signed [SUM_E_BITS-1:0]  s7_energy;
-  logic signed [SUM_G_BITS-1:0]  s7_gradient [3];
+  for (genvar axis = 0; axis < 3; axis++) begin : g_gradient
+    always_comb begin
+      gradient_full[axis] = '0;
+      for (int index = 0; index < DIGITS; index++) begin
+        gradient_full[axis] = gradient_full[axis] + (GRAD_WIDE'(s6_moment_digit[axis][index]) <<< (index * DIGIT_BITS));
+      end
+    end
+  end
+
+  logic                                s7_valid;
+  logic                                s7_first;
+  logic                                s7_last;
+  logic signed [VALUE_BITS-1:0]        s7_energy;
+  logic signed [GRAD_WIDE-17:0]        s7_gradient [3];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
-      s7_sum_valid <= 1'b0;
+      s7_valid <= 1'b0;
     end else begin
-      s7_sum_valid <= s6_valid & s6_last & cfg_interp;
+      s7_valid <= s6_valid;
     end
   end
 
-  // The sums are read in the cycle after the last point and restart at the
-  // next first point, so they need no hold between particles. In spread
-  // mode the energy register carries the addend to the banks, because the
-  // energy sum is idle there.
+  // In spread mode the energy register carries the addend to the banks,
+  // bits 39:8 of the product.
   always_ff @(posedge lane_clk) begin
+    s7_first <= s6_first;
+    s7_last  <= s6_last;
     if (!cfg_interp) begin
-      s7_energy <= SUM_E_BITS'(spread_sum);
-    end else if (s6_first) begin
-      s7_energy <= SUM_E_BITS'(energy);
+      s7_energy <= energy_full[8 +: VALUE_BITS];
     end else begin
-      s7_energy <= s7_energy + SUM_E_BITS'(energy);
+      s7_energy <= VALUE_BITS'(energy_full >>> 16);
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      s7_gradient[axis] <= (GRAD_WIDE-16)'(gradient_full[axis] >>> 16);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 8  accumulation
+  // --------------------------------------------------------------------------
+
+  // The sums are read in the cycle after the last point and restart at the
+  // next first point, so they need no hold between particles.
+  logic                          s8_sum_valid;
+  logic signed [SUM_E_BITS-1:0]  s8_energy;
+  logic signed [SUM_G_BITS-1:0]  s8_gradient [3];
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      s8_sum_valid <= 1'b0;
+    end else begin
+      s8_sum_valid <= s7_valid & s7_last & cfg_interp;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (s7_first) begin
+      s8_energy <= SUM_E_BITS'(s7_energy);
+    end else begin
+      s8_energy <= s8_energy + SUM_E_BITS'(s7_energy);
     end
   end
 
   always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      if (s6_first) begin
-        s7_gradient[axis] <= SUM_G_BITS'(gradient[axis]);
+      if (s7_first) begin
+        s8_gradient[axis] <= SUM_G_BITS'(s7_gradient[axis]);
       end else begin
-        s7_gradient[axis] <= s7_gradient[axis] + SUM_G_BITS'(gradient[axis]);
+        s8_gradient[axis] <= s8_gradient[axis] + SUM_G_BITS'(s7_gradient[axis]);
       end
     end
   end
@@ -497,12 +550,12 @@ module gse_lane
   // Outputs
   // --------------------------------------------------------------------------
 
-  assign addend    = s7_energy[VALUE_BITS-1:0];
-  assign sum_valid = s7_sum_valid;
-  assign sum_e     = s7_energy;
-  assign sum_x     = s7_gradient[0];
-  assign sum_y     = s7_gradient[1];
-  assign sum_z     = s7_gradient[2];
-  assign busy      = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_sum_valid;
+  assign addend    = s7_energy;
+  assign sum_valid = s8_sum_valid;
+  assign sum_e     = s8_energy;
+  assign sum_x     = s8_gradient[0];
+  assign sum_y     = s8_gradient[1];
+  assign sum_z     = s8_gradient[2];
+  assign busy      = s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_valid | s8_sum_valid;
 
 endmodule
