@@ -100,8 +100,10 @@ squared distance is
 
 A point is beyond the cutoff when r2 >= CUTOFF, with CUTOFF read from its
 register (section 6 of the interface description). A point is masked when it
-is beyond the cutoff or outside the grid. A masked point has weight 0, and
-it neither reads nor writes a bank.
+is beyond the cutoff or outside the grid. A masked point has weight 0 and
+writes no bank, and a point outside the grid reads none. In interpolate mode
+the read is issued before the cutoff test has finished, so a point in the
+grid beyond the cutoff reads its word and the lane discards it.
 
 Note that with the cutoff at exactly two spacings (0x40000) a particle on a
 grid point sees a symmetric stencil, because the point at distance 2 on the

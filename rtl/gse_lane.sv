@@ -24,7 +24,8 @@ module gse_lane
   input  logic [2:0]                    subcube,
   input  logic [PHASE_BITS-1:0]         phase,
 
-  // Particle held by the slice
+  // Particle broadcast
+  input  logic                          start,
   input  logic signed [BASE_BITS-1:0]   base_x,
   input  logic signed [BASE_BITS-1:0]   base_y,
   input  logic signed [BASE_BITS-1:0]   base_z,
@@ -66,7 +67,7 @@ module gse_lane
   logic lane_clk;
   logic lane_enable;
 
-  assign lane_enable = rst | issue | busy;
+  assign lane_enable = rst | start | issue | busy;
 
   gse_clock_gate u_clock_gate (
     .clk         (clk),
@@ -76,12 +77,32 @@ module gse_lane
   );
 
   // --------------------------------------------------------------------------
+  // Stage 0  particle copy
+  // --------------------------------------------------------------------------
+
+  // Held from start to the next start, so every point of the particle
+  // issues from one copy
+  logic signed [BASE_BITS-1:0]   s0_base [3];
+  logic [FRAC_BITS-1:0]          s0_frac [3];
+  logic signed [CHARGE_BITS-1:0] s0_charge;
+
+  always_ff @(posedge lane_clk) begin
+    if (start) begin
+      s0_base[0] <= base_x;
+      s0_base[1] <= base_y;
+      s0_base[2] <= base_z;
+      s0_frac[0] <= frac_x;
+      s0_frac[1] <= frac_y;
+      s0_frac[2] <= frac_z;
+      s0_charge  <= charge;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1  offsets, squares and address
   // --------------------------------------------------------------------------
 
   logic [2:0]                  bank;
-  logic signed [BASE_BITS-1:0] base     [3];
-  logic [FRAC_BITS-1:0]        frac     [3];
   logic [1:0]                  offset   [3];
   logic signed [BASE_BITS-1:0] point    [3];
   logic signed [TERM_BITS-1:0] term     [3];
@@ -89,29 +110,23 @@ module gse_lane
   logic                        in_grid;
   logic [ADDR_BITS-1:0]        addr;
 
-  assign bank    = 3'(SLICE * BANKS_PER_SLICE) + 3'(phase);
-  assign base[0] = base_x;
-  assign base[1] = base_y;
-  assign base[2] = base_z;
-  assign frac[0] = frac_x;
-  assign frac[1] = frac_y;
-  assign frac[2] = frac_z;
+  assign bank = 3'(SLICE * BANKS_PER_SLICE) + 3'(phase);
 
   // The square of d = (k - 1) * 65536 - f, shifted right 16, is exactly
   // (k - 1)^2 * 65536 - 2 * (k - 1) * f + (f * f >> 16), so only f is
   // squared. The terms are kept signed, so that r2 is an exact sum that
   // the scale digits can multiply term by term.
   for (genvar axis = 0; axis < 3; axis++) begin : g_offset
-    assign offset[axis] = {subcube[axis], bank[axis] ^ base[axis][0]};
-    assign point[axis]  = base[axis] + $signed(BASE_BITS'(offset[axis]));
-    assign square[axis] = frac[axis] * frac[axis];
+    assign offset[axis] = {subcube[axis], bank[axis] ^ s0_base[axis][0]};
+    assign point[axis]  = s0_base[axis] + $signed(BASE_BITS'(offset[axis]));
+    assign square[axis] = s0_frac[axis] * s0_frac[axis];
 
     always_comb begin
       case (offset[axis])
-        2'd0    : term[axis] = 21'sh10000 + $signed({4'b0, frac[axis], 1'b0});
+        2'd0    : term[axis] = 21'sh10000 + $signed({4'b0, s0_frac[axis], 1'b0});
         2'd1    : term[axis] = '0;
-        2'd2    : term[axis] = 21'sh10000 - $signed({4'b0, frac[axis], 1'b0});
-        default : term[axis] = 21'sh40000 - $signed({3'b0, frac[axis], 2'b0});
+        2'd2    : term[axis] = 21'sh10000 - $signed({4'b0, s0_frac[axis], 1'b0});
+        default : term[axis] = 21'sh40000 - $signed({3'b0, s0_frac[axis], 2'b0});
       endcase
     end
   end
@@ -128,7 +143,7 @@ module gse_lane
   logic [1:0]                  s1_offset [3];
   logic [ADDR_BITS-1:0]        s1_addr;
   logic                        s1_in_grid;
-  logic signed [TERM_BITS-1:0] s1_term;
+  logic signed [TERM_BITS-1:0] s1_term_copy [SCALE_PARTS];
   logic [FRAC_BITS-1:0]        s1_square [3];
 
   always_ff @(posedge lane_clk) begin
@@ -146,7 +161,9 @@ module gse_lane
     s1_offset  <= offset;
     s1_addr    <= addr;
     s1_in_grid <= in_grid;
-    s1_term    <= term[0] + term[1] + term[2];
+    for (int part = 0; part < SCALE_PARTS; part++) begin
+      s1_term_copy[part] <= term[0] + term[1] + term[2];
+    end
     for (int axis = 0; axis < 3; axis++) begin
       s1_square[axis] <= square[axis][2*FRAC_BITS-1:FRAC_BITS];
     end
@@ -160,7 +177,7 @@ module gse_lane
   logic [R2_BITS-1:0]              r2;
   logic                            masked;
 
-  assign r2_terms[0] = s1_term;
+  assign r2_terms[0] = s1_term_copy[0];
   assign r2_terms[1] = $signed({5'b0, s1_square[0]});
   assign r2_terms[2] = $signed({5'b0, s1_square[1]});
   assign r2_terms[3] = $signed({5'b0, s1_square[2]});
@@ -187,15 +204,19 @@ module gse_lane
 
   // Scale split into four digits, added up in stage 3. Each digit takes
   // the four terms of r2 as rows of one sum, so r2 is never carried out
-  // ahead of the products.
+  // ahead of the products. Every digit reads its own copy of the term,
+  // because one register across all four was late in the placed lane.
+  logic signed [TERM_BITS-1:0]  part_terms  [SCALE_PARTS][4];
   logic [R2_BITS+PART_BITS-1:0] scaled_part [SCALE_PARTS];
 
   always_comb begin
     for (int part = 0; part < SCALE_PARTS; part++) begin
-      scaled_part[part] = '0;
+      part_terms[part]    = r2_terms;
+      part_terms[part][0] = s1_term_copy[part];
+      scaled_part[part]   = '0;
       for (int row = 0; row < 4; row++) begin
         scaled_part[part] = scaled_part[part]
-                          + (R2_BITS+PART_BITS)'(r2_terms[row] * $signed({1'b0, cfg_scale[part*PART_BITS +: PART_BITS]}));
+                          + (R2_BITS+PART_BITS)'(part_terms[part][row] * $signed({1'b0, cfg_scale[part*PART_BITS +: PART_BITS]}));
       end
     end
   end
@@ -297,12 +318,14 @@ module gse_lane
   logic                      s4_first;
   logic                      s4_last;
   logic [PHASE_BITS-1:0]     s4_phase;
-  logic [1:0]                s4_offset [3];
+  logic signed [2:0]         s4_offset_high [3];
   logic [ADDR_BITS-1:0]      s4_addr;
   logic                      s4_masked;
   logic [WEIGHT_BITS-1:0]    s4_weight;
-  logic [FRAC_BITS-1:0]      s4_offset_low   [3];
+  logic [WEIGHT_BITS-1:0]    s4_weight_copy [3];
+  logic [FRAC_BITS-1:0]      s4_offset_low  [3];
   logic                      s4_frac_nonzero [3];
+  logic signed [CHARGE_BITS-1:0] s4_charge;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -316,21 +339,39 @@ module gse_lane
     s4_first  <= s3_first;
     s4_last   <= s3_last;
     s4_phase  <= s3_phase;
-    s4_offset <= s3_offset;
     s4_addr   <= s3_addr;
     s4_masked <= s3_masked;
     s4_weight <= weight;
+    for (int axis = 0; axis < 3; axis++) begin
+      s4_weight_copy[axis] <= weight;
+    end
   end
 
-  // The slice holds a particle only until the next start, so the low half
-  // of every offset (-f modulo 65536) is copied when the particle's first
-  // point reaches this stage.
+  // d = (k - 1) * 65536 - f has the low half -f and the high part
+  // k - 1, less one where f is not zero. The copy holds a particle only
+  // until the next start, so the low half and the charge are taken when
+  // the particle's first point reaches this stage.
+  logic frac_nonzero [3];
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      frac_nonzero[axis] = s3_first ? (s0_frac[axis] != '0) : s4_frac_nonzero[axis];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      s4_offset_high[axis] <= $signed({1'b0, s3_offset[axis]}) - 3'sd1 - $signed({2'b0, frac_nonzero[axis]});
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
     if (s3_valid & s3_first) begin
       for (int axis = 0; axis < 3; axis++) begin
-        s4_offset_low[axis]   <= -frac[axis];
-        s4_frac_nonzero[axis] <= (frac[axis] != '0);
+        s4_offset_low[axis]   <= -s0_frac[axis];
+        s4_frac_nonzero[axis] <= (s0_frac[axis] != '0);
       end
+      s4_charge <= cfg_interp ? '0 : s0_charge;
     end
   end
 
@@ -338,16 +379,12 @@ module gse_lane
   // Stage 5  moments d * w
   // --------------------------------------------------------------------------
 
-  logic signed [2:0]               offset_high [3];
   logic signed [OFFSET_BITS-1:0]   offset_full [3];
   logic signed [OFFSET_BITS+16:0]  moment_full [3];
 
-  // d = (k - 1) * 65536 - f has the low half -f and the high part
-  // k - 1, less one where f is not zero.
   for (genvar axis = 0; axis < 3; axis++) begin : g_moment
-    assign offset_high[axis] = $signed({1'b0, s4_offset[axis]}) - 3'sd1 - $signed({2'b0, s4_frac_nonzero[axis]});
-    assign offset_full[axis] = {offset_high[axis], s4_offset_low[axis]};
-    assign moment_full[axis] = offset_full[axis] * $signed({1'b0, s4_weight});
+    assign offset_full[axis] = {s4_offset_high[axis], s4_offset_low[axis]};
+    assign moment_full[axis] = offset_full[axis] * $signed({1'b0, s4_weight_copy[axis]});
   end
 
   logic                          s5_valid;
@@ -356,10 +393,9 @@ module gse_lane
   logic [PHASE_BITS-1:0]         s5_phase;
   logic [ADDR_BITS-1:0]          s5_addr;
   logic                          s5_masked;
-  logic [WEIGHT_BITS-1:0]        s5_weight;
-  logic signed [MOMENT_BITS-1:0] s5_moment [3];
-  logic signed [CHARGE_BITS-1:0] s5_charge;
-  logic [VALUE_BITS-1:0]         s5_potential;
+  logic [WEIGHT_BITS-1:0]        s5_weight_copy [2];
+  logic signed [MOMENT_BITS-1:0] s5_moment_copy [3][DIGITS];
+  logic [VALUE_BITS-1:0]         s5_factor_copy [4];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -375,17 +411,24 @@ module gse_lane
     s5_phase  <= s4_phase;
     s5_addr   <= s4_addr;
     s5_masked <= s4_masked;
-    s5_weight <= s4_weight;
-    s5_potential <= potential;
-    for (int axis = 0; axis < 3; axis++) begin
-      s5_moment[axis] <= MOMENT_BITS'(moment_full[axis] >>> 16);
-    end
   end
 
-  // Charge copied like the fraction, for the spread product
+  // Stage 6 has sixteen digit products. Every product reads its own copy
+  // of the moment and of the factor, and every two weight products share
+  // a weight copy, because single registers were late across the placed
+  // lane. The charge copy is zero in interpolate mode and the banks return
+  // zero in spread mode, so an OR selects the factor.
   always_ff @(posedge lane_clk) begin
-    if (s4_valid & s4_first) begin
-      s5_charge <= cfg_interp ? '0 : charge;
+    for (int copy = 0; copy < 2; copy++) begin
+      s5_weight_copy[copy] <= s4_weight;
+    end
+    for (int product = 0; product < 4; product++) begin
+      s5_factor_copy[product] <= potential | VALUE_BITS'(s4_charge);
+    end
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int index = 0; index < DIGITS; index++) begin
+        s5_moment_copy[axis][index] <= MOMENT_BITS'(moment_full[axis] >>> 16);
+      end
     end
   end
 
@@ -414,19 +457,18 @@ module gse_lane
   // --------------------------------------------------------------------------
 
   // One multiplier set serves w * q in spread and w * phi in interpolate.
-  // The charge copy is zero in interpolate mode and the banks return zero
-  // in spread mode, so an OR selects the factor. The factor is cut into
-  // byte digits whose products are summed in stage 7.
-  logic signed [VALUE_BITS-1:0] factor;
-  logic signed [DIGIT_BITS:0]   digit [DIGITS];
+  // The factor is cut into byte digits whose products are summed in
+  // stage 7. Product 0 is the energy, products 1 to 3 the gradient.
+  logic signed [DIGIT_BITS:0] digit [4][DIGITS];
 
-  assign factor = s5_potential | VALUE_BITS'(s5_charge);
-
-  for (genvar index = 0; index < DIGITS; index++) begin : g_digit
-    if (index == DIGITS - 1) begin : g_top
-      assign digit[index] = $signed({factor[VALUE_BITS-1], factor[index*DIGIT_BITS +: DIGIT_BITS]});
-    end else begin : g_lower
-      assign digit[index] = $signed({1'b0, factor[index*DIGIT_BITS +: DIGIT_BITS]});
+  for (genvar product = 0; product < 4; product++) begin : g_product
+    for (genvar index = 0; index < DIGITS; index++) begin : g_digit
+      if (index == DIGITS - 1) begin : g_top
+        assign digit[product][index] = $signed({s5_factor_copy[product][VALUE_BITS-1],
+                                                s5_factor_copy[product][index*DIGIT_BITS +: DIGIT_BITS]});
+      end else begin : g_lower
+        assign digit[product][index] = $signed({1'b0, s5_factor_copy[product][index*DIGIT_BITS +: DIGIT_BITS]});
+      end
     end
   end
 
@@ -448,9 +490,9 @@ module gse_lane
     s6_first <= s5_first;
     s6_last  <= s5_last;
     for (int index = 0; index < DIGITS; index++) begin
-      s6_weight_digit[index] <= $signed({1'b0, s5_weight}) * digit[index];
+      s6_weight_digit[index] <= $signed({1'b0, s5_weight_copy[index / 2]}) * digit[0][index];
       for (int axis = 0; axis < 3; axis++) begin
-        s6_moment_digit[axis][index] <= s5_moment[axis] * digit[index];
+        s6_moment_digit[axis][index] <= s5_moment_copy[axis][index] * digit[axis + 1][index];
       end
     end
   end

@@ -47,37 +47,18 @@ module gse_slice
 );
 
   // --------------------------------------------------------------------------
-  // Particle copy
+  // Particle start
   // --------------------------------------------------------------------------
 
-  // Held from start to the next start, so every point of the particle
-  // issues from one copy
-  logic                          particle_start;
-  logic signed [BASE_BITS-1:0]   particle_base_x;
-  logic signed [BASE_BITS-1:0]   particle_base_y;
-  logic signed [BASE_BITS-1:0]   particle_base_z;
-  logic [FRAC_BITS-1:0]          particle_frac_x;
-  logic [FRAC_BITS-1:0]          particle_frac_y;
-  logic [FRAC_BITS-1:0]          particle_frac_z;
-  logic signed [CHARGE_BITS-1:0] particle_charge;
+  // The lane copies the particle at start, and the sequencer issues its
+  // first point in the next cycle
+  logic particle_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       particle_start <= 1'b0;
     end else begin
       particle_start <= start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      particle_base_x <= base_x;
-      particle_base_y <= base_y;
-      particle_base_z <= base_z;
-      particle_frac_x <= frac_x;
-      particle_frac_y <= frac_y;
-      particle_frac_z <= frac_z;
-      particle_charge <= charge;
     end
   end
 
@@ -134,13 +115,14 @@ module gse_slice
     .last         (last),
     .subcube      (subcube),
     .phase        (phase),
-    .base_x       (particle_base_x),
-    .base_y       (particle_base_y),
-    .base_z       (particle_base_z),
-    .frac_x       (particle_frac_x),
-    .frac_y       (particle_frac_y),
-    .frac_z       (particle_frac_z),
-    .charge       (particle_charge),
+    .start        (start),
+    .base_x       (base_x),
+    .base_y       (base_y),
+    .base_z       (base_z),
+    .frac_x       (frac_x),
+    .frac_y       (frac_y),
+    .frac_z       (frac_z),
+    .charge       (charge),
     .bank_request (bank_request),
     .bank_addr    (bank_addr),
     .addend       (addend),
