@@ -1,0 +1,22 @@
+# ============================================================================
+# synth.mk  Synthesis of the gse netlist
+# ============================================================================
+
+SYNTH_DIR = $(BUILD)/synth
+RTL_FILES = rtl/gse_pkg.sv $(filter-out rtl/gse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/gse.v $(SYNTH_DIR)/gse.sdc
+
+# The netlist is written last, so a failed run leaves none behind
+$(SYNTH_DIR)/gse.v: $(RTL_FILES) constraints/gse_func.sdc $(SYNTH_SCRIPT)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	THREADS=$(THREADS) $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
+	  $(SYNTH_DIR) constraints/gse_func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-9]|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.rpt
+
+$(SYNTH_DIR)/gse.sdc: constraints/gse_func.sdc $(SYNTH_DIR)/gse.v
+	cp $< $@
