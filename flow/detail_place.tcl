@@ -50,5 +50,9 @@ report_worst_slack -min -digits 1
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 
+check_macros
+check_supplies
+check_constraints
+
 save_stage 5_detail_place
 write_verilog $pnr_dir/5_detail_place.v

@@ -14,7 +14,7 @@ foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
 read_libraries
 read_verilog $netlist
 link_design $top_module
-read_sdc $sdc_file
+read_constraints $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -303,5 +303,13 @@ pdngen
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_constraints
 
 save_stage 1_floorplan

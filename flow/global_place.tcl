@@ -11,5 +11,13 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies -floorplanning
+check_constraints
+
 save_stage 3_global_place
 write_verilog $pnr_dir/3_global_place.v

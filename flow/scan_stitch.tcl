@@ -311,6 +311,8 @@ while {[llength $loads] > $scan_en_fanout} {
 }
 
 global_connect
+check_supplies -floorplanning
+check_constraints
 
 save_stage 4_scan_stitch
 write_verilog $pnr_dir/4_scan_stitch.v

@@ -72,6 +72,7 @@ foreach flop $flops {
 }
 
 global_connect
+check_supplies -floorplanning
 puts "Swapped $swapped flops to scan flops, $inverted with an inverter on D"
 
 # ----------------------------------------------------------------------------
@@ -85,5 +86,7 @@ foreach inst [$block getInsts] {
     puts "Not scanned: [$inst getName] ($name)"
   }
 }
+
+check_constraints
 
 save_stage 2_scan_swap

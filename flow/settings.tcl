@@ -32,6 +32,9 @@ foreach vt {R L SL} {
 }
 lappend slow_libs $lib_dir/$macro_master.lib
 
+# The SRAM has one typical view, which serves both corners.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+
 # Cells that no repair may use, as the platform bars them
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
@@ -135,22 +138,78 @@ set scan_en_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set place_density   0.60
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um, and the tree is routed on
+# M5 and above at about 19.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_span 30
+set clock_max_skew     30
+
+# SRAM clock pins leave the tree while it is built and join a branch of the
+# register tree that reaches them about this much (ps) ahead of their bank.
+set sram_clock_pins    {rclk wclk}
+set sram_clock_lead    20
+set sram_branch_reach  30.0
+
+# Options of the installed tree builder, from the tool hooks
+set cts_tool_args      {}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin    0
+set hold_margin     5
+
+# ----------------------------------------------------------------------------
 # Shared steps
 # ----------------------------------------------------------------------------
 
-proc read_libraries {} {
+# SS alone, or SS and FF as the corners slow and fast
+proc read_libraries {{corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib $::slow_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
   }
 }
 
-proc open_stage {db_file} {
-  read_libraries
+proc open_stage {db_file {corners slow}} {
+  read_libraries $corners
   read_db $db_file
-  read_sdc $::sdc_file
+  read_constraints $::sdc_file
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Clocks propagated, and port delays counted from the tree's mean arrival,
+# which the constraints work out from the parasitics at hand
+proc time_with_tree {args} {
+  estimate_parasitics {*}$args
+  set ::clock_tree_built 1
+  read_constraints $::sdc_file
+}
+
+proc report_corners {corners} {
+  foreach corner $corners {
+    puts [format "Corner %-4s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+      $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
 }
 
 proc scan_twin {master_name} {
@@ -161,6 +220,187 @@ proc scan_twin {master_name} {
     return ""
   }
   return "[dict get $::scan_twins $base]_$suffix"
+}
+
+# ----------------------------------------------------------------------------
+# Stage gates
+# ----------------------------------------------------------------------------
+
+# Every warning while the constraints are read stops the stage. A query that
+# matches nothing is only a warning to the timer, and the constraint that
+# holds it then does nothing. The capture runs its script in a scope of its
+# own and may swallow an error, so the script names only globals and values.
+proc read_constraints {sdc} {
+  set ::sdc_failed 1
+  set ::sdc_result "the constraints were not read"
+  with_output_to_variable messages \
+    "set ::sdc_failed \[catch [list [list read_sdc $sdc]] ::sdc_result\]"
+  puts -nonewline $messages
+  if {$::sdc_failed} {
+    error "$sdc: $::sdc_result"
+  }
+  set warnings [regexp -all -line {^\[?(WARNING|ERROR|Warning|Error)} $messages]
+  if {$warnings > 0} {
+    error "$sdc: $warnings warnings while reading the constraints"
+  }
+}
+
+# Every endpoint timed, every register clocked, no loop. Two kinds of pin
+# that have no path at all are let pass as unconstrained endpoints: scan
+# inputs, which stay open until the chains are stitched, and input ports that
+# drive nothing, which the router's timer lists once port delays follow the
+# tree.
+proc check_constraints {} {
+  with_output_to_variable report { check_setup -verbose }
+
+  set block [ord::get_db_block]
+  set open_scan_inputs [dict create]
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+      dict set open_scan_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
+    }
+  }
+  set idle_inputs [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [$net getITermCount] == 0)} {
+      dict set idle_inputs [$bterm getName] 1
+    }
+  }
+
+  set gaps {}
+  set section ""
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
+      if {![string match "unconstrained endpoint*" $section]} {
+        lappend gaps $line
+      }
+      continue
+    }
+    if {[string match "unconstrained endpoint*" $section] &&
+        ([dict exists $open_scan_inputs $line] || [dict exists $idle_inputs $line])} {
+      continue
+    }
+    lappend gaps $line
+  }
+
+  puts "check_setup: [dict size $open_scan_inputs] open scan inputs, [dict size $idle_inputs] inputs that drive nothing"
+  if {[llength $gaps] > 0} {
+    puts $report
+    error "the constraints leave [llength $gaps] gaps (check_setup)"
+  }
+}
+
+# Macros fixed, inside the core, on the manufacturing grid, with their pins
+# on the tracks of their layer, and clear of one another's halo
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set grid  [expr {max(1, [$tech getManufacturingGrid])}]
+  set halo  [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set core  [$block getCoreArea]
+  set faults {}
+
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] == 0} {
+    error "no macro found"
+  }
+
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name at ($x, $y) is off the manufacturing grid"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+      set tracks [$block findTrackGrid $layer]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set lines [$tracks getGridY]
+        set position $pin_y
+      } else {
+        set lines [$tracks getGridX]
+        set position $pin_x
+      }
+      set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+      if {($position - [lindex $lines 0]) % $step} {
+        lappend faults "$name pin [[$iterm getMTerm] getName] is off the [$layer getName] tracks"
+        break
+      }
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set keep [$other getBBox]
+      if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+          [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+        lappend faults "$name overlaps [$other getName] or its halo"
+      }
+    }
+  }
+
+  foreach fault $faults {
+    puts "Macro fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro faults"
+  }
+  puts "Macros: [llength $macros] fixed, inside the core, on grid and clear of each other"
+}
+
+# Every supply pin on its own net, and each supply net in one piece. Until
+# the cells are legal their rail pins miss the followpins, so the stages
+# before legalization check the grid alone (-floorplanning).
+proc check_supplies {args} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER"} {
+        set wanted VDD
+      } elseif {$type eq "GROUND"} {
+        set wanted VSS
+      } else {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts "Supply pins off VDD or VSS: [lrange $faults 0 9]"
+    error "[llength $faults] supply pins are not on their supply net"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} connected] || $connected eq "0"} {
+      error "supply net $net fails check_power_grid: $connected"
+    }
+  }
 }
 
 set stage_start [clock milliseconds]
