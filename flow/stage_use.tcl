@@ -115,10 +115,12 @@ if {$spef_file ne ""} {
 set lane_pattern   {^(.*)[./]u_lane[./]s([0-9]+)_}
 set reduce_pattern {(^|[./])u_reduce[./]}
 set port_pattern   {(^|[./])u_particle_in[./]}
+set config_pattern {(^|[./])u_control[./]cfg_}
 
 set lane_registers {}
 set reduce_registers {}
 set port_registers {}
+set config_registers {}
 set slice_of {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
@@ -130,30 +132,21 @@ foreach cell [all_registers -cells] {
     lappend reduce_registers $cell
   } elseif {[regexp $port_pattern $name]} {
     lappend port_registers $cell
+  } elseif {[regexp $config_pattern $name]} {
+    lappend config_registers $cell
   }
 }
 if {[dict size $lane_registers] == 0} {
   fail "no lane register found in $design_file"
 }
 
-# Slice copy registers and the sequencer feed stage 1 of their lane
+# Stage 0 holds the lane's copy of the particle and the configuration, which
+# the port register and the control load from the south strip
+set copy_stage 0
 set copy_registers {}
-set feed_registers {}
-foreach cell [all_registers -cells] {
-  set name [get_full_name $cell]
-  dict for {slice stages} $lane_registers {
-    set prefix [string length $slice]
-    if {[string equal -length $prefix $slice $name]} {
-      set local [string range $name [expr {$prefix + 1}] end]
-      if {[string match particle_* $local]} {
-        lappend copy_registers $cell
-        lappend feed_registers $cell
-        dict set slice_of $name $slice
-      } elseif {[regexp {^u_sequencer[./]} $local]} {
-        lappend feed_registers $cell
-        dict set slice_of $name $slice
-      }
-    }
+dict for {slice stages} $lane_registers {
+  if {[dict exists $stages $copy_stage]} {
+    lappend copy_registers {*}[dict get $stages $copy_stage]
   }
 }
 
@@ -240,14 +233,6 @@ proc same_lane_stage {start end} {
   return [list $slice $stage]
 }
 
-proc same_slice {start end} {
-  set slice [slice_of_pin $end]
-  if {$slice eq "" || [slice_of_pin $start] ne $slice} {
-    return ""
-  }
-  return $slice
-}
-
 proc lane_start {start end} {
   return [slice_of_pin $start]
 }
@@ -285,17 +270,17 @@ set stage_sets {}
 foreach slice $slices {
   set lane [lane_number $slice]
   set stages [lsort -integer [dict keys [dict get $lane_registers $slice]]]
-  set first_stage [lindex $stages 0]
+  if {[lindex $stages 0] != $copy_stage} {
+    lappend failures "lane $lane has no stage $copy_stage copy register"
+  }
   set timed {}
   foreach stage $stages {
+    if {$stage == $copy_stage} {
+      say [format "%-5s %-16s %s" $lane $stage "particle and configuration copy, see the transport paths"]
+      continue
+    }
     if {![dict exists $stage_paths [list $slice $stage]]} {
-      # The first stage starts at the slice copy and the sequencer, outside
-      # the lane, so it is listed with the transport paths.
-      if {$stage == $first_stage} {
-        say [format "%-5s %-16s %s" $lane $stage "starts outside the lane, see the transport paths"]
-      } else {
-        lappend failures "lane $lane stage $stage has no path from a lane register"
-      }
+      lappend failures "lane $lane stage $stage has no path from a lane register"
       continue
     }
     lassign [dict get $stage_paths [list $slice $stage]] arrival period start end
@@ -332,17 +317,13 @@ dict for {lane timed} $stage_sets {
 # Transport paths
 # ----------------------------------------------------------------------------
 
-set first_stage_registers {}
-dict for {slice stages} $lane_registers {
-  set first_stage [lindex [lsort -integer [dict keys $stages]] 0]
-  lappend first_stage_registers {*}[dict get $stages $first_stage]
-}
-
-if {[llength $copy_registers] == 0 || [llength $port_registers] == 0} {
-  lappend failures "no particle port or slice copy register found"
+if {[llength $copy_registers] == 0} {
+  lappend failures "no lane copy register found"
+} elseif {[llength $port_registers] == 0 || [llength $config_registers] == 0} {
+  lappend failures "no particle port or applied configuration register found"
 } else {
-  set copy_in  [worst_paths $port_registers $copy_registers end_slice]
-  set copy_out [worst_paths $feed_registers $first_stage_registers same_slice]
+  set port_in   [worst_paths $port_registers $copy_registers end_slice]
+  set config_in [worst_paths $config_registers $copy_registers end_slice]
 }
 if {[llength $reduce_registers] == 0} {
   lappend failures "no reduction unit register found"
@@ -357,7 +338,7 @@ say [format "%-5s %-16s %-34s %-34s %8s %6s" Lane Path Start End "Arrival" Share
 say $rule
 foreach slice $slices {
   set lane [lane_number $slice]
-  foreach {kind label} {copy_in "port to copy" copy_out "copy to stage 1" lane_out "lane to reduce"} {
+  foreach {kind label} {port_in "port to copy" config_in "config to copy" lane_out "lane to reduce"} {
     if {![info exists $kind] || ![dict exists [set $kind] $slice]} {
       lappend failures "lane $lane has no $label path"
       continue

@@ -112,14 +112,18 @@ module gse_bank
   // The charge read misses the three adds before it. The newest sits in sum,
   // the next in sum_older[0], and the oldest in sum_older[1], whose write
   // lands at the edge that samples the read, where the macro returns an
-  // unknown word. The select is decoded one cycle ahead, newest first.
-  localparam int DEPTH = 3;
+  // unknown word. The select is decoded one cycle ahead, newest first, and
+  // held one-hot in one copy per byte of the sum, so no select flop drives
+  // more than a byte of the loop.
+  localparam int DEPTH      = 3;
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = VALUE_BITS / GROUPS;
 
   logic                  added      [DEPTH-1];
   logic [ADDR_BITS-1:0]  added_addr [DEPTH-1];
   logic [DEPTH-1:0]      match;
-  logic [DEPTH-1:0]      hit;
-  logic                  hit_none;
+  logic [DEPTH:0]        select;
+  logic [DEPTH:0]        hit_copy   [GROUPS];
   logic [VALUE_BITS-1:0] sum;
   logic [VALUE_BITS-1:0] sum_older  [DEPTH-1];
   logic [VALUE_BITS-1:0] loop_value;
@@ -128,19 +132,24 @@ module gse_bank
   assign match[1] = added[0] & (fetch_addr == added_addr[0]);
   assign match[2] = added[1] & (fetch_addr == added_addr[1]);
 
+  assign select[0] = match[0];
+  assign select[1] = match[1] & ~match[0];
+  assign select[2] = match[2] & ~match[1] & ~match[0];
+  assign select[3] = ~|match;
+
   always_ff @(posedge bank_clk) begin
     if (rst) begin
       added[0] <= 1'b0;
       added[1] <= 1'b0;
-      hit      <= '0;
-      hit_none <= 1'b0;
+      for (int group = 0; group < GROUPS; group++) begin
+        hit_copy[group] <= '0;
+      end
     end else begin
       added[0] <= add_valid;
       added[1] <= added[0];
-      hit[0]   <= match[0];
-      hit[1]   <= match[1] & ~match[0];
-      hit[2]   <= match[2] & ~match[1] & ~match[0];
-      hit_none <= ~|match;
+      for (int group = 0; group < GROUPS; group++) begin
+        hit_copy[group] <= select;
+      end
     end
   end
 
@@ -153,10 +162,14 @@ module gse_bank
   // Accumulate loop
   // --------------------------------------------------------------------------
 
-  assign loop_value = ({VALUE_BITS{hit[0]}}   & sum)
-                    | ({VALUE_BITS{hit[1]}}   & sum_older[0])
-                    | ({VALUE_BITS{hit[2]}}   & sum_older[1])
-                    | ({VALUE_BITS{hit_none}} & read_charge);
+  for (genvar group = 0; group < GROUPS; group++) begin : g_select
+    localparam int LOW = group * GROUP_BITS;
+
+    assign loop_value[LOW +: GROUP_BITS] = ({GROUP_BITS{hit_copy[group][0]}} & sum[LOW +: GROUP_BITS])
+                                         | ({GROUP_BITS{hit_copy[group][1]}} & sum_older[0][LOW +: GROUP_BITS])
+                                         | ({GROUP_BITS{hit_copy[group][2]}} & sum_older[1][LOW +: GROUP_BITS])
+                                         | ({GROUP_BITS{hit_copy[group][3]}} & read_charge[LOW +: GROUP_BITS]);
+  end
 
   always_ff @(posedge bank_clk) begin
     sum          <= loop_value + addend_held;

@@ -51,6 +51,9 @@ module gse_lane
 
   localparam int SCALE_PARTS   = 4;
   localparam int PART_BITS     = SCALE_BITS / SCALE_PARTS;
+  localparam int PART_DIGITS   = PART_BITS / 2;
+  localparam int SCALE_DIGITS  = SCALE_BITS / 2 + 1;
+  localparam int SCALED_BITS   = R2_BITS + PART_BITS + 2;
   localparam int SEGMENT_BITS  = 6;
   localparam int FRACTION_BITS = 13;
   localparam int TABLE_BITS    = 17;
@@ -59,6 +62,11 @@ module gse_lane
   localparam int TERM_BITS     = R2_BITS + 1;
   localparam int DIGIT_BITS    = 8;
   localparam int DIGITS        = VALUE_BITS / DIGIT_BITS;
+  localparam int RADIX4_DIGITS = VALUE_BITS / 2;
+  localparam int ROWS          = DIGIT_BITS / 2;
+  localparam int OFFSET_DIGITS = (OFFSET_BITS + 1) / 2;
+  localparam int LOW_DIGITS    = FRAC_BITS / 2;
+  localparam int PRODUCT_BITS  = OFFSET_BITS + WEIGHT_BITS + 1;
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -85,9 +93,15 @@ module gse_lane
   logic signed [BASE_BITS-1:0]   s0_base [3];
   logic [FRAC_BITS-1:0]          s0_frac [3];
   logic signed [CHARGE_BITS-1:0] s0_charge;
+  logic [CUTOFF_BITS-1:0]        s0_cutoff;
+  logic [SCALE_BITS-1:0]         s0_scale;
 
+  // The configuration is static while the engine is busy, so it is copied
+  // with the particle to keep its long wires out of stage 2
   always_ff @(posedge lane_clk) begin
     if (start) begin
+      s0_cutoff  <= cfg_cutoff;
+      s0_scale   <= cfg_scale;
       s0_base[0] <= base_x;
       s0_base[1] <= base_y;
       s0_base[2] <= base_z;
@@ -115,11 +129,26 @@ module gse_lane
   // The square of d = (k - 1) * 65536 - f, shifted right 16, is exactly
   // (k - 1)^2 * 65536 - 2 * (k - 1) * f + (f * f >> 16), so only f is
   // squared. The terms are kept signed, so that r2 is an exact sum that
-  // the scale digits can multiply term by term.
+  // the scale digits can multiply term by term. The square is written as
+  // its diagonal and the doubled products above it, half the rows of a
+  // product, because the multiplier of synthesis was late.
   for (genvar axis = 0; axis < 3; axis++) begin : g_offset
     assign offset[axis] = {subcube[axis], bank[axis] ^ s0_base[axis][0]};
     assign point[axis]  = s0_base[axis] + $signed(BASE_BITS'(offset[axis]));
-    assign square[axis] = s0_frac[axis] * s0_frac[axis];
+
+    logic [2*FRAC_BITS-1:0] diagonal;
+
+    always_comb begin
+      diagonal = '0;
+      for (int index = 0; index < FRAC_BITS; index++) begin
+        diagonal[2*index] = s0_frac[axis][index];
+      end
+      square[axis] = diagonal;
+      for (int index = 0; index < FRAC_BITS - 1; index++) begin
+        square[axis] = square[axis]
+                     + (((2*FRAC_BITS)'(s0_frac[axis] & {FRAC_BITS{s0_frac[axis][index]}}) >> (index + 1)) << (2 * index + 2));
+      end
+    end
 
     always_comb begin
       case (offset[axis])
@@ -144,7 +173,28 @@ module gse_lane
   logic [ADDR_BITS-1:0]        s1_addr;
   logic                        s1_in_grid;
   logic signed [TERM_BITS-1:0] s1_term_copy [SCALE_PARTS];
-  logic [FRAC_BITS-1:0]        s1_square [3];
+  logic [FRAC_BITS-1:0]        s1_square_copy [2][3];
+  logic [SCALE_DIGITS-1:0]     s1_scale_negate_copy [4];
+  logic [SCALE_DIGITS-1:0]     s1_scale_once_copy   [4];
+  logic [SCALE_DIGITS-1:0]     s1_scale_twice_copy  [4];
+
+  // Scale in radix-4 digits of -2 to +2, the last one taken from the top
+  // bit alone because the scale is unsigned. It is static, so the recoding
+  // stays out of stage 2. Each row of the stage 2 products reads its own copy.
+  logic [SCALE_BITS+2:0]   scale_window;
+  logic [SCALE_DIGITS-1:0] scale_negate;
+  logic [SCALE_DIGITS-1:0] scale_once;
+  logic [SCALE_DIGITS-1:0] scale_twice;
+
+  assign scale_window = {2'b00, s0_scale, 1'b0};
+
+  always_comb begin
+    for (int index = 0; index < SCALE_DIGITS; index++) begin
+      scale_negate[index] = scale_window[2*index+2] & ~(scale_window[2*index+1] & scale_window[2*index]);
+      scale_once[index]   = scale_window[2*index+1] ^ scale_window[2*index];
+      scale_twice[index]  = (scale_window[2*index +: 3] == 3'b100) | (scale_window[2*index +: 3] == 3'b011);
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -164,8 +214,15 @@ module gse_lane
     for (int part = 0; part < SCALE_PARTS; part++) begin
       s1_term_copy[part] <= term[0] + term[1] + term[2];
     end
-    for (int axis = 0; axis < 3; axis++) begin
-      s1_square[axis] <= square[axis][2*FRAC_BITS-1:FRAC_BITS];
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        s1_square_copy[copy][axis] <= square[axis][2*FRAC_BITS-1:FRAC_BITS];
+      end
+    end
+    for (int row = 0; row < 4; row++) begin
+      s1_scale_negate_copy[row] <= scale_negate;
+      s1_scale_once_copy[row]   <= scale_once;
+      s1_scale_twice_copy[row]  <= scale_twice;
     end
   end
 
@@ -178,12 +235,12 @@ module gse_lane
   logic                            masked;
 
   assign r2_terms[0] = s1_term_copy[0];
-  assign r2_terms[1] = $signed({5'b0, s1_square[0]});
-  assign r2_terms[2] = $signed({5'b0, s1_square[1]});
-  assign r2_terms[3] = $signed({5'b0, s1_square[2]});
+  assign r2_terms[1] = $signed({5'b0, s1_square_copy[0][0]});
+  assign r2_terms[2] = $signed({5'b0, s1_square_copy[0][1]});
+  assign r2_terms[3] = $signed({5'b0, s1_square_copy[0][2]});
 
   assign r2     = R2_BITS'(r2_terms[0] + r2_terms[1] + r2_terms[2] + r2_terms[3]);
-  assign masked = ~s1_in_grid | (r2 >= R2_BITS'(cfg_cutoff));
+  assign masked = ~s1_in_grid | (r2 >= R2_BITS'(s0_cutoff));
 
   logic                            s2_valid;
   logic                            s2_first;
@@ -192,7 +249,7 @@ module gse_lane
   logic [1:0]                      s2_offset [3];
   logic [ADDR_BITS-1:0]            s2_addr;
   logic                            s2_masked;
-  logic [R2_BITS+PART_BITS-1:0]    s2_scaled [SCALE_PARTS];
+  logic signed [SCALED_BITS-1:0]   s2_scaled [SCALE_PARTS];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -202,21 +259,37 @@ module gse_lane
     end
   end
 
-  // Scale split into four digits, added up in stage 3. Each digit takes
-  // the four terms of r2 as rows of one sum, so r2 is never carried out
-  // ahead of the products. Every digit reads its own copy of the term,
-  // because one register across all four was late in the placed lane.
-  logic signed [TERM_BITS-1:0]  part_terms  [SCALE_PARTS][4];
-  logic [R2_BITS+PART_BITS-1:0] scaled_part [SCALE_PARTS];
+  // Scale split into four parts of two radix-4 digits, whose products are
+  // added in stage 3. Each part takes the four terms of r2 as rows of one
+  // sum, so r2 is never carried out ahead of the products. Every part reads
+  // its own copy of the term and every two parts a copy of the squares,
+  // because single registers were late across the placed lane. A negated
+  // row is its complement plus a one at its lowest bit.
+  logic signed [TERM_BITS-1:0] part_terms      [SCALE_PARTS][4];
+  logic [SCALED_BITS-1:0]      scale_operand   [SCALE_PARTS][4];
+  logic [SCALED_BITS-1:0]      scale_magnitude [SCALE_PARTS][4][PART_DIGITS+1];
+  logic [SCALED_BITS-1:0]      scaled_part     [SCALE_PARTS];
 
   always_comb begin
     for (int part = 0; part < SCALE_PARTS; part++) begin
-      part_terms[part]    = r2_terms;
       part_terms[part][0] = s1_term_copy[part];
-      scaled_part[part]   = '0;
+      for (int axis = 0; axis < 3; axis++) begin
+        part_terms[part][axis + 1] = $signed({5'b0, s1_square_copy[part / 2][axis]});
+      end
+      scaled_part[part] = '0;
       for (int row = 0; row < 4; row++) begin
-        scaled_part[part] = scaled_part[part]
-                          + (R2_BITS+PART_BITS)'(part_terms[part][row] * $signed({1'b0, cfg_scale[part*PART_BITS +: PART_BITS]}));
+        scale_operand[part][row] = SCALED_BITS'(part_terms[part][row]);
+        for (int index = 0; index < PART_DIGITS + 1; index++) begin
+          scale_magnitude[part][row][index] = '0;
+          // The top part also takes the last digit, one place above its own
+          if (index < PART_DIGITS || part == SCALE_PARTS - 1) begin
+            scale_magnitude[part][row][index] = ({SCALED_BITS{s1_scale_once_copy[row][part*PART_DIGITS+index]}} & scale_operand[part][row])
+                                              | ({SCALED_BITS{s1_scale_twice_copy[row][part*PART_DIGITS+index]}} & (scale_operand[part][row] << 1));
+            scaled_part[part] = scaled_part[part]
+                              + (({SCALED_BITS{s1_scale_negate_copy[row][part*PART_DIGITS+index]}} ^ scale_magnitude[part][row][index]) << (2 * index))
+                              + (SCALED_BITS'(s1_scale_negate_copy[row][part*PART_DIGITS+index]) << (2 * index));
+          end
+        end
       end
     end
   end
@@ -318,13 +391,15 @@ module gse_lane
   logic                      s4_first;
   logic                      s4_last;
   logic [PHASE_BITS-1:0]     s4_phase;
-  logic signed [2:0]         s4_offset_high [3];
   logic [ADDR_BITS-1:0]      s4_addr;
   logic                      s4_masked;
   logic [WEIGHT_BITS-1:0]    s4_weight;
   logic [WEIGHT_BITS-1:0]    s4_weight_copy [3];
-  logic [FRAC_BITS-1:0]      s4_offset_low  [3];
-  logic                      s4_frac_nonzero [3];
+  logic [OFFSET_DIGITS-1:0]  s4_offset_negate [3];
+  logic [OFFSET_DIGITS-1:0]  s4_offset_once   [3];
+  logic [OFFSET_DIGITS-1:0]  s4_offset_twice  [3];
+  logic                      s4_offset_sign   [3];
+  logic                      s4_frac_nonzero  [3];
   logic signed [CHARGE_BITS-1:0] s4_charge;
 
   always_ff @(posedge lane_clk) begin
@@ -348,28 +423,54 @@ module gse_lane
   end
 
   // d = (k - 1) * 65536 - f has the low half -f and the high part
-  // k - 1, less one where f is not zero. The copy holds a particle only
-  // until the next start, so the low half and the charge are taken when
-  // the particle's first point reaches this stage.
-  logic frac_nonzero [3];
+  // k - 1, less one where f is not zero. It is held as radix-4 digits of
+  // -2 to +2, so that stage 5 starts at the row selects. The low half is
+  // the particle's, and the copy holds a particle only until the next
+  // start, so its digits, its top bit and the charge are taken when the
+  // particle's first point reaches this stage. The top two digits take the
+  // high part and follow every point.
+  logic [FRAC_BITS-1:0]     offset_low   [3];
+  logic [FRAC_BITS:0]       low_window   [3];
+  logic [LOW_DIGITS-1:0]    low_negate   [3];
+  logic [LOW_DIGITS-1:0]    low_once     [3];
+  logic [LOW_DIGITS-1:0]    low_twice    [3];
+  logic                     frac_nonzero [3];
+  logic                     offset_sign  [3];
+  logic signed [2:0]        offset_high  [3];
+  logic [4:0]               high_window  [3];
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
+      offset_low[axis] = -s0_frac[axis];
+      low_window[axis] = {offset_low[axis], 1'b0};
+      for (int index = 0; index < LOW_DIGITS; index++) begin
+        low_negate[axis][index] = low_window[axis][2*index+2] & ~(low_window[axis][2*index+1] & low_window[axis][2*index]);
+        low_once[axis][index]   = low_window[axis][2*index+1] ^ low_window[axis][2*index];
+        low_twice[axis][index]  = (low_window[axis][2*index +: 3] == 3'b100) | (low_window[axis][2*index +: 3] == 3'b011);
+      end
+
       frac_nonzero[axis] = s3_first ? (s0_frac[axis] != '0) : s4_frac_nonzero[axis];
+      offset_sign[axis]  = s3_first ? offset_low[axis][FRAC_BITS-1] : s4_offset_sign[axis];
+      offset_high[axis]  = $signed({1'b0, s3_offset[axis]}) - 3'sd1 - $signed({2'b0, frac_nonzero[axis]});
+      high_window[axis]  = {offset_high[axis][2], offset_high[axis], offset_sign[axis]};
     end
   end
 
   always_ff @(posedge lane_clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      s4_offset_high[axis] <= $signed({1'b0, s3_offset[axis]}) - 3'sd1 - $signed({2'b0, frac_nonzero[axis]});
+      for (int index = LOW_DIGITS; index < OFFSET_DIGITS; index++) begin
+        s4_offset_negate[axis][index] <= high_window[axis][2*(index-LOW_DIGITS)+2] & ~(high_window[axis][2*(index-LOW_DIGITS)+1] & high_window[axis][2*(index-LOW_DIGITS)]);
+        s4_offset_once[axis][index]   <= high_window[axis][2*(index-LOW_DIGITS)+1] ^ high_window[axis][2*(index-LOW_DIGITS)];
+        s4_offset_twice[axis][index]  <= (high_window[axis][2*(index-LOW_DIGITS) +: 3] == 3'b100) | (high_window[axis][2*(index-LOW_DIGITS) +: 3] == 3'b011);
+      end
     end
-  end
-
-  always_ff @(posedge lane_clk) begin
     if (s3_valid & s3_first) begin
       for (int axis = 0; axis < 3; axis++) begin
-        s4_offset_low[axis]   <= -s0_frac[axis];
-        s4_frac_nonzero[axis] <= (s0_frac[axis] != '0);
+        s4_offset_negate[axis][LOW_DIGITS-1:0] <= low_negate[axis];
+        s4_offset_once[axis][LOW_DIGITS-1:0]   <= low_once[axis];
+        s4_offset_twice[axis][LOW_DIGITS-1:0]  <= low_twice[axis];
+        s4_offset_sign[axis]                   <= offset_low[axis][FRAC_BITS-1];
+        s4_frac_nonzero[axis]                  <= (s0_frac[axis] != '0);
       end
       s4_charge <= cfg_interp ? '0 : s0_charge;
     end
@@ -379,12 +480,21 @@ module gse_lane
   // Stage 5  moments d * w
   // --------------------------------------------------------------------------
 
-  logic signed [OFFSET_BITS-1:0]   offset_full [3];
-  logic signed [OFFSET_BITS+16:0]  moment_full [3];
+  // A negated row is its complement plus a one at its lowest bit
+  logic [PRODUCT_BITS-1:0] moment_row  [3][OFFSET_DIGITS];
+  logic [PRODUCT_BITS-1:0] moment_full [3];
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_moment
-    assign offset_full[axis] = {s4_offset_high[axis], s4_offset_low[axis]};
-    assign moment_full[axis] = offset_full[axis] * $signed({1'b0, s4_weight_copy[axis]});
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      moment_full[axis] = '0;
+      for (int index = 0; index < OFFSET_DIGITS; index++) begin
+        moment_row[axis][index] = ({PRODUCT_BITS{s4_offset_once[axis][index]}} & PRODUCT_BITS'(s4_weight_copy[axis]))
+                                | ({PRODUCT_BITS{s4_offset_twice[axis][index]}} & (PRODUCT_BITS'(s4_weight_copy[axis]) << 1));
+        moment_full[axis] = moment_full[axis]
+                          + (({PRODUCT_BITS{s4_offset_negate[axis][index]}} ^ moment_row[axis][index]) << (2 * index))
+                          + (PRODUCT_BITS'(s4_offset_negate[axis][index]) << (2 * index));
+      end
+    end
   end
 
   logic                          s5_valid;
@@ -395,7 +505,9 @@ module gse_lane
   logic                          s5_masked;
   logic [WEIGHT_BITS-1:0]        s5_weight_copy [2];
   logic signed [MOMENT_BITS-1:0] s5_moment_copy [3][DIGITS];
-  logic [VALUE_BITS-1:0]         s5_factor_copy [4];
+  logic [RADIX4_DIGITS-1:0]      s5_negate_copy [4];
+  logic [RADIX4_DIGITS-1:0]      s5_once_copy   [4];
+  logic [RADIX4_DIGITS-1:0]      s5_twice_copy  [4];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -413,21 +525,41 @@ module gse_lane
     s5_masked <= s4_masked;
   end
 
-  // Stage 6 has sixteen digit products. Every product reads its own copy
-  // of the moment and of the factor, and every two weight products share
-  // a weight copy, because single registers were late across the placed
-  // lane. The charge copy is zero in interpolate mode and the banks return
-  // zero in spread mode, so an OR selects the factor.
+  // The factor is recoded here into radix-4 digits of -2 to +2 (negate,
+  // once, twice), so that stage 6 starts at the row selects. The charge
+  // copy is zero in interpolate mode and the banks return zero in spread
+  // mode, so an OR selects the factor. Every product reads its own copy of
+  // the digits and of the moment, and every two weight products share a
+  // weight copy, because single registers were late across the placed lane.
+  logic [VALUE_BITS-1:0]    factor;
+  logic [VALUE_BITS:0]      factor_window;
+  logic [RADIX4_DIGITS-1:0] negate;
+  logic [RADIX4_DIGITS-1:0] once;
+  logic [RADIX4_DIGITS-1:0] twice;
+
+  assign factor        = potential | VALUE_BITS'(s4_charge);
+  assign factor_window = {factor, 1'b0};
+
+  always_comb begin
+    for (int index = 0; index < RADIX4_DIGITS; index++) begin
+      negate[index] = factor_window[2*index+2] & ~(factor_window[2*index+1] & factor_window[2*index]);
+      once[index]   = factor_window[2*index+1] ^ factor_window[2*index];
+      twice[index]  = (factor_window[2*index +: 3] == 3'b100) | (factor_window[2*index +: 3] == 3'b011);
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
     for (int copy = 0; copy < 2; copy++) begin
       s5_weight_copy[copy] <= s4_weight;
     end
     for (int product = 0; product < 4; product++) begin
-      s5_factor_copy[product] <= potential | VALUE_BITS'(s4_charge);
+      s5_negate_copy[product] <= negate;
+      s5_once_copy[product]   <= once;
+      s5_twice_copy[product]  <= twice;
     end
     for (int axis = 0; axis < 3; axis++) begin
       for (int index = 0; index < DIGITS; index++) begin
-        s5_moment_copy[axis][index] <= MOMENT_BITS'(moment_full[axis] >>> 16);
+        s5_moment_copy[axis][index] <= moment_full[axis][16 +: MOMENT_BITS];
       end
     end
   end
@@ -457,26 +589,50 @@ module gse_lane
   // --------------------------------------------------------------------------
 
   // One multiplier set serves w * q in spread and w * phi in interpolate.
-  // The factor is cut into byte digits whose products are summed in
-  // stage 7. Product 0 is the energy, products 1 to 3 the gradient.
-  logic signed [DIGIT_BITS:0] digit [4][DIGITS];
+  // Each byte of the factor is four radix-4 digits, a signed value of
+  // -170 to 170, and its product is four selected rows. The byte products
+  // are summed in stage 7. Product 0 is the energy, products 1 to 3 the
+  // gradient.
+  localparam int WEIGHT_WIDE = WEIGHT_BITS + DIGIT_BITS + 1;
+  localparam int MOMENT_WIDE = MOMENT_BITS + DIGIT_BITS + 1;
 
-  for (genvar product = 0; product < 4; product++) begin : g_product
-    for (genvar index = 0; index < DIGITS; index++) begin : g_digit
-      if (index == DIGITS - 1) begin : g_top
-        assign digit[product][index] = $signed({s5_factor_copy[product][VALUE_BITS-1],
-                                                s5_factor_copy[product][index*DIGIT_BITS +: DIGIT_BITS]});
-      end else begin : g_lower
-        assign digit[product][index] = $signed({1'b0, s5_factor_copy[product][index*DIGIT_BITS +: DIGIT_BITS]});
+  logic [MOMENT_WIDE-1:0] operand     [4][DIGITS];
+  logic [MOMENT_WIDE-1:0] magnitude   [4][RADIX4_DIGITS];
+  logic [MOMENT_WIDE-1:0] digit_rows  [4][DIGITS];
+  logic [MOMENT_WIDE-1:0] digit_signs [4][DIGITS];
+
+  always_comb begin
+    for (int index = 0; index < DIGITS; index++) begin
+      operand[0][index] = MOMENT_WIDE'(s5_weight_copy[index / 2]);
+      for (int axis = 0; axis < 3; axis++) begin
+        operand[axis + 1][index] = MOMENT_WIDE'(s5_moment_copy[axis][index]);
       end
     end
   end
 
-  logic                                  s6_valid;
-  logic                                  s6_first;
-  logic                                  s6_last;
-  logic signed [WEIGHT_BITS+DIGIT_BITS:0] s6_weight_digit [DIGITS];
-  logic signed [MOMENT_BITS+DIGIT_BITS:0] s6_moment_digit [3][DIGITS];
+  // A negated row is its complement here and a one at its lowest bit in
+  // the sign row, so the tree adds both in one carry network
+  always_comb begin
+    for (int product = 0; product < 4; product++) begin
+      for (int index = 0; index < DIGITS; index++) begin
+        digit_rows[product][index]  = '0;
+        digit_signs[product][index] = '0;
+        for (int row = 0; row < ROWS; row++) begin
+          magnitude[product][index*ROWS+row] = ({MOMENT_WIDE{s5_once_copy[product][index*ROWS+row]}} & operand[product][index])
+                                             | ({MOMENT_WIDE{s5_twice_copy[product][index*ROWS+row]}} & (operand[product][index] << 1));
+          digit_rows[product][index]         = digit_rows[product][index]
+                                             + (({MOMENT_WIDE{s5_negate_copy[product][index*ROWS+row]}} ^ magnitude[product][index*ROWS+row]) << (2 * row));
+          digit_signs[product][index][2*row] = s5_negate_copy[product][index*ROWS+row];
+        end
+      end
+    end
+  end
+
+  logic                          s6_valid;
+  logic                          s6_first;
+  logic                          s6_last;
+  logic signed [WEIGHT_WIDE-1:0] s6_weight_digit [DIGITS];
+  logic signed [MOMENT_WIDE-1:0] s6_moment_digit [3][DIGITS];
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -490,9 +646,9 @@ module gse_lane
     s6_first <= s5_first;
     s6_last  <= s5_last;
     for (int index = 0; index < DIGITS; index++) begin
-      s6_weight_digit[index] <= $signed({1'b0, s5_weight_copy[index / 2]}) * digit[0][index];
+      s6_weight_digit[index] <= WEIGHT_WIDE'(digit_rows[0][index] + digit_signs[0][index]);
       for (int axis = 0; axis < 3; axis++) begin
-        s6_moment_digit[axis][index] <= s5_moment_copy[axis][index] * digit[axis + 1][index];
+        s6_moment_digit[axis][index] <= digit_rows[axis + 1][index] + digit_signs[axis + 1][index];
       end
     end
   end

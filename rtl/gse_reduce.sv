@@ -91,21 +91,32 @@ module gse_reduce
   // Lane sums of one particle
   // --------------------------------------------------------------------------
 
+  // Each lane's four sums are loaded into a shift line in record order
+  // (energy, x, y and z gradient) and move up one place per cycle, so the
+  // channel adder always reads the head and needs no select. The lanes run
+  // in step, so each line loads on its own lane's valid, which keeps the
+  // load select off the wide AND of all lanes.
   logic signed [CHARGE_BITS-1:0] particle_charge;
   logic [TAG_BITS-1:0]           particle_tag;
-  logic signed [SUM_E_BITS-1:0]  held_e [LANES];
-  logic signed [SUM_G_BITS-1:0]  held_x [LANES];
-  logic signed [SUM_G_BITS-1:0]  held_y [LANES];
-  logic signed [SUM_G_BITS-1:0]  held_z [LANES];
+  logic signed [SUM_G_BITS-1:0]  held [LANES][CHANNELS];
 
   always_ff @(posedge reduce_clk) begin
     if (lanes_done) begin
       {particle_charge, particle_tag} <= queue[read_slot];
-      for (int lane = 0; lane < LANES; lane++) begin
-        held_e[lane] <= sum_e[lane];
-        held_x[lane] <= sum_x[lane];
-        held_y[lane] <= sum_y[lane];
-        held_z[lane] <= sum_z[lane];
+    end
+  end
+
+  always_ff @(posedge reduce_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sum_valid[lane]) begin
+        held[lane][0] <= SUM_G_BITS'($signed(sum_e[lane]));
+        held[lane][1] <= sum_x[lane];
+        held[lane][2] <= sum_y[lane];
+        held[lane][3] <= sum_z[lane];
+      end else begin
+        for (int index = 0; index < CHANNELS - 1; index++) begin
+          held[lane][index] <= held[lane][index + 1];
+        end
       end
     end
   end
@@ -114,7 +125,6 @@ module gse_reduce
   // Channel sums, one channel per cycle
   // --------------------------------------------------------------------------
 
-  // Channels run in record order: energy, x, y and z gradient.
   logic                         channel_active;
   logic [1:0]                   channel;
   logic signed [SUM_G_BITS-1:0] channel_sum;
@@ -135,18 +145,17 @@ module gse_reduce
   always_comb begin
     channel_sum = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      case (channel)
-        2'd0    : channel_sum = channel_sum + SUM_G_BITS'(held_e[lane]);
-        2'd1    : channel_sum = channel_sum + held_x[lane];
-        2'd2    : channel_sum = channel_sum + held_y[lane];
-        default : channel_sum = channel_sum + held_z[lane];
-      endcase
+      channel_sum = channel_sum + held[lane][0];
     end
   end
 
+  // One copy of the total per charge part, because a single register
+  // driving both products was late in the placed block
+  localparam int CHARGE_PARTS = 2;
+
   logic                         total_valid;
   logic                         total_last;
-  logic signed [SUM_G_BITS-1:0] total;
+  logic signed [SUM_G_BITS-1:0] total_copy [CHARGE_PARTS];
 
   always_ff @(posedge reduce_clk) begin
     if (rst) begin
@@ -158,7 +167,9 @@ module gse_reduce
 
   always_ff @(posedge reduce_clk) begin
     total_last <= (channel == 2'(CHANNELS - 1));
-    total      <= channel_sum;
+    for (int part = 0; part < CHARGE_PARTS; part++) begin
+      total_copy[part] <= channel_sum;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -170,8 +181,8 @@ module gse_reduce
   logic signed [SUM_G_BITS+LOW_BITS:0]   product_low_full;
   logic signed [PRODUCT_BITS-1:0]        product_high_full;
 
-  assign product_low_full  = total * $signed({1'b0, particle_charge[LOW_BITS-1:0]});
-  assign product_high_full = total * $signed(particle_charge[CHARGE_BITS-1:LOW_BITS]);
+  assign product_low_full  = total_copy[0] * $signed({1'b0, particle_charge[LOW_BITS-1:0]});
+  assign product_high_full = total_copy[1] * $signed(particle_charge[CHARGE_BITS-1:LOW_BITS]);
 
   logic                            product_valid;
   logic                            product_last;
