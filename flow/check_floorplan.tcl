@@ -87,14 +87,15 @@ result 1 utilization [format "%.2f%% after placement, taps included" \
 # Macros
 # ----------------------------------------------------------------------------
 
-set slice_width [expr {[$core dx] / double($lanes)}]
+set slice_width  [expr {[$core dx] / double($lanes)}]
+set column_width [expr {[$core dx] / double($banks / 2)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
     lappend macros $inst
   }
 }
-result [expr {[llength $macros] == 2 * $lanes}] macro_count "[llength $macros] $macro_master"
+result [expr {[llength $macros] == $banks}] macro_count "[llength $macros] $macro_master"
 
 set macro_faults {}
 foreach inst $macros {
@@ -105,8 +106,10 @@ foreach inst $macros {
     continue
   }
   set slice_x0 [expr {[$core xMin] + $slice * $slice_width}]
-  set slice_mid [expr {$slice_x0 + $slice_width / 2}]
-  set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $slice_mid}]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set column [expr {int(($centre - [$core xMin]) / $column_width)}]
+  set column_mid [expr {[$core xMin] + ($column + 0.5) * $column_width}]
+  set west [expr {$centre < $column_mid}]
   set orient [$inst getOrient]
   if {$west && $orient ne "MY" || !$west && $orient ne "R0"} {
     lappend macro_faults "$name: $orient on the [expr {$west ? "west" : "east"}] side"
@@ -122,7 +125,7 @@ foreach inst $macros {
   }
 }
 result [expr {[llength $macro_faults] == 0}] macro_orientation \
-  [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "banks 2k MY west, 2k+1 R0 east, flush north"}]
+  [expr {[llength $macro_faults] ? [join $macro_faults "; "] : "banks 2c MY west, 2c+1 R0 east in each column, flush north"}]
 
 # Keep-outs: no standard cell within the halo of a macro
 set halo [expr {round($macro_halo * $dbu)}]

@@ -44,16 +44,18 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-if {[llength $macros] != 2 * $lanes} {
-  error "expected [expr {2 * $lanes}] $macro_master macros, found [llength $macros]"
+if {[llength $macros] != $banks} {
+  error "expected $banks $macro_master macros, found [llength $macros]"
 }
 
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set row_count   [expr {$row_group * round(sqrt($core_area / $aspect_ratio) / ($row_height * $row_group))}]
 set core_height [expr {$row_count * $row_height}]
-set slice_sites [expr {round($core_area / $core_height / $lanes / $site_width)}]
-set slice_width [expr {$slice_sites * $site_width}]
-set core_width  [expr {$lanes * $slice_width}]
+set columns      [expr {$banks / 2}]
+set column_sites [expr {round($core_area / $core_height / $columns / $site_width)}]
+set column_width [expr {$column_sites * $site_width}]
+set core_width   [expr {$columns * $column_width}]
+set slice_width  [expr {$core_width / $lanes}]
 
 set core_lx $core_margin
 set core_ly $core_margin
@@ -77,36 +79,50 @@ source $platform/openRoad/make_tracks.tcl
 # Macros
 # ----------------------------------------------------------------------------
 
-# Slice k holds banks 2k (west, mirrored) and 2k+1 (east), so that both pin
-# edges face the slice middle and neighbouring slices meet back to back.
-set slices [dict create]
+# The core is cut into one column for each pair of banks. Bank 2c sits at the
+# west side of column c, mirrored, and bank 2c+1 at its east side, so both pin
+# edges face the column middle and neighbouring columns meet back to back.
+# Slice k owns the banks k * (banks / lanes) onward, and so the columns that
+# hold them.
+set ordered {}
 foreach inst $macros {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp $slice_pattern $name -> slice]} {
+  if {![regexp $slice_pattern $name -> slice] || ![regexp {g_bank\[(\d+)\]} $name -> part]} {
     error "macro $name is outside every slice"
   }
-  dict lappend slices $slice $inst
+  lappend ordered [list [expr {$slice * $banks / $lanes + $part}] [$inst getName]]
 }
+set ordered [lsort -integer -index 0 $ordered]
 
 set macro_master_db [$db findMaster $macro_master]
 set macro_width     [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height    [expr {[$macro_master_db getHeight] / double($dbu)}]
 set macro_y         [expr {$core_uy - $macro_height}]
 
-for {set slice 0} {$slice < $lanes} {incr slice} {
-  set banks {}
-  foreach inst [dict get $slices $slice] {
-    lappend banks [list [$inst getName] $inst]
-  }
-  set banks [lsort -dictionary -index 0 $banks]
-  set slice_x0 [expr {$core_lx + $slice * $slice_width}]
-  set slice_x1 [expr {$slice_x0 + $slice_width}]
+# Each macro's pin column sits midway between two M5 tracks. With a track
+# right over the pins, the router drops its vias onto them and meets the
+# macro's own supply stripes 48 nm inside the edge.
+set pin_geometry [lindex [[lindex [[$macro_master_db findMTerm [lindex $sram_clock_pins 0]] getMPins] 0] getGeometry] 0]
+set pin_inset    [expr {([$pin_geometry xMin] + [$pin_geometry xMax]) / 2}]
+set m5_tracks    [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set m5_pitch     [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set m5_middle    [expr {[lindex $m5_tracks 0] + $m5_pitch / 2}]
 
-  set west_x [expr {$slice == 0 ? $slice_x0 : $slice_x0 + $macro_halo}]
-  set east_x [expr {$slice == $lanes - 1 ? $slice_x1 - $macro_width : $slice_x1 - $macro_halo - $macro_width}]
+for {set column 0} {$column < $columns} {incr column} {
+  set column_x0 [expr {$core_lx + $column * $column_width}]
+  set column_x1 [expr {$column_x0 + $column_width}]
 
-  place_macro -macro_name [lindex $banks 0 0] -location [list $west_x $macro_y] -orientation MY -exact
-  place_macro -macro_name [lindex $banks 1 0] -location [list $east_x $macro_y] -orientation R0 -exact
+  set west_x [expr {$column == 0 ? $column_x0 : $column_x0 + $macro_halo}]
+  set east_x [expr {$column == $columns - 1 ? $column_x1 - $macro_width : $column_x1 - $macro_halo - $macro_width}]
+
+  # Both move toward the column middle, by less than one track
+  set west_pin [expr {round(($west_x + $macro_width) * $dbu) - $pin_inset}]
+  set east_pin [expr {round($east_x * $dbu) + $pin_inset}]
+  set west_x [expr {$west_x + (($m5_middle - $west_pin) % $m5_pitch) / double($dbu)}]
+  set east_x [expr {$east_x - (($east_pin - $m5_middle) % $m5_pitch) / double($dbu)}]
+
+  place_macro -macro_name [lindex $ordered [expr {2 * $column}] 1] -location [list $west_x $macro_y] -orientation MY -exact
+  place_macro -macro_name [lindex $ordered [expr {2 * $column + 1}] 1] -location [list $east_x $macro_y] -orientation R0 -exact
 }
 
 # ----------------------------------------------------------------------------

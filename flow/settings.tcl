@@ -44,7 +44,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 
 set utilization     0.53
 set aspect_ratio    2.5
-set lanes           4
+set banks           8
+
+# The lane count is the RTL's, so the floorplan follows a change of it
+set package_file [open rtl/gse_pkg.sv]
+set package_text [read $package_file]
+close $package_file
+if {![regexp {localparam int LANES\s+= (\d+);} $package_text -> lanes]} {
+  error "rtl/gse_pkg.sv sets no LANES"
+}
 set site            asap7sc7p5t
 set row_height      0.270
 set site_width      0.054
@@ -151,10 +159,15 @@ set clock_cluster_span 30
 set clock_max_skew     30
 
 # SRAM clock pins leave the tree while it is built and join a branch of the
-# register tree that reaches them about this much (ps) ahead of their bank.
+# register tree that reaches them this much (ps) ahead of their bank flops at
+# FF, where the macro's hold binds. Buffers of about one step each make up
+# the delay.
 set sram_clock_pins    {rclk wclk}
 set sram_clock_lead    20
-set sram_branch_reach  30.0
+set sram_clock_driver  BUFx12f_ASAP7_75t_L
+set sram_clock_buffer  BUFx2_ASAP7_75t_R
+set sram_buffer_step   8
+set sram_buffer_limit  16
 
 # Options of the installed tree builder, from the tool hooks
 set cts_tool_args      {}
@@ -167,23 +180,56 @@ set setup_margin    0
 set hold_margin     5
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Capacity kept back on each layer. M2 gives room for the pin access of the
+# M1 cell pins, which all land on it, and M3 for the vias stacked up from it.
+# The upper layers keep a little for the clock's wider rules, and the grid's
+# own straps are already taken out of their capacity.
+set route_adjustments {
+  M2 0.50
+  M3 0.30
+  M4 0.20
+  M5 0.20
+  M6 0.20
+  M7 0.20
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+set route_bottom_layer M2
+set route_top_layer    M7
+set rc_rules           $platform/rcx_patterns.rules
+
+# Decap and filler in each threshold voltage, since a gap takes the implant
+# of the cells beside it
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Shared steps
 # ----------------------------------------------------------------------------
 
-# SS alone, or SS and FF as the corners slow and fast
+# SS or FF alone, or both as the corners slow and fast
 proc read_libraries {{corners slow}} {
-  if {$corners eq "slow"} {
-    foreach lib $::slow_libs {
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
       read_liberty $lib
     }
     return
   }
-  define_corners slow fast
-  foreach lib $::slow_libs {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::fast_libs {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

@@ -5,7 +5,7 @@
 package gse_pkg;
 
   // Lanes and banks
-  localparam int LANES           = 4;
+  localparam int LANES           = 2;
   localparam int BANKS           = 8;
   localparam int BANKS_PER_SLICE = BANKS / LANES;
   localparam int POINT_CYCLES    = 64 / LANES;
