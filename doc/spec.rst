@@ -33,7 +33,7 @@ grid ports load potentials and unload charges, eight points per beat.
 
 ``LANES`` is a parameter of ``gse_pkg``. Only 2, 4 and 8 are legal, because
 64/``LANES`` must be a whole number of cycles and each lane must serve the
-same number of banks. The block is built with ``LANES`` = 4 (section 9), and
+same number of banks. The block is built with ``LANES`` = 2 (section 9), and
 the figures in this document are for that value.
 
 2 Number formats
@@ -227,16 +227,19 @@ The following table gives the interpolate latency, counted from the clock
 edge at which the particle is accepted to the first edge at which its
 result is valid, without backpressure.
 
-.. table:: Interpolate latency at four lanes
+.. table:: Interpolate latency at two lanes
 
    ==========================================  ========
    Part                                        Cycles
    ==========================================  ========
    before the first point issues (a)           2
-   point issue, 64/LANES                       16
-   after the last point issues (b)             15
-   total, required at most 24 + 64/LANES = 40  33
+   point issue, 64/LANES                       32
+   after the last point issues (b)             16
+   total, required at most 24 + 64/LANES = 56  50
    ==========================================  ========
+
+The total is the value that the testbench measures for every particle, and
+it does not depend on the data. Section 6 gives the stages behind a and b.
 
 The sustained throughput is one particle each 64/``LANES`` cycles in either
 mode, while the result port takes every result.
@@ -277,3 +280,132 @@ The block has two modes. In ``func`` both clocks run at their rated
 frequency and ``scan_en`` is low. In ``shift`` both clock ports run at
 100 MHz and ``scan_en`` is high. Every flop except the reset synchronizers is
 a mux-scan flop. Scan chains do not cross clock domains.
+
+6 Pipeline
+==========
+
+6.1 Particle path
+-----------------
+
+The particle register takes the record at the accepting edge. In the next
+cycle the local position, the stencil base and the fractions are formed and
+registered, and the start pulse goes to every slice and to the reduction
+unit. Each lane loads its own copy of the particle fields, the scale and
+the cutoff at the start pulse (stage 0), so the wires from the port strip to
+the slices carry no logic. The sequencer of each slice issues one point per
+cycle from the cycle after the start pulse, sub-cube by sub-cube, and in
+phase p its lane serves bank k * (8 / ``LANES``) + p.
+
+6.2 Lane stages
+---------------
+
+A lane stage is a register-to-register path that starts and ends inside the
+lane. The stages are cut by slow-corner estimates, so that every stage's
+worst path lies between 700 and about 880 ps after placement. The following
+table lists them.
+
+.. table:: Lane stages
+
+   =====  ==============================================================
+   Stage  Work
+   =====  ==============================================================
+   0      copy of the particle fields, scale and cutoff
+   1      offsets, fraction squares, word address, in-grid test, scale
+          recoded into radix-4 digits, interpolate read request
+   2      squared distance, cutoff compare, scale products in four parts
+   3      sum of the scale parts, segment and fraction, table look-up
+   4      weight, rounded and saturated, offsets recoded into digits
+   5      moments d * w, potential registered, factor recoded into
+          digits, spread read request
+   6      products of the weight and the moments with the potential or
+          the charge, as byte products
+   7      sums of the byte products, the spread addend to the bank
+   8      accumulation of the energy and gradient sums over the particle
+   =====  ==============================================================
+
+6.3 Banks
+---------
+
+Each bank registers its read data before the accumulate loop. The loop is
+the sum register, a one-hot select among the three writes still in flight
+and the read register, and the 32-bit adder back into the sum register, all
+beside the macro. The select flags are registered a cycle ahead, so the loop
+holds only the select and the add. A write that lands at the edge that
+samples a read of the same word returns an unknown word from the macro, and
+the oldest forwarding source covers exactly that case. In interpolate mode
+the potential is registered in the bank and again in the lane.
+
+6.4 Reduction and result
+------------------------
+
+The lanes deliver their four sums once per particle at a fixed offset from
+its start. The reduction unit holds them in a shift line for each lane, adds
+the lanes one channel per cycle, multiplies by the charge in two parts,
+shifts, saturates and writes the result FIFO. The particle's charge and tag
+wait in a two-entry queue. The result FIFO has four entries, and a particle
+is accepted in interpolate mode only while the FIFO entries and the results
+in flight leave one free.
+
+7 Floorplan
+===========
+
+The core is a 5:2 rectangle whose area is the cell area with scan flops and
+the macros' area over the starting utilization of 53%. At two lanes the
+first synthesis with scan flops gives 8,323 um2 of cells and the eight
+macros 2,247 um2, so the core is 19,952 um2 (225.3 x 88.6 um, 2.54 to 1,
+328 rows), with a 2.16 um margin to the die.
+
+The core is cut west to east into four columns, one for each pair of banks.
+Bank 2c sits at the west side of column c, mirrored (MY), and bank 2c + 1 at
+its east side (R0), so both pin edges face the column's middle and
+neighbouring columns meet back to back. The macros are flush with the north
+core edge with a 2 um halo. Slice k owns the columns that hold its banks,
+two at two lanes, and its logic is placed in that part of the core below and
+between its macros. A strip about 15 um tall along the south edge holds the
+port registers, the control, the reduction unit, the result FIFO and the
+grid port, in the order of the pins above them.
+
+The particle, result and grid pins sit on the south edge in the station's
+order from the west (particle in, result out, grid load, grid unload), each
+bus least significant bit first, alternating between M5 and M7. The register
+slave, clocks, resets and scan pins sit on the west edge, alternating
+between M4 and M6. Signals are routed on M2 to M7, clocks on M4 to M7. The
+rails are M1 and M2 followpins, with straps on M5, M6 and M7 and a mesh on
+M8 and M9, where the block's supply pins lie. M5 straps cross each macro to
+reach its M4 supply stripes.
+
+8 Clocks, scan and clock gating
+===============================
+
+Both SRAM clock pins take ``core_clk``. Every flop except the four reset
+synchronizer flops is a mux-scan flop (SDFH), swapped in after the
+floorplan and stitched by placement after global placement into 16 core
+chains and one register-domain chain. ASAP7's SDFH drives only QN, so each
+stage of a chain inverts. Coarse clock gates (``gse_clock_gate``) gate each
+lane, each bank's loop, the grid paths, the reduction unit and the
+configuration and FIFO storage, and synthesis infers the fine gates. Every
+clock gate's test enable is ``scan_en``, and its functional enable includes
+the synchronized reset.
+
+9 Sizing
+========
+
+The lane count was set from the cell counts with scan flops. The first
+synthesis at four lanes gave 60,730 cells. The timing work of sections 6.2
+and 6.3 (a synthesis margin, split multiplies and cloned registers) then
+grew the same RTL (commit 760d156) to 86,667 cells at four lanes. At that point the
+counts at each legal lane count were as in the following table.
+
+.. table:: Synthesized cells by lane count
+
+   =====  ========  ============================  ====================
+   LANES  Cells     Cell area with scan, um2      Cycles per particle
+   =====  ========  ============================  ====================
+   2      49,923    8,323                         32
+   4      86,667    13,952                        16
+   8      154,777   24,547                        8
+   =====  ========  ============================  ====================
+
+Two lanes come nearest the planned 50,000 cells, so ``LANES`` is 2. The
+throughput is then one particle each 32 cycles, which the requirements
+accept.
