@@ -22,24 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gse_tb",
-    "files": ["tb/fakeregfile_128x64.sv", "tb/gse_tb.sv"],
+    "files": [
+      "tb/fakeregfile_128x64.sv",
+      "model/gse_model.sv",
+      "tb/gse_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forwarding",
+      "+test=backpressure",
+      "+test=transfers",
+      "+test=commits",
+      "+test=load_unload",
+      "+test=core_reset",
+      "+test=paused_reset",
+      "+test=reset_edge",
+      "+test=registers",
+      "+test=edges"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gse_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/gse_func.sdc"]},
-  "goal": {"figure": "interp_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/gse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "interp_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -136,6 +136,8 @@ package gse_model_pkg;
 
   class gse_grid_model;
 
+    // A variable bound keeps the stencil loops from being unrolled 64 times
+    int          point_count = 64;
     logic [31:0] charge          [8][128];
     logic [31:0] potential       [8][128];
     bit          charge_known    [8][128];
@@ -198,14 +200,13 @@ package gse_model_pkg;
       longint q;
       longint addend;
       q = record_charge(record);
-      for (int s = 0; s < 8; s++)
-        for (int b = 0; b < 8; b++) begin
-          point = stencil_point(cfg, record, s, b);
-          if (!point.masked) begin
-            addend = (q * point.weight) >>> 8;
-            charge[b][point.addr] = charge[b][point.addr] + addend[31:0];
-          end
+      for (int index = 0; index < point_count; index++) begin
+        point = stencil_point(cfg, record, index / 8, index % 8);
+        if (!point.masked) begin
+          addend = (q * point.weight) >>> 8;
+          charge[point.bank][point.addr] = charge[point.bank][point.addr] + addend[31:0];
         end
+      end
     endfunction
 
     // Interpolate result record
@@ -224,17 +225,16 @@ package gse_model_pkg;
       sum_x = 0;
       sum_y = 0;
       sum_z = 0;
-      for (int s = 0; s < 8; s++)
-        for (int b = 0; b < 8; b++) begin
-          point = stencil_point(cfg, record, s, b);
-          if (!point.masked) begin
-            phi    = longint'(signed'(potential[b][point.addr]));
-            sum_e += (point.weight * phi) >>> 16;
-            sum_x += (((point.dx * point.weight) >>> 16) * phi) >>> 16;
-            sum_y += (((point.dy * point.weight) >>> 16) * phi) >>> 16;
-            sum_z += (((point.dz * point.weight) >>> 16) * phi) >>> 16;
-          end
+      for (int index = 0; index < point_count; index++) begin
+        point = stencil_point(cfg, record, index / 8, index % 8);
+        if (!point.masked) begin
+          phi    = longint'(signed'(potential[point.bank][point.addr]));
+          sum_e += (point.weight * phi) >>> 16;
+          sum_x += (((point.dx * point.weight) >>> 16) * phi) >>> 16;
+          sum_y += (((point.dy * point.weight) >>> 16) * phi) >>> 16;
+          sum_z += (((point.dz * point.weight) >>> 16) * phi) >>> 16;
         end
+      end
 
       result[15:0]    = record[111:96];
       result[47:16]   = 32'(sat32((q * sum_e) >>> 16));
@@ -247,12 +247,11 @@ package gse_model_pkg;
     // Whether every point of the particle that the engine would read is known
     function bit potentials_known(config_t cfg, logic [127:0] record);
       point_t point;
-      for (int s = 0; s < 8; s++)
-        for (int b = 0; b < 8; b++) begin
-          point = stencil_point(cfg, record, s, b);
-          if (!point.masked && !potential_known[b][point.addr])
-            return 0;
-        end
+      for (int index = 0; index < point_count; index++) begin
+        point = stencil_point(cfg, record, index / 8, index % 8);
+        if (!point.masked && !potential_known[point.bank][point.addr])
+          return 0;
+      end
       return 1;
     endfunction
 

@@ -1,0 +1,1974 @@
+// ============================================================================
+// gse_tb.sv  Self-checking top-level testbench of the engine
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module gse_tb;
+
+  import gse_pkg::*;
+  import gse_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period = 1.0;
+  logic core_clk    = 1'b0;
+  logic hclk        = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic hresetn     = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts 0.37 ns late, so its edges never line up with the core clock's
+  initial begin
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic                     particle_valid = 1'b0;
+  logic                     particle_ready;
+  logic [PARTICLE_BITS-1:0] particle_data  = '0;
+  logic                     result_valid;
+  logic                     result_ready   = 1'b0;
+  logic [RESULT_BITS-1:0]   result_data;
+  logic                     grid_load_valid   = 1'b0;
+  logic                     grid_load_ready;
+  logic [BEAT_BITS-1:0]     grid_load_data    = '0;
+  logic                     grid_unload_valid;
+  logic                     grid_unload_ready = 1'b0;
+  logic [BEAT_BITS-1:0]     grid_unload_data;
+  logic                     hsel;
+  logic [7:0]               haddr;
+  logic [1:0]               htrans;
+  logic                     hwrite;
+  logic [2:0]               hsize;
+  logic [31:0]              hwdata;
+  logic                     hready;
+  logic                     hreadyout;
+  logic                     hresp;
+  logic [31:0]              hrdata;
+  logic                     scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]   scan_in = '0;
+  logic [SCAN_CHAINS-1:0]   scan_out;
+
+  // Single slave on the bus
+  assign hready = hreadyout;
+
+  // Bus driven by the master process, or by a run itself around a register reset
+  typedef struct packed {
+    logic        sel;
+    logic [7:0]  addr;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+  } bus_t;
+
+  bit   ahb_manual = 0;
+  bus_t master_bus = '{sel: 1'b0, addr: 8'h0, trans: 2'b00, write: 1'b0, size: 3'd2, wdata: 32'h0};
+  bus_t manual_bus = '{sel: 1'b0, addr: 8'h0, trans: 2'b00, write: 1'b0, size: 3'd2, wdata: 32'h0};
+
+  assign {hsel, haddr, htrans, hwrite, hsize, hwdata} = ahb_manual ? manual_bus : master_bus;
+
+  gse dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .particle_valid    (particle_valid),
+    .particle_ready    (particle_ready),
+    .particle_data     (particle_data),
+    .result_valid      (result_valid),
+    .result_ready      (result_ready),
+    .result_data       (result_data),
+    .grid_load_valid   (grid_load_valid),
+    .grid_load_ready   (grid_load_ready),
+    .grid_load_data    (grid_load_data),
+    .grid_unload_valid (grid_unload_valid),
+    .grid_unload_ready (grid_unload_ready),
+    .grid_unload_data  (grid_unload_data),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hwdata            (hwdata),
+    .hready            (hready),
+    .hreadyout         (hreadyout),
+    .hresp             (hresp),
+    .hrdata            (hrdata),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control and reporting
+  // ==========================================================================
+
+  localparam int MAX_ERRORS     = 10;
+  localparam int WATCHDOG_CYCLE = 400000;
+
+  string       test_name;
+  int          errors = 0;
+  int unsigned cycle  = 0;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Own generator, so a seed gives the same run in every simulator
+  typedef longint unsigned word64_t;
+
+  class random_source;
+    word64_t state = 64'h9E3779B97F4A7C15;
+
+    function void seed(int value);
+      state = state ^ (word64_t'(value) * 64'hD1B54A32D192ED03);
+      void'(next());
+    endfunction
+
+    function word64_t next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function longint range(longint low, longint high);
+      word64_t span;
+      span = word64_t'(high - low + 1);
+      return low + longint'(next() % span);
+    endfunction
+  endclass
+
+  random_source random = new();
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+
+  gse_grid_model grid = new();
+
+  config_t applied_cfg  = CONFIG_DEFAULT;
+  config_t register_cfg = CONFIG_DEFAULT;
+  config_t snapshot_cfg = CONFIG_DEFAULT;
+  bit      snapshot_clear = 0;
+  bit      configured = 0;
+  bit      commit_outstanding = 0;
+  int      commit_cycle = -1000;
+
+  // Commit in flight when the register domain was reset: either outcome is legal
+  bit      commit_ambiguous = 0;
+  config_t ambiguous_cfg = CONFIG_DEFAULT;
+
+  // ==========================================================================
+  // Core side: particle source
+  // ==========================================================================
+
+  logic [PARTICLE_BITS-1:0] particle_queue [$];
+  int          particle_idle_percent = 0;
+  int          particle_offer_cycle = -1000;
+  int          port_open_cycle = -1;
+  int          particles_accepted = 0;
+  int          last_accept_cycle = -1000;
+  int          last_spread_cycle = -1000;
+  int unsigned accept_cycles [$];
+
+  typedef struct {
+    logic [RESULT_BITS-1:0] record;
+    logic [RESULT_BITS-1:0] alternative;
+    bit                     has_alternative;
+    bit                     known;
+    int                     accept_cycle;
+    bit                     seen;
+  } expected_result_t;
+
+  expected_result_t result_queue [$];
+  logic [RESULT_BITS-1:0] last_result;
+  int  results_taken = 0;
+  int  result_stall_percent = 0;
+  int  result_stall_burst = 8;
+  int  result_stall_left = 0;
+  bit  latency_fixed = 0;
+  int  latency_value = -1;
+
+  // Apply a written commit to the model when an operation offered well after it starts
+  localparam int COMMIT_SEEN_CYCLES = 8;
+
+  // ==========================================================================
+  // Core side: grid ports
+  // ==========================================================================
+
+  logic [BEAT_BITS-1:0] load_beats [WORDS];
+  bit  load_active = 0;
+  int  load_taken = 0;
+  int  load_idle_percent = 0;
+  int  load_pause_at = -1;
+  int  load_offer_cycle = -1000;
+  int  load_beat_cycle [WORDS] = '{default: -1000};
+  int  load_done_cycle = -1000;
+
+  logic [BEAT_BITS-1:0] unload_expected [WORDS];
+  bit  unload_active = 0;
+  bit  unload_started = 0;
+  int  unload_taken = 0;
+  int  unload_stall_percent = 0;
+  int  unload_stall_burst = 8;
+  int  unload_stall_left = 0;
+  int  unload_pause_at = -1;
+  int  unload_offer_cycle = -1000;
+  int  unload_first_valid_cycle = -1000;
+  int  unload_done_cycle = -1000;
+  int  unload_skipped = 0;
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+
+  int  core_release_edges = 0;
+  bit  core_reset_applied = 0;
+  int  handshakes_in_reset = 0;
+
+  // An ERROR response is two cycles, the first with hreadyout low
+  logic hresp_last;
+  logic hreadyout_last;
+  int   hresetn_release_edges = 3;
+  bit   hresetn_applied = 0;
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  localparam logic [1:0] IDLE   = 2'b00;
+  localparam logic [1:0] BUSY   = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // Bus master: requests go out in order, and a pipelined one in the previous data phase
+  typedef struct {
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  kind;
+    bit          select;
+    bit          pipelined;
+    bit          checked;
+    int          id;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_request_t address_request;
+  ahb_request_t data_request;
+  bit           address_busy = 0;
+  bit           data_busy = 0;
+  bit           commit_may_be_pending = 0;
+  int           data_waits = 0;
+  int           ahb_requested = 0;
+  int           ahb_completed = 0;
+  logic [31:0]  ahb_rdata  [int];
+  bit           ahb_failed [int];
+
+  // Bus outputs as sampled at the last hclk edge
+  logic         sampled_hready;
+  logic         sampled_hresp;
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+
+  // The procedures are class methods so that Verilator compiles each of them once.
+  // It inlines module tasks at every call, which makes the build minutes long.
+  class bench_runner;
+
+    function void finish_fail();
+      $display("BENCH FAIL test=%s errors=%0d cycle=%0d", test_name, errors, cycle);
+      $error("test %s failed", test_name);
+      $finish;
+    endfunction
+
+    function void error(string message);
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors >= MAX_ERRORS)
+        finish_fail();
+    endfunction
+
+    function void note(string message);
+      $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    function word64_t random64();
+      return random.next();
+    endfunction
+
+    function longint random_range(longint low, longint high);
+      return random.range(low, high);
+    endfunction
+
+    function bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    function void apply_commit();
+      if (!commit_outstanding)
+        return;
+      applied_cfg        = snapshot_cfg;
+      configured         = 1;
+      commit_outstanding = 0;
+      if (snapshot_clear)
+        grid.clear();
+    endfunction
+
+    function void apply_commit_before(int offer_cycle);
+      if (commit_outstanding && offer_cycle >= commit_cycle + COMMIT_SEEN_CYCLES)
+        apply_commit();
+    endfunction
+
+    function void accept_particle(logic [PARTICLE_BITS-1:0] record);
+      expected_result_t expected;
+
+      // A commit seen in a continuous stream shows as the first gap longer than one particle
+      if (commit_outstanding && particle_offer_cycle == last_accept_cycle
+          && int'(cycle) - last_accept_cycle > POINT_CYCLES && int'(cycle) > commit_cycle)
+        apply_commit();
+      apply_commit_before(particle_offer_cycle);
+
+      if (!configured)
+        error("particle accepted while the core is not configured");
+      if (int'(cycle) - last_accept_cycle < POINT_CYCLES)
+        error($sformatf("particle accepted %0d cycles after the previous one", int'(cycle) - last_accept_cycle));
+
+      particles_accepted++;
+      last_accept_cycle = cycle;
+      accept_cycles.push_back(cycle);
+
+      if (!applied_cfg.interp) begin
+        grid.spread(applied_cfg, record);
+        last_spread_cycle = cycle;
+      end else begin
+        expected.record          = grid.interpolate(applied_cfg, record);
+        expected.known           = grid.potentials_known(applied_cfg, record);
+        expected.has_alternative = commit_ambiguous;
+        if (commit_ambiguous)
+          expected.alternative = grid.interpolate(ambiguous_cfg, record);
+        expected.accept_cycle = cycle;
+        expected.seen         = 0;
+        result_queue.push_back(expected);
+      end
+    endfunction
+
+    function string result_text(logic [RESULT_BITS-1:0] record);
+      return $sformatf("tag %04h energy %08h gx %08h gy %08h gz %08h", record[15:0], record[47:16], record[79:48],
+                       record[111:80], record[143:112]);
+    endfunction
+
+    function void take_result();
+      expected_result_t expected;
+      expected    = result_queue.pop_front();
+      last_result = result_data;
+      results_taken++;
+      if (expected.has_alternative && result_data === expected.alternative) begin
+        note("the commit in flight at the register reset was applied");
+        applied_cfg      = ambiguous_cfg;
+        commit_ambiguous = 0;
+      end else if (!expected.known) begin
+        error("result of a particle whose potentials were never loaded");
+      end else if (result_data !== expected.record) begin
+        error($sformatf("result %0d mismatch\n  got      %s\n  expected %s", results_taken - 1,
+                        result_text(result_data), result_text(expected.record)));
+      end else if (expected.has_alternative) begin
+        note("the commit in flight at the register reset was dropped");
+        commit_ambiguous = 0;
+      end
+    endfunction
+
+    function int ahb_request(bit write, logic [7:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2,
+                             logic [1:0] kind = NONSEQ, bit select = 1'b1, bit pipelined = 1'b0,
+                             bit checked = 1'b0);
+      ahb_request_t request;
+      request.write     = write;
+      request.addr      = addr;
+      request.wdata     = wdata;
+      request.size      = size;
+      request.kind      = kind;
+      request.select    = select;
+      request.pipelined = pipelined;
+      request.checked   = checked;
+      request.id        = ahb_requested++;
+      ahb_queue.push_back(request);
+      return request.id;
+    endfunction
+
+    task ahb_wait(int id);
+      for (int i = 0; i < 400 && ahb_completed <= id; i++)
+        @(posedge hclk);
+      if (ahb_completed <= id)
+        error($sformatf("register transfer %0d not completed", id));
+    endtask
+
+    task ahb_transfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                      input logic [2:0] size, input logic [1:0] kind,
+                      output logic [31:0] rdata, output bit failed, input bit select = 1'b1);
+      int id;
+      id = ahb_request(write, addr, wdata, size, kind, select);
+      ahb_wait(id);
+      rdata  = ahb_rdata[id];
+      failed = ahb_failed[id];
+    endtask
+
+    // Register model
+    function logic [31:0] register_value(logic [7:0] addr);
+      case (addr)
+        ADDR_CTRL:   return {30'b0, commit_outstanding, register_cfg.interp};
+        ADDR_CUTOFF: return {13'b0, register_cfg.cutoff};
+        ADDR_SCALE:  return {16'b0, register_cfg.scale};
+        ADDR_ORIGIN: return {8'b0, register_cfg.origin_z, register_cfg.origin_y, register_cfg.origin_x};
+        default:     return 32'h0;
+      endcase
+    endfunction
+
+    function bit write_is_error(logic [7:0] addr, logic [31:0] wdata, logic [2:0] size);
+      return addr > ADDR_STATUS || addr[1:0] != 2'b00 || size != 3'd2 || addr == ADDR_STATUS
+             || (addr == ADDR_CTRL && wdata[CTRL_COMMIT] && commit_outstanding);
+    endfunction
+
+    function void register_write_model(logic [7:0] addr, logic [31:0] wdata);
+      case (addr)
+        ADDR_CTRL: begin
+          register_cfg.interp = wdata[CTRL_MODE];
+          if (wdata[CTRL_COMMIT]) begin
+            snapshot_cfg       = register_cfg;
+            snapshot_clear     = wdata[CTRL_CLEAR];
+            commit_outstanding = 1;
+            commit_cycle       = cycle;
+          end
+        end
+        ADDR_CUTOFF: register_cfg.cutoff = (wdata[18:0] > CUTOFF_MAX) ? CUTOFF_MAX : wdata[18:0];
+        ADDR_SCALE:  register_cfg.scale  = wdata[15:0];
+        ADDR_ORIGIN: {register_cfg.origin_z, register_cfg.origin_y, register_cfg.origin_x} = wdata[23:0];
+        default: ;
+      endcase
+    endfunction
+
+    // The response is checked and the model written at the edge the write completes
+    task write_register(logic [7:0] addr, logic [31:0] wdata, logic [2:0] size = 3'd2);
+      ahb_wait(ahb_request(1'b1, addr, wdata, size, NONSEQ, 1'b1, 1'b0, 1'b1));
+    endtask
+
+    function void complete_write(ahb_request_t request, logic failed);
+      bit expect_error;
+      expect_error = write_is_error(request.addr, request.wdata, request.size);
+      if (failed !== expect_error)
+        error($sformatf("write of %08h to %02h size %0d: response %s, expected %s", request.wdata, request.addr,
+                        request.size, failed ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+      if (!expect_error)
+        register_write_model(request.addr, request.wdata);
+    endfunction
+
+    task read_register(logic [7:0] addr, output logic [31:0] rdata, input logic [2:0] size = 3'd2);
+      bit failed;
+      bit expect_error;
+      expect_error = addr > ADDR_STATUS || addr[1:0] != 2'b00 || size != 3'd2;
+      ahb_transfer(1'b0, addr, 32'h0, size, NONSEQ, rdata, failed);
+      if (failed != expect_error)
+        error($sformatf("read of %02h size %0d: response %s, expected %s", addr, size, failed ? "ERROR" : "OKAY",
+                        expect_error ? "ERROR" : "OKAY"));
+    endtask
+
+    task check_register(logic [7:0] addr, logic [31:0] mask = 32'hFFFFFFFF);
+      logic [31:0] rdata;
+      logic [31:0] expected;
+      read_register(addr, rdata);
+      expected = register_value(addr);
+      if ((rdata & mask) !== (expected & mask))
+        error($sformatf("register %02h reads %08h, expected %08h (mask %08h)", addr, rdata, expected, mask));
+    endtask
+
+    task check_status(bit pending, bit core_reset, bit is_configured);
+      logic [31:0] rdata;
+      read_register(ADDR_STATUS, rdata);
+      if (rdata !== {29'b0, is_configured, core_reset, pending})
+        error($sformatf("STATUS reads %08h, expected %08h", rdata, {29'b0, is_configured, core_reset, pending}));
+    endtask
+
+    // ==========================================================================
+    // Configuration
+    // ==========================================================================
+
+    task write_config(config_t cfg);
+      write_register(ADDR_CUTOFF, {13'b0, cfg.cutoff});
+      write_register(ADDR_SCALE, {16'b0, cfg.scale});
+      write_register(ADDR_ORIGIN, {8'b0, cfg.origin_z, cfg.origin_y, cfg.origin_x});
+    endtask
+
+    task commit(bit interp, bit clear);
+      write_register(ADDR_CTRL, {29'b0, clear, 1'b1, interp});
+    endtask
+
+    task wait_applied(int limit = 2000);
+      logic [31:0] rdata;
+      for (int i = 0; i < limit; i++) begin
+        read_register(ADDR_STATUS, rdata);
+        if (rdata[STATUS_PENDING] === 1'b0) begin
+          apply_commit();
+          return;
+        end
+      end
+      error("commit not applied");
+    endtask
+
+    // Commit and let it take effect, clear included
+    task configure(config_t cfg, bit clear = 0);
+      write_config(cfg);
+      commit(cfg.interp, clear);
+      wait_applied();
+      if (clear)
+        core_cycles(140);
+    endtask
+
+    function config_t make_config(bit interp, logic [18:0] cutoff = 19'h40000, logic [15:0] scale = 16'h1000,
+                                  logic [7:0] origin_x = 0, logic [7:0] origin_y = 0, logic [7:0] origin_z = 0);
+      config_t cfg;
+      cfg.interp   = interp;
+      cfg.cutoff   = cutoff;
+      cfg.scale    = scale;
+      cfg.origin_x = origin_x;
+      cfg.origin_y = origin_y;
+      cfg.origin_z = origin_z;
+      return cfg;
+    endfunction
+
+    // ==========================================================================
+    // Core side tasks
+    // ==========================================================================
+
+    task core_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task wait_particles(int limit = 20000);
+      int i;
+      for (i = 0; i < limit && particle_queue.size() > 0; i++)
+        @(posedge core_clk);
+      if (particle_queue.size() > 0)
+        error($sformatf("%0d particles not accepted", particle_queue.size()));
+    endtask
+
+    task wait_results(int limit = 20000);
+      int i;
+      for (i = 0; i < limit && result_queue.size() > 0; i++)
+        @(posedge core_clk);
+      if (result_queue.size() > 0)
+        error($sformatf("%0d results missing", result_queue.size()));
+    endtask
+
+    // Every particle and result through, and the last bank write done
+    task drain();
+      wait_particles();
+      wait_results();
+      core_cycles(80);
+    endtask
+
+    task start_load(int idle_percent = 0, int pause_at = -1);
+      load_idle_percent = idle_percent;
+      load_pause_at     = pause_at;
+      load_taken        = 0;
+      load_active       = 1;
+    endtask
+
+    task wait_load(int limit = 20000);
+      int i;
+      for (i = 0; i < limit && load_active; i++)
+        @(posedge core_clk);
+      if (load_active)
+        error($sformatf("load stopped at beat %0d", load_taken));
+    endtask
+
+    task load_grid(int idle_percent = 0);
+      start_load(idle_percent);
+      wait_load();
+    endtask
+
+    task start_unload(int stall_percent = 0, int burst = 8, int pause_at = -1);
+      unload_pause_at      = pause_at;
+      unload_stall_percent = stall_percent;
+      unload_stall_burst   = burst;
+      unload_taken         = 0;
+      unload_started       = 0;
+      unload_skipped       = 0;
+      unload_active        = 1;
+    endtask
+
+    task wait_unload(int limit = 20000);
+      int i;
+      for (i = 0; i < limit && unload_active; i++)
+        @(posedge core_clk);
+      if (unload_active)
+        error($sformatf("unload stopped at beat %0d", unload_taken));
+      if (unload_skipped > 0)
+        error($sformatf("%0d unload beats had no known content", unload_skipped));
+    endtask
+
+    task unload_grid(int stall_percent = 0, int burst = 8);
+      start_unload(stall_percent, burst);
+      wait_unload();
+    endtask
+
+    // ==========================================================================
+    // Stimulus
+    // ==========================================================================
+
+    function void random_potentials(longint magnitude);
+      for (int n = 0; n < WORDS; n++)
+        for (int b = 0; b < BANKS; b++)
+          load_beats[n][32*b +: 32] = 32'(random_range(-magnitude, magnitude));
+    endfunction
+
+    function void uniform_potentials(logic [31:0] value);
+      for (int n = 0; n < WORDS; n++)
+        for (int b = 0; b < BANKS; b++)
+          load_beats[n][32*b +: 32] = value;
+    endfunction
+
+    // Coordinates in grid units of the local grid, 16 fractional bits
+    function logic [PARTICLE_BITS-1:0] local_particle(config_t cfg, longint x, longint y, longint z,
+                                                               longint charge, longint tag);
+      return particle_record(x + longint'(cfg.origin_x) * 65536, y + longint'(cfg.origin_y) * 65536,
+                             z + longint'(cfg.origin_z) * 65536, charge, tag);
+    endfunction
+
+    function logic [PARTICLE_BITS-1:0] random_particle(config_t cfg, longint magnitude,
+                                                                longint margin = 0);
+      return local_particle(cfg, random_range(-margin, 8 * 65536 - 1 + margin),
+                            random_range(-margin, 8 * 65536 - 1 + margin),
+                            random_range(-margin, 16 * 65536 - 1 + margin), random_range(-magnitude, magnitude),
+                            random_range(0, 65535));
+    endfunction
+
+    task send_random(config_t cfg, int count, longint magnitude, longint margin = 0, int idle_percent = 0);
+      particle_idle_percent = idle_percent;
+      for (int i = 0; i < count; i++)
+        particle_queue.push_back(random_particle(cfg, magnitude, margin));
+    endtask
+
+    // Particles whose stencils cover every word of the grid
+    task send_covering(config_t cfg, longint magnitude);
+      for (int z = 0; z < 16; z += 2)
+        for (int y = 0; y < 8; y += 2)
+          for (int x = 0; x < 8; x += 2)
+            particle_queue.push_back(local_particle(cfg, x * 65536 + random_range(0, 65535),
+                                                    y * 65536 + random_range(0, 65535),
+                                                    z * 65536 + random_range(0, 65535),
+                                                    random_range(-magnitude, magnitude), random_range(0, 65535)));
+    endtask
+
+    // Sustained cycles per particle over the last stream
+    function real stream_cycles(int count);
+      int first;
+      int last;
+      if (accept_cycles.size() < count || count < 2)
+        return 0.0;
+      first = accept_cycles[accept_cycles.size() - count];
+      last  = accept_cycles[accept_cycles.size() - 1];
+      return real'(last - first) / real'(count - 1);
+    endfunction
+
+    task check_stream_rate(string what, int count);
+      real rate;
+      rate = stream_cycles(count);
+      note($sformatf("%s stream of %0d particles: %0.2f cycles per particle", what, count, rate));
+      if (rate != real'(POINT_CYCLES))
+        error($sformatf("%s stream took %0.2f cycles per particle, expected %0d", what, rate, POINT_CYCLES));
+    endtask
+
+    function void begin_latency(bit fixed);
+      latency_fixed = fixed;
+      latency_value = -1;
+    endfunction
+
+    task report_latency();
+      if (latency_value < 0) begin
+        error("no interpolate latency measured");
+      end else begin
+        $display("FIGURE interp_latency_cycles %0d", latency_value);
+        if (latency_value > 24 + POINT_CYCLES)
+          error($sformatf("interpolate latency %0d above %0d", latency_value, 24 + POINT_CYCLES));
+      end
+    endtask
+
+    // ==========================================================================
+    // Start and finish
+    // ==========================================================================
+
+    task power_up();
+      core_rst_n = 1'b0;
+      hresetn    = 1'b0;
+      #10.3;
+      core_reset_applied = 1;
+      hresetn_applied    = 1;
+      hresetn = 1'b1;
+      #2.45;
+      core_rst_n = 1'b1;
+      core_cycles(6);
+      check_status(0, 0, 0);
+    endtask
+
+    task pass_run();
+      core_cycles(20);
+      if (errors > 0)
+        finish_fail();
+      if (handshakes_in_reset > 0) begin
+        error($sformatf("%0d handshakes completed in reset", handshakes_in_reset));
+        finish_fail();
+      end
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // ==========================================================================
+    // Run: workload
+    // ==========================================================================
+
+    task test_workload();
+      config_t cfg;
+      int      count;
+      real     spread_rate;
+      real     interp_rate;
+      real     rate;
+
+      count = 128;
+      cfg   = make_config(0, 19'h40000, 16'h1000, 8'd12, 8'd40, 8'd3);
+      configure(cfg, 1);
+      random_potentials(1 << 20);
+      load_grid();
+
+      // Spread stream
+      particle_idle_percent = 0;
+      for (int i = 0; i < count; i++)
+        particle_queue.push_back(random_particle(cfg, 1 << 15));
+      drain();
+      spread_rate = stream_cycles(count);
+      check_stream_rate("spread", count);
+      unload_grid();
+
+      // Interpolate stream
+      cfg.interp = 1;
+      configure(cfg);
+      begin_latency(1);
+      results_taken = 0;
+      for (int i = 0; i < count; i++)
+        particle_queue.push_back(random_particle(cfg, 1 << 15));
+      drain();
+      interp_rate = stream_cycles(count);
+      check_stream_rate("interpolate", count);
+      if (results_taken != count)
+        error($sformatf("%0d results taken, expected %0d", results_taken, count));
+
+      rate = (spread_rate > interp_rate) ? spread_rate : interp_rate;
+      if (rate == real'(int'(rate)))
+        $display("FIGURE particle_cycles %0d", int'(rate));
+      else
+        $display("FIGURE particle_cycles %0.2f", rate);
+      $display("FIGURE lanes %0d", LANES);
+      report_latency();
+    endtask
+
+    // ==========================================================================
+    // Run: forwarding
+    // ==========================================================================
+
+    task test_forwarding();
+      config_t                  cfg;
+      logic [PARTICLE_BITS-1:0] first;
+      longint                   x;
+      longint                   y;
+      longint                   z;
+
+      cfg = make_config(0, 19'h40000, 16'h0C00);
+      configure(cfg, 1);
+      particle_idle_percent = 0;
+
+      // Same particle twice and three times in a row
+      first = local_particle(cfg, 3 * 65536 + 21000, 4 * 65536 + 40000, 7 * 65536 + 333, 12345, 1);
+      particle_queue.push_back(first);
+      particle_queue.push_back(first);
+      first = local_particle(cfg, 2 * 65536, 2 * 65536, 9 * 65536, -8000000, 2);
+      repeat (3)
+        particle_queue.push_back(first);
+      drain();
+      unload_grid();
+
+      // Shifts of two units reuse points of the last sub-cubes in the first ones
+      for (int round = 0; round < 8; round++)
+        for (int shift = 1; shift < 8; shift++)
+          for (int direction = 0; direction < 2; direction++) begin
+            x = random_range(2 * 65536, 4 * 65536);
+            y = random_range(2 * 65536, 4 * 65536);
+            z = random_range(4 * 65536, 10 * 65536);
+            particle_queue.push_back(local_particle(cfg, x, y, z, random_range(-(1 << 23), (1 << 23) - 1), shift));
+            x = direction ? x - 2 * 65536 * (shift & 1) : x + 2 * 65536 * (shift & 1);
+            y = direction ? y - 2 * 65536 * ((shift >> 1) & 1) : y + 2 * 65536 * ((shift >> 1) & 1);
+            z = direction ? z - 2 * 65536 * ((shift >> 2) & 1) : z + 2 * 65536 * ((shift >> 2) & 1);
+            particle_queue.push_back(local_particle(cfg, x, y, z, random_range(-(1 << 23), (1 << 23) - 1), shift));
+          end
+      drain();
+      unload_grid();
+
+      // Crowded box, back to back and with gaps
+      for (int i = 0; i < 200; i++)
+        particle_queue.push_back(local_particle(cfg, random_range(2 * 65536, 5 * 65536), random_range(2 * 65536, 5 * 65536),
+                                                random_range(6 * 65536, 9 * 65536), random_range(-(1 << 23), (1 << 23) - 1),
+                                                i));
+      drain();
+      particle_idle_percent = 40;
+      for (int i = 0; i < 40; i++)
+        particle_queue.push_back(local_particle(cfg, random_range(3 * 65536, 4 * 65536), random_range(3 * 65536, 4 * 65536),
+                                                random_range(7 * 65536, 8 * 65536), random_range(-(1 << 20), 1 << 20), i));
+      drain();
+      unload_grid();
+
+      // Interpolate over the same box
+      random_potentials(1 << 24);
+      load_grid();
+      cfg.interp = 1;
+      configure(cfg);
+      particle_idle_percent = 0;
+      begin_latency(1);
+      for (int i = 0; i < 30; i++)
+        particle_queue.push_back(local_particle(cfg, random_range(3 * 65536, 4 * 65536), random_range(3 * 65536, 4 * 65536),
+                                                random_range(7 * 65536, 8 * 65536), random_range(-(1 << 23), (1 << 23) - 1), i));
+      drain();
+      report_latency();
+    endtask
+
+    // ==========================================================================
+    // Run: backpressure
+    // ==========================================================================
+
+    task test_backpressure();
+      config_t cfg;
+
+      cfg = make_config(1);
+      configure(cfg, 1);
+      random_potentials(1 << 22);
+      load_grid(40);
+
+      // Results with long and short bursts of backpressure
+      begin_latency(0);
+      results_taken        = 0;
+      result_stall_percent = 20;
+      result_stall_burst   = 40;
+      send_random(cfg, 60, 1 << 16, 65536);
+      drain();
+      result_stall_percent = 50;
+      result_stall_burst   = 3;
+      send_random(cfg, 40, 1 << 16, 0, 20);
+      drain();
+      if (results_taken != 100)
+        error($sformatf("%0d results taken, expected 100", results_taken));
+      result_stall_percent = 0;
+
+      // Unload backpressure
+      cfg.interp = 0;
+      configure(cfg);
+      send_random(cfg, 50, 1 << 18, 65536);
+      drain();
+      unload_grid(40, 20);
+      unload_grid(70, 3);
+      send_random(cfg, 20, 1 << 18, 0, 30);
+      drain();
+      unload_grid(10, 60);
+    endtask
+
+    // ==========================================================================
+    // Run: transfers
+    // ==========================================================================
+
+    task test_transfers();
+      config_t cfg;
+
+      cfg = make_config(0, 19'h38000, 16'h1400, 8'd1, 8'd2, 8'd3);
+      configure(cfg, 1);
+      unload_grid();
+
+      // A load writes only the potential half
+      random_potentials(1 << 30);
+      load_grid(40);
+      unload_grid();
+      send_random(cfg, 30, 1 << 22);
+      drain();
+      unload_grid();
+      random_potentials(1 << 26);
+      load_grid();
+      unload_grid(20);
+
+      // Potentials of the whole grid
+      cfg.interp = 1;
+      configure(cfg);
+      send_covering(cfg, 1 << 12);
+      drain();
+
+      // A clear keeps the potentials
+      configure(cfg, 1);
+      unload_grid();
+      send_covering(cfg, 1 << 12);
+      drain();
+
+      // Commit, load end, unload and particle meet when the load finishes
+      cfg.interp = 0;
+      configure(cfg);
+      send_random(cfg, 20, 1 << 20);
+      drain();
+      start_load(0, 100);
+      for (int i = 0; i < 1000 && load_taken < 100; i++)
+        core_cycles(1);
+      cfg.origin_x = 0;
+      write_config(cfg);
+      commit(0, 1);
+      core_cycles(20);
+      check_status(1, 0, 1);
+      start_unload();
+      particle_queue.push_back(random_particle(cfg, 1 << 20));
+      core_cycles(20);
+      load_pause_at = -1;
+      wait_load();
+      wait_unload();
+      drain();
+      wait_applied();
+      if (accept_cycles[accept_cycles.size() - 1] <= unload_first_valid_cycle)
+        error("particle accepted before the waiting unload");
+      unload_grid();
+
+      // A commit with a clear goes ahead of a load that waits behind an unload
+      start_unload(0, 8, 100);
+      for (int i = 0; i < 1000 && unload_taken < 100; i++)
+        core_cycles(1);
+      commit(0, 1);
+      random_potentials(1 << 25);
+      start_load();
+      core_cycles(20);
+      unload_pause_at = -1;
+      wait_unload();
+      wait_load();
+      wait_applied();
+      if (load_beat_cycle[0] - unload_done_cycle < 100)
+        error($sformatf("load started %0d cycles after the unload, ahead of the commit's clear",
+                        load_beat_cycle[0] - unload_done_cycle));
+      unload_grid();
+
+      // Particles that wait behind a transfer use the words of its last beats
+      cfg.interp = 1;
+      configure(cfg);
+      random_potentials(1 << 25);
+      start_load();
+      particle_queue.push_back(local_particle(cfg, 6 * 65536 + 40000, 6 * 65536 + 40000, 14 * 65536 + 40000, 5555, 1));
+      particle_queue.push_back(local_particle(cfg, 7 * 65536, 7 * 65536, 15 * 65536, -5555, 2));
+      wait_load();
+      drain();
+      cfg.interp = 0;
+      configure(cfg);
+      start_unload();
+      particle_queue.push_back(local_particle(cfg, 6 * 65536 + 40000, 6 * 65536 + 40000, 14 * 65536 + 40000, 5555, 3));
+      particle_queue.push_back(local_particle(cfg, 7 * 65536, 7 * 65536, 15 * 65536, 1 << 22, 4));
+      wait_unload();
+      drain();
+      unload_grid();
+    endtask
+
+    // ==========================================================================
+    // Run: commits
+    // ==========================================================================
+
+    task test_commits();
+      config_t cfg;
+      config_t next;
+
+      cfg = make_config(0);
+      configure(cfg, 1);
+      send_random(cfg, 20, 1 << 20);
+      drain();
+
+      // Commit at beat 60 of a load, with and without a clear
+      for (int clear = 0; clear < 2; clear++) begin
+        random_potentials(1 << 22);
+        results_taken = 0;
+        start_load(0, 60);
+        for (int i = 0; i < 1000 && load_taken < 60; i++)
+          core_cycles(1);
+        next = make_config(1, 19'h30000 + clear, 16'h0E00, 8'd0, 8'd0, 8'd0);
+        write_config(next);
+        commit(1, clear);
+        core_cycles(60);
+        check_status(1, 0, 1);
+        load_pause_at = -1;
+        wait_load();
+        wait_applied();
+        if (applied_cfg.interp !== 1'b1)
+          error("mode not applied after the load");
+        unload_grid();
+        send_covering(next, 1 << 12);
+        drain();
+        if (results_taken != 128)
+          error("interpolate mode not applied after the load");
+        cfg = make_config(0);
+        configure(cfg);
+        send_random(cfg, 20, 1 << 20);
+        drain();
+      end
+
+      // Commit at beat 60 of an unload, with and without a clear
+      for (int clear = 0; clear < 2; clear++) begin
+        start_unload(0, 8, 60);
+        for (int i = 0; i < 1000 && unload_taken < 60; i++)
+          core_cycles(1);
+        next = make_config(1, 19'h2F000, 16'h1100);
+        write_config(next);
+        commit(1, clear);
+        core_cycles(60);
+        check_status(1, 0, 1);
+        unload_pause_at = -1;
+        wait_unload();
+        wait_applied();
+        unload_grid();
+        results_taken = 0;
+        send_covering(next, 1 << 12);
+        drain();
+        if (results_taken != 128)
+          error("interpolate mode not applied after the unload");
+        cfg = make_config(0);
+        configure(cfg);
+        send_random(cfg, 20, 1 << 20);
+        drain();
+      end
+      $display("DR-1 checked");
+
+      // Commit with a clear in a spread stream
+      particle_idle_percent = 0;
+      send_random(cfg, 40, 1 << 20);
+      for (int i = 0; i < 5000 && particle_queue.size() > 25; i++)
+        core_cycles(1);
+      cfg = make_config(0, 19'h20000, 16'h2000, 8'd0, 8'd0, 8'd1);
+      write_config(cfg);
+      commit(0, 1);
+      drain();
+      wait_applied();
+      unload_grid();
+
+      // Commit of interpolate mode in a spread stream
+      random_potentials(1 << 20);
+      load_grid();
+      send_random(cfg, 40, 1 << 20);
+      for (int i = 0; i < 5000 && particle_queue.size() > 25; i++)
+        core_cycles(1);
+      results_taken = 0;
+      cfg.interp = 1;
+      commit(1, 0);
+      drain();
+      wait_applied();
+      if (results_taken == 0 || results_taken > 25)
+        error($sformatf("%0d results after the mode change, expected 1 to 25", results_taken));
+
+      // New cutoff, scale and origin in an interpolate stream
+      send_random(cfg, 40, 1 << 16);
+      for (int i = 0; i < 5000 && particle_queue.size() > 25; i++)
+        core_cycles(1);
+      cfg = make_config(1, 19'h3A000, 16'h0900, 8'd0, 8'd1, 8'd0);
+      write_config(cfg);
+      commit(1, 0);
+      drain();
+      wait_applied();
+      unload_grid();
+    endtask
+
+    // ==========================================================================
+    // Run: load_unload
+    // ==========================================================================
+
+    task test_load_unload();
+      config_t cfg;
+      int      accept_before;
+
+      cfg = make_config(0);
+      configure(cfg, 1);
+      send_random(cfg, 30, 1 << 22);
+      drain();
+
+      // Load, unload and a particle requested in one cycle
+      random_potentials(1 << 24);
+      accept_before = particles_accepted;
+      @(posedge core_clk);
+      start_load();
+      start_unload(35, 6);
+      particle_queue.push_back(random_particle(cfg, 1 << 20));
+      wait_load();
+      wait_unload();
+      drain();
+      if (unload_first_valid_cycle <= load_done_cycle)
+        error("unload served before the load finished");
+      if (particles_accepted != accept_before + 1 || accept_cycles[accept_cycles.size() - 1] <= unload_first_valid_cycle)
+        error("particle not served after the unload");
+
+      // Loaded potentials, then the charges with the particle added
+      unload_grid(35, 6);
+      cfg.interp = 1;
+      configure(cfg);
+      send_covering(cfg, 1 << 12);
+      drain();
+      $display("DR-2 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: core_reset
+    // ==========================================================================
+
+    // Reset asserted and released between core clock edges
+    task pulse_core_reset(int cycles);
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      core_cycles(cycles);
+      #(core_period * 0.55);
+      core_rst_n = 1'b1;
+    endtask
+
+    task test_core_reset();
+      config_t cfg;
+      int      accepted;
+
+      cfg = make_config(1, 19'h40000, 16'h1000, 8'd2, 8'd0, 8'd1);
+      configure(cfg, 1);
+      random_potentials(1 << 20);
+      load_grid();
+      begin_latency(1);
+
+      // Core reset alone in an interpolate stream
+      send_random(cfg, 40, 1 << 16);
+      for (int i = 0; i < 5000 && particle_queue.size() > 30; i++)
+        core_cycles(1);
+      pulse_core_reset(4);
+      accepted = particles_accepted;
+      core_cycles(100);
+      if (particles_accepted != accepted)
+        error("particle accepted after a core reset before a commit");
+      check_status(0, 0, 0);
+      check_register(ADDR_CTRL, 32'h1);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_ORIGIN);
+
+      // The held particle goes in the first cycle the port opens
+      port_open_cycle = -1;
+      commit(1, 0);
+      for (int i = 0; i < 2000 && port_open_cycle < 0; i++)
+        core_cycles(1);
+      core_cycles(2);
+      if (port_open_cycle < 0 || accept_cycles[accept_cycles.size() - 1] != port_open_cycle)
+        error("held particle not accepted in the first cycle the port opened");
+      drain();
+      wait_applied();
+      check_status(0, 0, 1);
+      report_latency();
+
+      // Long core reset with register traffic, a commit and a load at its end
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      core_cycles(20);
+      check_status(0, 1, 0);
+      write_register(ADDR_SCALE, 32'h0000_0C00);
+      cfg.scale = 16'h0C00;
+      commit(1, 0);
+      check_status(1, 1, 0);
+      core_cycles(10);
+      random_potentials(1 << 21);
+      start_load();
+      send_random(cfg, 10, 1 << 16);
+      core_cycles(20);
+      #(core_period * 0.45);
+      core_rst_n = 1'b1;
+      wait_load();
+      drain();
+      wait_applied();
+      check_status(0, 0, 1);
+      send_covering(cfg, 1 << 10);
+      drain();
+      $display("DR-3 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: paused_reset
+    // ==========================================================================
+
+    task test_paused_reset();
+      config_t cfg;
+
+      cfg = make_config(1, 19'h40000, 16'h1000);
+      configure(cfg, 1);
+
+      // Load paused at beat 64, then a core reset of 20 cycles
+      random_potentials(1 << 20);
+      start_load(0, 64);
+      for (int i = 0; i < 1000 && load_taken < 64; i++)
+        core_cycles(1);
+      core_cycles(40);
+      pulse_core_reset(20);
+      core_cycles(10);
+
+      // A full load must start again at word 0
+      random_potentials(1 << 21);
+      load_grid();
+      commit(1, 0);
+      wait_applied();
+      send_covering(cfg, 1 << 12);
+      send_random(cfg, 40, 1 << 12);
+      drain();
+      unload_grid();
+      $display("DR-4 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: reset_edge
+    // ==========================================================================
+
+    // Core reset 0.3 of a period after the edge at which a handshake became possible
+    task core_reset_at_handshake(string port);
+      bit armed;
+      armed = 0;
+      for (int i = 0; i < 5000 && !armed; i++) begin
+        @(posedge core_clk);
+        #(core_period * 0.3);
+        case (port)
+          "particle": armed = particle_valid && particle_ready;
+          "load":     armed = grid_load_valid && grid_load_ready;
+          "unload":   armed = grid_unload_valid && grid_unload_ready;
+          "result":   armed = result_valid === 1'b1;
+          default:    armed = 0;
+        endcase
+      end
+      if (!armed)
+        error($sformatf("no %s handshake to reset into", port));
+      core_rst_n = 1'b0;
+      core_cycles(5);
+      #(core_period * 0.4);
+      core_rst_n = 1'b1;
+
+      // The station offers a new load in the first cycle after the reset
+      if (port == "load") begin
+        random_potentials(1 << 20);
+        start_load();
+      end
+      core_cycles(5);
+    endtask
+
+    // Register reset between fabric clock edges
+    task pulse_fabric_reset(int cycles);
+      #0.7;
+      hresetn = 1'b0;
+      repeat (cycles) @(posedge hclk);
+      #1.3;
+      hresetn = 1'b1;
+      register_cfg = CONFIG_DEFAULT;
+      if (commit_outstanding) begin
+        commit_ambiguous   = 1;
+        ambiguous_cfg      = snapshot_cfg;
+        commit_outstanding = 0;
+      end
+    endtask
+
+    task test_reset_edge();
+      config_t     cfg;
+      logic [31:0] rdata;
+      bit          failed;
+
+      cfg = make_config(0);
+      configure(cfg, 1);
+
+      // Particle port
+      send_random(cfg, 30, 1 << 16);
+      core_reset_at_handshake("particle");
+      grid.forget_charges();
+      configure(cfg, 1);
+      drain();
+
+      // Load port, then a load offered in the first cycle after the reset
+      random_potentials(1 << 20);
+      start_load();
+      core_reset_at_handshake("load");
+      wait_load();
+
+      // Unload port
+      configure(cfg, 1);
+      send_random(cfg, 10, 1 << 16);
+      drain();
+      start_unload();
+      core_reset_at_handshake("unload");
+      configure(cfg, 1);
+      unload_grid();
+
+      // Result port under backpressure
+      cfg.interp = 1;
+      configure(cfg);
+      result_stall_percent = 100;
+      result_stall_burst   = 1000;
+      send_random(cfg, 3, 1 << 16);
+      core_reset_at_handshake("result");
+      result_stall_percent = 0;
+      result_stall_left    = 0;
+      core_cycles(5);
+      if (handshakes_in_reset > 0)
+        error($sformatf("%0d handshakes completed in core reset", handshakes_in_reset));
+
+      // Register reset in an interpolate stream: the core keeps its configuration
+      cfg = make_config(1, 19'h3C000, 16'h0D00, 8'd1, 8'd1, 8'd0);
+      configure(cfg);
+      begin_latency(1);
+      send_random(cfg, 40, 1 << 16);
+      for (int i = 0; i < 5000 && particle_queue.size() > 30; i++)
+        core_cycles(1);
+
+      // A transfer held on the bus through the reset is never taken
+      @(posedge hclk);
+      #0.5;
+      manual_bus = '{sel: 1'b1, addr: ADDR_SCALE, trans: NONSEQ, write: 1'b1, size: 3'd2, wdata: 32'h0000_0123};
+      ahb_manual = 1;
+      pulse_fabric_reset(3);
+
+      // A write presented in the first cycle after the reset
+      manual_bus.addr = ADDR_CUTOFF;
+      for (int i = 0; i < 100; i++) begin
+        @(posedge hclk);
+        #0.5;
+        if (sampled_hready === 1'b1)
+          break;
+      end
+      manual_bus.sel   = 1'b0;
+      manual_bus.trans = IDLE;
+      manual_bus.write = 1'b0;
+      manual_bus.wdata = 32'h0002_5000;
+      for (int i = 0; i < 100; i++) begin
+        @(posedge hclk);
+        #0.5;
+        if (sampled_hready === 1'b1)
+          break;
+      end
+      if (sampled_hresp !== 1'b0)
+        error("ERROR on the first access after the register reset");
+      ahb_manual = 0;
+      register_write_model(ADDR_CUTOFF, 32'h0002_5000);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+      check_register(ADDR_CTRL);
+      check_status(0, 0, 1);
+      drain();
+      report_latency();
+
+      // A commit in flight at the register reset is applied whole or not at all
+      for (int delay = 0; delay < 5; delay++) begin
+        config_t next;
+        next = make_config(1, 19'h40000 - delay * 19'h1000, 16'h1000 + delay * 16'h100, 8'd0, 8'd0, 8'(delay + 1));
+        write_config(next);
+        commit(1, 0);
+        repeat (delay) @(posedge hclk);
+        pulse_fabric_reset(2);
+        core_cycles(100);
+        check_status(0, 0, 1);
+        particle_queue.push_back(local_particle(next, 3 * 65536 + 5000, 3 * 65536 + 7000, 4 * 65536 + 100, 3000, delay));
+        drain();
+        if (commit_ambiguous)
+          error("commit in flight at the register reset left the engine in neither configuration");
+        commit_ambiguous = 0;
+      end
+      $display("DR-5 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: registers
+    // ==========================================================================
+
+    task test_registers();
+      config_t     cfg;
+      config_t     first;
+      logic [31:0] rdata;
+      bit          failed;
+      logic [31:0] values [7];
+
+      // Reset values
+      check_register(ADDR_CTRL);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+
+      // Fields, unlisted bits and the cutoff limit
+      values = '{32'h0001_2345, 32'h0003_FFFF, 32'h0004_0000, 32'h0004_0001, 32'h0007_FFFF, 32'hFFFF_FFFF, 32'h0};
+      foreach (values[i]) begin
+        write_register(ADDR_CUTOFF, values[i]);
+        check_register(ADDR_CUTOFF);
+      end
+      write_register(ADDR_SCALE, 32'hFFFF_FFFF);
+      check_register(ADDR_SCALE);
+      write_register(ADDR_ORIGIN, 32'hFFFF_FFFF);
+      check_register(ADDR_ORIGIN);
+      write_register(ADDR_CTRL, 32'hFFFF_FFF9);
+      check_register(ADDR_CTRL);
+      write_register(ADDR_CTRL, 32'h0000_0004);
+      check_register(ADDR_CTRL);
+      check_status(0, 0, 0);
+
+      // Error responses change nothing
+      write_register(ADDR_CUTOFF, 32'h0001_1111);
+      write_register(ADDR_SCALE, 32'h0000_2222);
+      write_register(ADDR_ORIGIN, 32'h0003_0303);
+      write_register(8'h14, 32'h0000_0001);
+      write_register(8'hFC, 32'h0000_0001);
+      write_register(8'h05, 32'h0000_0001);
+      write_register(8'h06, 32'h0000_0001);
+      write_register(8'h07, 32'h0000_0001);
+      write_register(ADDR_CUTOFF, 32'h0000_0007, 3'd0);
+      write_register(ADDR_SCALE, 32'h0000_0007, 3'd1);
+      write_register(ADDR_ORIGIN, 32'h0000_0007, 3'd3);
+      write_register(ADDR_STATUS, 32'h0000_0007);
+      write_register(ADDR_CTRL, 32'h0000_0003, 3'd1);
+      read_register(8'h14, rdata);
+      read_register(8'h20, rdata);
+      read_register(8'h02, rdata);
+      read_register(ADDR_SCALE, rdata, 3'd0);
+      read_register(ADDR_STATUS, rdata, 3'd1);
+      check_register(ADDR_CTRL);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+      check_status(0, 0, 0);
+
+      // IDLE, BUSY and unselected transfers do nothing
+      ahb_transfer(1'b1, ADDR_SCALE, 32'h0000_4444, 3'd2, IDLE, rdata, failed);
+      if (failed)
+        error("ERROR on an IDLE transfer");
+      ahb_transfer(1'b1, ADDR_SCALE, 32'h0000_5555, 3'd2, BUSY, rdata, failed);
+      if (failed)
+        error("ERROR on a BUSY transfer");
+      ahb_transfer(1'b1, ADDR_SCALE, 32'h0000_6666, 3'd2, NONSEQ, rdata, failed, 1'b0);
+      ahb_transfer(1'b1, 8'h40, 32'h0000_6666, 3'd2, NONSEQ, rdata, failed, 1'b0);
+      if (failed)
+        error("ERROR on a transfer to another slave");
+      check_register(ADDR_SCALE);
+
+      // Back-to-back transfers
+      back_to_back();
+
+      // Commit while one is pending: ERROR, and later writes wait for the next commit
+      first = make_config(1, 19'h3E000, 16'h1200, 8'd0, 8'd1, 8'd2);
+      write_config(first);
+      commit(1, 1);
+      wait_applied();
+      core_cycles(140);
+      random_potentials(1 << 20);
+      load_grid();
+      start_load(0, 10);
+      for (int i = 0; i < 1000 && load_taken < 10; i++)
+        core_cycles(1);
+      first = make_config(1, 19'h3F000, 16'h1300, 8'd0, 8'd0, 8'd1);
+      write_config(first);
+      commit(1, 0);
+      core_cycles(20);
+      check_status(1, 0, 1);
+      check_register(ADDR_CTRL);
+      cfg = make_config(0, 19'h21000, 16'h0700, 8'd1, 8'd1, 8'd1);
+      write_config(cfg);
+      write_register(ADDR_CTRL, 32'h0000_0002);
+      write_register(ADDR_CTRL, 32'h0000_0006);
+      write_register(ADDR_CTRL, 32'h0000_0000);
+      check_register(ADDR_CTRL);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+      check_status(1, 0, 1);
+      load_pause_at = -1;
+      wait_load();
+      wait_applied();
+      results_taken = 0;
+      send_covering(first, 1 << 12);
+      drain();
+      if (results_taken != 128)
+        error("the first commit was not the one applied");
+      commit(0, 0);
+      wait_applied();
+      send_random(cfg, 10, 1 << 12);
+      drain();
+      unload_grid();
+
+      // Register access while the core is in reset
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      core_cycles(6);
+      check_status(0, 1, 0);
+      write_register(ADDR_SCALE, 32'h0000_0F00);
+      check_register(ADDR_SCALE);
+      commit(0, 1);
+      check_status(1, 1, 0);
+      core_cycles(30);
+      check_status(1, 1, 0);
+      #(core_period * 0.6);
+      core_rst_n = 1'b1;
+      wait_applied();
+      check_status(0, 0, 1);
+      core_cycles(140);
+      unload_grid();
+    endtask
+
+    // Pipelined transfers: the read in the write's data phase sees the new value
+    task back_to_back();
+      int first;
+      int last;
+
+      first = ahb_request(1'b1, ADDR_CUTOFF, 32'h0001_ABCD, 3'd2, NONSEQ, 1'b1, 1'b0, 1'b1);
+      void'(ahb_request(1'b0, ADDR_CUTOFF, 32'h0, 3'd2, NONSEQ, 1'b1, 1'b1));
+      void'(ahb_request(1'b1, ADDR_SCALE, 32'h0000_3456, 3'd2, NONSEQ, 1'b1, 1'b1, 1'b1));
+      void'(ahb_request(1'b0, ADDR_SCALE, 32'h0, 3'd2, NONSEQ, 1'b1, 1'b1));
+      void'(ahb_request(1'b1, ADDR_ORIGIN, 32'h0001_0203, 3'd2, NONSEQ, 1'b1, 1'b1, 1'b1));
+      last = ahb_request(1'b1, ADDR_ORIGIN, 32'h0002_0304, 3'd2, NONSEQ, 1'b1, 1'b1, 1'b1);
+      ahb_wait(last);
+      for (int id = first; id <= last; id++)
+        if (ahb_failed[id])
+          error($sformatf("ERROR on back-to-back transfer %0d", id - first));
+      if (ahb_rdata[first + 1] !== 32'h0001_ABCD)
+        error($sformatf("read after a back-to-back write gives %08h, expected 0001abcd", ahb_rdata[first + 1]));
+      if (ahb_rdata[first + 3] !== 32'h0000_3456)
+        error($sformatf("read after a back-to-back write gives %08h, expected 00003456", ahb_rdata[first + 3]));
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+    endtask
+
+    // ==========================================================================
+    // Run: edges
+    // ==========================================================================
+
+    task spread_one(config_t cfg, logic [PARTICLE_BITS-1:0] record);
+      particle_queue.push_back(record);
+      drain();
+    endtask
+
+    task test_edges();
+      config_t cfg;
+      logic [BEAT_BITS-1:0] beat;
+
+      // Full weight on a grid point
+      cfg = make_config(0);
+      configure(cfg, 1);
+      spread_one(cfg, local_particle(cfg, 3 * 65536, 3 * 65536, 3 * 65536, 256, 0));
+      unload_grid();
+      beat = grid.unload_beat(21);
+      if (beat[255:224] !== 32'd65535)
+        error($sformatf("addend at the particle's own point %08h, expected 0000ffff", beat[255:224]));
+      $display("DR-9 checked");
+
+      // Largest charges on a grid point, twice, so the word wraps
+      configure(cfg, 1);
+      spread_one(cfg, local_particle(cfg, 5 * 65536, 5 * 65536, 11 * 65536, -(1 << 23), 0));
+      unload_grid();
+      beat = grid.unload_beat(7'b101_10_10);
+      if (beat[255:224] !== 32'h8000_8000)
+        error($sformatf("largest negative addend %08h, expected 80008000", beat[255:224]));
+      spread_one(cfg, local_particle(cfg, 5 * 65536, 5 * 65536, 11 * 65536, -(1 << 23), 0));
+      spread_one(cfg, local_particle(cfg, 5 * 65536 + 1, 5 * 65536, 11 * 65536, (1 << 23) - 1, 0));
+      unload_grid();
+
+      // Grid edges, outside the grid, and an origin offset that puts particles below it
+      cfg = make_config(0, 19'h40000, 16'h1000, 8'd100, 8'd7, 8'd250);
+      configure(cfg, 1);
+      for (int i = 0; i < 12; i++) begin
+        particle_queue.push_back(local_particle(cfg, random_range(-3 * 65536, 65536), random_range(0, 8 * 65536),
+                                                random_range(0, 6 * 65536), random_range(-(1 << 23), (1 << 23) - 1), i));
+        particle_queue.push_back(local_particle(cfg, random_range(7 * 65536, 10 * 65536), random_range(-65536, 65536),
+                                                random_range(-250 * 65536, 6 * 65536 - 1), random_range(-(1 << 23), (1 << 23) - 1), i));
+      end
+      particle_queue.push_back(particle_record(24'hFFFFFF, 24'hFFFFFF, 24'hFFFFFF, 1000, 1));
+      particle_queue.push_back(particle_record(0, 0, 0, 1000, 2));
+      particle_queue.push_back(local_particle(cfg, 7 * 65536 + 65535, 7 * 65536 + 65535, 5 * 65536 + 65535, 99999, 3));
+      particle_queue.push_back(local_particle(cfg, -65536, -65536, -65536, 99999, 4));
+      drain();
+      unload_grid();
+      cfg = make_config(0, 19'h40000, 16'h1000, 8'd0, 8'd0, 8'd0);
+      configure(cfg);
+      for (int i = 0; i < 10; i++) begin
+        particle_queue.push_back(local_particle(cfg, random_range(-2 * 65536, 65536), random_range(6 * 65536, 9 * 65536),
+                                                random_range(14 * 65536, 17 * 65536), random_range(-(1 << 23), (1 << 23) - 1), i));
+        particle_queue.push_back(local_particle(cfg, random_range(-65536, 9 * 65536), random_range(-65536, 9 * 65536),
+                                                random_range(-65536, 17 * 65536), random_range(-(1 << 23), (1 << 23) - 1), i));
+      end
+      drain();
+      unload_grid();
+
+      // Cutoff and scale corners, then random ones, with reserved record bits set
+      for (int corner = 0; corner < 12; corner++) begin
+        case (corner)
+          0: cfg = make_config(0, 19'h00000, 16'h1000);
+          1: cfg = make_config(0, 19'h00001, 16'h1000);
+          2: cfg = make_config(0, 19'h10000, 16'h0000);
+          3: cfg = make_config(0, 19'h3FFFF, 16'hFFFF);
+          4: cfg = make_config(0, 19'h40000, 16'h2001);
+          5: cfg = make_config(0, 19'h40000, 16'h0001);
+          default: cfg = make_config(0, 19'(random_range(19'h08000, 19'h40000)), 16'(random64()));
+        endcase
+        configure(cfg, 1);
+        for (int i = 0; i < 8; i++) begin
+          logic [PARTICLE_BITS-1:0] record;
+          record = random_particle(cfg, 1 << 23);
+          record[127:112] = 16'(random64());
+          particle_queue.push_back(record);
+        end
+        particle_queue.push_back(local_particle(cfg, 4 * 65536, 4 * 65536, 8 * 65536, 77777, 9));
+        drain();
+        unload_grid();
+      end
+
+      // Uniform potential: a particle on a grid point sees no gradient
+      cfg = make_config(1);
+      configure(cfg, 1);
+      uniform_potentials(32'h0001_0000);
+      load_grid();
+      results_taken = 0;
+      particle_queue.push_back(local_particle(cfg, 3 * 65536, 3 * 65536, 3 * 65536, 4096, 16'h0D08));
+      drain();
+      if (results_taken != 1)
+        error("no result for the particle on a grid point");
+      else if (last_result[143:48] !== '0)
+        error($sformatf("gradient in a uniform potential: %s", result_text(last_result)));
+      $display("DR-8 checked");
+
+      // Saturated results, both signs
+      uniform_potentials(32'h7FFF_FFFF);
+      load_grid();
+      for (int i = 0; i < 6; i++)
+        particle_queue.push_back(local_particle(cfg, random_range(65536, 6 * 65536), random_range(65536, 6 * 65536),
+                                                random_range(65536, 14 * 65536), (i & 1) ? (1 << 23) - 1 : -(1 << 23), i));
+      drain();
+      uniform_potentials(32'h8000_0000);
+      load_grid();
+      for (int i = 0; i < 6; i++)
+        particle_queue.push_back(local_particle(cfg, random_range(65536, 6 * 65536), random_range(65536, 6 * 65536),
+                                                random_range(65536, 14 * 65536), (i & 1) ? (1 << 23) - 1 : -(1 << 23), i));
+      drain();
+      random_potentials(64'sd2147483647);
+      load_grid();
+      send_random(cfg, 20, 1 << 23, 2 * 65536);
+      drain();
+
+      // Scale so large that most points lie past the end of the table, then random scales
+      cfg = make_config(1, 19'h40000, 16'hFFFF);
+      configure(cfg);
+      send_random(cfg, 10, 1 << 20);
+      drain();
+      for (int i = 0; i < 6; i++) begin
+        cfg = make_config(1, 19'(random_range(19'h08000, 19'h40000)), 16'(random64()));
+        configure(cfg);
+        send_random(cfg, 8, 1 << 23);
+        drain();
+      end
+    endtask
+
+  endclass
+
+  bench_runner run = new();
+
+  // ==========================================================================
+  // Core side scoreboard and drivers
+  // ==========================================================================
+
+  // A core reset drops everything in flight
+  always @(negedge core_rst_n) begin
+    core_reset_applied = 1;
+    core_release_edges = 0;
+
+    result_queue.delete();
+    if (int'(cycle) - last_spread_cycle < 60)
+      grid.forget_charges();
+    if (commit_outstanding && snapshot_clear)
+      grid.forget_charges();
+    for (int n = 0; n < WORDS; n++)
+      if (int'(cycle) - load_beat_cycle[n] < 32)
+        grid.forget_potentials(n);
+    applied_cfg        = CONFIG_DEFAULT;
+    configured         = 0;
+    load_active        = 0;
+    load_taken         = 0;
+    unload_active      = 0;
+    unload_started     = 0;
+    unload_taken       = 0;
+    latency_value      = -1;
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (cycle > WATCHDOG_CYCLE) begin
+      run.error("watchdog");
+      run.finish_fail();
+    end
+
+    // Outputs in and just after reset
+    if (core_rst_n !== 1'b1 || core_release_edges < 3) begin
+      if (particle_ready === 1'b1 || result_valid === 1'b1 || grid_load_ready === 1'b1
+          || grid_unload_valid === 1'b1)
+        run.error($sformatf("core output high in reset: particle_ready %b result_valid %b grid_load_ready %b grid_unload_valid %b",
+                        particle_ready, result_valid, grid_load_ready, grid_unload_valid));
+      if ((particle_valid && particle_ready) || (grid_load_valid && grid_load_ready)
+          || (grid_unload_valid && grid_unload_ready) || (result_valid && result_ready))
+        handshakes_in_reset++;
+    end
+    if (core_reset_applied && $isunknown({particle_ready, result_valid, grid_load_ready, grid_unload_valid}))
+      run.error("core control output unknown after reset");
+    if (core_rst_n === 1'b1 && core_release_edges < 3)
+      core_release_edges++;
+
+    // Unload beats
+    if (grid_unload_valid === 1'b1) begin
+      if (!unload_active) begin
+        run.error("unload beat offered without a request");
+      end else begin
+        if (!unload_started) begin
+          unload_started           = 1;
+          unload_first_valid_cycle = cycle;
+          if (load_active)
+            run.error("unload started while a load is in progress");
+          run.apply_commit_before(unload_offer_cycle);
+          for (int n = 0; n < WORDS; n++)
+            unload_expected[n] = grid.unload_beat(n);
+        end
+        if (grid_unload_ready) begin
+          if (!grid.beat_known(unload_taken))
+            unload_skipped++;
+          else if (grid_unload_data !== unload_expected[unload_taken])
+            run.error($sformatf("unload beat %0d mismatch\n  got      %h\n  expected %h", unload_taken,
+                            grid_unload_data, unload_expected[unload_taken]));
+          unload_taken++;
+          if (unload_taken == WORDS) begin
+            unload_active     = 0;
+            unload_started    = 0;
+            unload_done_cycle = cycle;
+          end
+        end
+      end
+    end
+
+    // Load beats
+    if (grid_load_valid && grid_load_ready === 1'b1 && !load_active) begin
+      run.error("load beat taken without a load");
+    end else if (grid_load_valid && grid_load_ready === 1'b1) begin
+      if (load_taken == 0)
+        run.apply_commit_before(load_offer_cycle);
+      grid.load_beat(load_taken, grid_load_data);
+      load_beat_cycle[load_taken] = cycle;
+      load_taken++;
+      if (load_taken == WORDS) begin
+        load_active     = 0;
+        load_done_cycle = cycle;
+      end
+    end else if (int'(cycle) == load_done_cycle + 1 && grid_load_ready === 1'b1) begin
+      run.error("grid_load_ready still high after the 128th beat");
+    end
+
+    // Particles
+    if (port_open_cycle < 0 && particle_ready === 1'b1)
+      port_open_cycle = cycle;
+    if (particle_valid && particle_ready === 1'b1) begin
+      run.accept_particle(particle_data);
+      void'(particle_queue.pop_front());
+    end
+
+    // Results
+    if (result_valid === 1'b1) begin
+      if (result_queue.size() == 0) begin
+        run.error($sformatf("unexpected result: %s", run.result_text(result_data)));
+      end else begin
+        if (!result_queue[0].seen) begin
+          int latency;
+          result_queue[0].seen = 1;
+          latency              = cycle - result_queue[0].accept_cycle;
+          if (latency_fixed) begin
+            if (latency_value < 0)
+              latency_value = latency;
+            else if (latency != latency_value)
+              run.error($sformatf("interpolate latency %0d, earlier %0d", latency, latency_value));
+          end
+        end
+        if (result_ready)
+          run.take_result();
+      end
+    end
+
+    // Particle driver
+    if (!(particle_valid && particle_ready !== 1'b1)) begin
+      if (particle_queue.size() > 0 && !run.chance(particle_idle_percent)) begin
+        particle_valid       <= 1'b1;
+        particle_data        <= particle_queue[0];
+        particle_offer_cycle  = cycle;
+      end else begin
+        particle_valid <= 1'b0;
+      end
+    end
+
+    // Load driver
+    if (!load_active) begin
+      grid_load_valid <= 1'b0;
+    end else if (!(grid_load_valid && grid_load_ready !== 1'b1)) begin
+      if (load_active && load_taken != load_pause_at && !run.chance(load_idle_percent)) begin
+        grid_load_valid <= 1'b1;
+        grid_load_data  <= load_beats[load_taken];
+        if (load_taken == 0 && !grid_load_valid)
+          load_offer_cycle = cycle;
+      end else begin
+        grid_load_valid <= 1'b0;
+      end
+    end
+
+    // Unload and result backpressure
+    if (unload_stall_left > 0)
+      unload_stall_left--;
+    else if (unload_started && run.chance(unload_stall_percent))
+      unload_stall_left = run.random_range(1, unload_stall_burst);
+    if (unload_active && !grid_unload_ready && unload_stall_left == 0 && !unload_started)
+      unload_offer_cycle = cycle;
+    grid_unload_ready <= unload_active && unload_stall_left == 0 && unload_taken != unload_pause_at;
+
+    if (result_stall_left > 0)
+      result_stall_left--;
+    else if (run.chance(result_stall_percent))
+      result_stall_left = run.random_range(1, result_stall_burst);
+    result_ready <= result_stall_left == 0;
+  end
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+
+  // A valid output is held with its data until taken
+  property held(logic valid, logic ready, logic [BEAT_BITS-1:0] data);
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+      valid && !ready |=> valid && $stable(data);
+  endproperty
+
+  result_held : assert property (held(result_valid, result_ready, BEAT_BITS'(result_data)))
+    else run.error("result_valid or result_data changed before the result was taken");
+  unload_held : assert property (held(grid_unload_valid, grid_unload_ready, grid_unload_data))
+    else run.error("grid_unload_valid or grid_unload_data changed before the beat was taken");
+
+  // Register slave responses
+  always @(negedge hresetn) begin
+    hresetn_applied       = 1;
+    hresetn_release_edges = 0;
+    commit_may_be_pending = 0;
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b1 && hresetn_release_edges >= 3) begin
+      if ($isunknown({hreadyout, hresp}))
+        run.error("hreadyout or hresp unknown");
+      if (hresp_last === 1'b1 && hreadyout_last === 1'b0 && !(hresp === 1'b1 && hreadyout === 1'b1))
+        run.error("ERROR response without its second cycle");
+      if (hresp === 1'b1 && hreadyout === 1'b1 && !(hresp_last === 1'b1 && hreadyout_last === 1'b0))
+        run.error("ERROR response without its first cycle");
+      // A CTRL write while a commit may be pending takes one wait state,
+      // because its COMMIT bit arrives with the write data
+      if (hresp === 1'b0 && hreadyout === 1'b0 && data_busy) begin
+        if (data_request.write && data_request.addr == ADDR_CTRL && commit_may_be_pending && data_waits == 0)
+          data_waits++;
+        else
+          run.error($sformatf("wait state on the register slave (transfer to %02h, trans %0d, sel %0d, write %0d)",
+                              data_request.addr, data_request.kind, data_request.select, data_request.write));
+      end
+    end else if (hresetn_applied && $isunknown({hreadyout, hresp})) begin
+      run.error("hreadyout or hresp unknown in reset");
+    end
+    if (hresetn === 1'b1 && hresetn_release_edges < 3)
+      hresetn_release_edges++;
+    hresp_last     = hresp;
+    hreadyout_last = hreadyout;
+  end
+
+  // ==========================================================================
+  // Register bus master
+  // ==========================================================================
+
+  always @(posedge hclk) begin
+    sampled_hready = hready;
+    sampled_hresp  = hresp;
+    if (!ahb_manual && hready === 1'b1) begin
+      if (data_busy) begin
+        if (data_request.checked)
+          run.complete_write(data_request, hresp);
+        if (data_request.write && data_request.addr == ADDR_CTRL && data_request.wdata[CTRL_COMMIT] && hresp === 1'b0)
+          commit_may_be_pending = 1;
+        if (!data_request.write && data_request.addr == ADDR_STATUS && hrdata[STATUS_PENDING] === 1'b0)
+          commit_may_be_pending = 0;
+        data_waits = 0;
+        ahb_rdata[data_request.id]  = hrdata;
+        ahb_failed[data_request.id] = hresp;
+        ahb_completed++;
+        data_busy = 0;
+      end
+      if (address_busy) begin
+        data_request = address_request;
+        data_busy    = 1;
+        address_busy = 0;
+        master_bus.wdata <= data_request.write ? data_request.wdata : 32'h0;
+      end
+      if (ahb_queue.size() > 0 && (!data_busy || ahb_queue[0].pipelined)) begin
+        address_request = ahb_queue.pop_front();
+        address_busy    = 1;
+        master_bus.sel   <= address_request.select;
+        master_bus.addr  <= address_request.addr;
+        master_bus.trans <= address_request.kind;
+        master_bus.write <= address_request.write;
+        master_bus.size  <= address_request.size;
+      end else begin
+        master_bus.sel   <= 1'b0;
+        master_bus.trans <= IDLE;
+        master_bus.write <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random.seed(seed);
+    $display("test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, core_period, LANES);
+
+    run.power_up();
+    case (test_name)
+      "workload":     run.test_workload();
+      "forwarding":   run.test_forwarding();
+      "backpressure": run.test_backpressure();
+      "transfers":    run.test_transfers();
+      "commits":      run.test_commits();
+      "load_unload":  run.test_load_unload();
+      "core_reset":   run.test_core_reset();
+      "paused_reset": run.test_paused_reset();
+      "reset_edge":   run.test_reset_edge();
+      "registers":    run.test_registers();
+      "edges":        run.test_edges();
+      default:        run.error($sformatf("unknown test %s", test_name));
+    endcase
+    run.pass_run();
+  end
+
+endmodule
