@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. runs.rst  Table of layout runs of the gse block
+.. ===========================================================================
+
+====================
+Runs of the gse block
+====================
+
+1 Table
+=======
+
+Every run of the flow that decided something is listed in the following
+table. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and ideal
+clocks until the clock tree is built. WNS, TNS and hold are in ps. Area is
+the placed standard cell area with scan flops, in um2.
+
+.. table:: Runs
+
+   =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
+   Run    Commit    Stage reached    WNS       TNS         Hold    Overflow  DRC  Area     Note
+   =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
+   P1     57f126b   detail place     -238.8    -18,850.5   +5.0    n/a       n/a  9,311    first full-size placement
+   P2     51bab03   detail place     -79.6     -1,699.5    +5.0    n/a       n/a  10,507   SRAM read registered, lane adds split
+   P3     06625ee   detail place     -108.8    -2,091.8    +4.8    n/a       n/a  11,765   copies in the lane, synthesis margin
+   P4     760d156   detail place     -21.4     -51.4       +6.2    n/a       n/a  13,952   digits a stage ahead, four lanes
+   P5     75b8440   detail place     -4.7      -10.3       +4.5    n/a       n/a  8,323    two lanes
+   =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
+
+2 Records
+=========
+
+The record of each run stands in its own file in this folder.
