@@ -20,25 +20,25 @@ by their plusargs (``+test=NAME``).
    ======  ========  ==========================================  =========================================  ==========================================
    Item    Severity  Failing case                                Fix                                        Covered by
    ======  ========  ==========================================  =========================================  ==========================================
-   DR-1    serious   A commit arrives after 60 of 128 load       A pending commit only stops a new          bench run ``commit``: commit with and
+   DR-1    serious   A commit arrives after 60 of 128 load       A pending commit only stops a new          bench run ``commits``: commit with and
                      beats. All ports closed, so beat 61 never   particle or transfer. A started transfer   without clear at beat 60 of a load and of
                      enters and the commit never applies.        runs to its 128th beat, then the commit    an unload, then the whole grid and the
                                                                  is applied.                                applied mode are checked
-   DR-2    serious   Load and unload start together. Unload      Load, unload, clear, spread and            bench run ``grid``: load and unload
-                     backpressure makes a read and a write meet  interpolate are mutually exclusive, and a  requested together with bursty unload
-                     on one word at one edge, and the SRAM       transfer holds the banks from its first    backpressure, checking the order of
-                     returns X.                                  beat to its last access.                   service and every unloaded word
+   DR-2    serious   Load and unload start together. Unload      Load, unload, clear, spread and            bench run ``load_unload``: load and
+                     backpressure makes a read and a write meet  interpolate are mutually exclusive, and a  unload requested together with bursty
+                     on one word at one edge, and the SRAM       transfer holds the banks from its first    unload backpressure, checking the order
+                     returns X.                                  beat to its last access.                   of service and every unloaded word
    DR-3    serious   A core reset alone returns the core to its  After a core reset the particle port       bench run ``core_reset``: core reset in
                      default mode while the registers still      stays closed until a commit is applied,    mid-traffic, particle_ready low and
                      read interpolate, so the next result never  and STATUS shows the core as not           STATUS not configured, commit, particle
                      comes.                                      configured.                                in the first open cycle
-   DR-4    serious   A beat pointer behind a closed clock gate   The synchronized reset is ORed into the    bench run ``core_reset``: reset while a
+   DR-4    serious   A beat pointer behind a closed clock gate   The synchronized reset is ORed into the    bench run ``paused_reset``: reset while a
                      misses its synchronous reset, so the next   functional enable of every clock gate.     load is paused, then a full load; the
                      load starts at word 64.                                                                four-state simulation after reset
-   DR-5    serious   particle_ready, a flop with synchronous     Reset synchronizers with an asynchronous   bench runs ``core_reset`` and
-                     reset, is still high at the first edge      set, and every ready and valid output      ``bus_reset``: each reset asserted between
-                     after reset is asserted, so a particle is   gated by the synchronizer's output.        edges with valid held high, no handshake
-                     taken and dropped.                                                                     completes until reset ends
+   DR-5    serious   particle_ready, a flop with synchronous     Reset synchronizers with an asynchronous   bench run ``reset_edge``: each reset
+                     reset, is still high at the first edge      set, and every ready and valid output      asserted between edges with valid held
+                     after reset is asserted, so a particle is   gated by the synchronizer's output.        high, no handshake completes until the
+                     taken and dropped.                                                                     reset ends
    DR-6    serious   The table and offset stages are about       Stages are cut by slow-corner estimates.   stage-use script on placed and routed
                      450 ps at SS and the interpolate products   Short steps share a stage with the next    timing, failing below 700 ps
                      about 1.4 ns, outside 700 to 880 ps.        multiply, multiplies are split.
