@@ -2,9 +2,9 @@
 .. interface.rst  Ports, registers and their outcomes
 .. ===========================================================================
 
-=========================
+===========================
 ``gse`` ports and registers
-=========================
+===========================
 
 1 Ports
 =======

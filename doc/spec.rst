@@ -2,9 +2,9 @@
 .. spec.rst  Maglichen-GSE block specification
 .. ===========================================================================
 
-==========================================
+===========================================
 Maglichen-GSE charge spread engine, ``gse``
-==========================================
+===========================================
 
 1 Design
 ========

@@ -2,9 +2,9 @@
 .. runs.rst  Table of layout runs of the gse block
 .. ===========================================================================
 
-====================
+=====================
 Runs of the gse block
-====================
+=====================
 
 1 Table
 =======
