@@ -342,9 +342,9 @@ The lanes deliver their four sums once per particle at a fixed offset from
 its start. The reduction unit holds them in a shift line for each lane, adds
 the lanes one channel per cycle, multiplies by the charge in two parts,
 shifts, saturates and writes the result FIFO. The particle's charge and tag
-wait in a two-entry queue. The result FIFO has four entries, and a particle
-is accepted in interpolate mode only while the FIFO entries and the results
-in flight leave one free.
+wait in a two-entry queue. The result FIFO has 24 / (64 / ``LANES``) + 3
+entries, three at two lanes, and a particle is accepted in interpolate mode
+only while the FIFO entries and the results in flight leave one free.
 
 7 Floorplan
 ===========

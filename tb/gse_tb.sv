@@ -200,8 +200,13 @@ module gse_tb;
   int  result_stall_percent = 0;
   int  result_stall_burst = 8;
   int  result_stall_left = 0;
+  bit  result_hold = 0;
+  int  result_grants = 0;
   bit  latency_fixed = 0;
   int  latency_value = -1;
+
+  // Result FIFO entries, each taken by a particle from its acceptance until its result leaves
+  localparam int RESULT_ENTRIES = 4;
 
   // Apply a written commit to the model when an operation offered well after it starts
   localparam int COMMIT_SEEN_CYCLES = 8;
@@ -856,6 +861,42 @@ module gse_tb;
     // Run: backpressure
     // ==========================================================================
 
+    // With the result port stopped, the particle port closes once every FIFO
+    // entry is taken, and each result taken then lets exactly one particle in.
+    task result_credits(config_t cfg);
+      int limit;
+      int accepted;
+
+      begin_latency(0);
+      result_hold   = 1;
+      result_grants = 0;
+      send_random(cfg, 16, 1 << 23);
+      core_cycles(400);
+      limit = result_queue.size();
+      note($sformatf("particle port closed with %0d results held", limit));
+      if (limit < 1 || limit > RESULT_ENTRIES)
+        error($sformatf("particle port closed with %0d results held, expected 1 to %0d", limit, RESULT_ENTRIES));
+      if (result_valid !== 1'b1)
+        error("no result offered with the result port stopped");
+
+      // One result at a time, then two together
+      for (int take = 0; take < 5; take++) begin
+        accepted      = particles_accepted;
+        result_grants = (take == 4) ? 2 : 1;
+        core_cycles(200);
+        if (result_grants != 0)
+          error("granted result not taken");
+        if (particles_accepted - accepted != ((take == 4) ? 2 : 1))
+          error($sformatf("%0d particles accepted after %0d results were taken", particles_accepted - accepted,
+                          (take == 4) ? 2 : 1));
+        if (result_queue.size() != limit)
+          error($sformatf("%0d results held after the port closed again, expected %0d", result_queue.size(), limit));
+      end
+
+      result_hold = 0;
+      drain();
+    endtask
+
     task test_backpressure();
       config_t cfg;
 
@@ -863,6 +904,7 @@ module gse_tb;
       configure(cfg, 1);
       random_potentials(1 << 22);
       load_grid(40);
+      result_credits(cfg);
 
       // Results with long and short bursts of backpressure
       begin_latency(0);
@@ -984,6 +1026,33 @@ module gse_tb;
       wait_unload();
       drain();
       unload_grid();
+
+      // Particles offered in the cycle after a load's last beat, which comes
+      // after a gap, once alone and once behind a pending commit
+      cfg.interp = 1;
+      configure(cfg);
+      for (int round = 0; round < 2; round++) begin
+        random_potentials(1 << 25);
+        start_load(0, 127);
+        for (int i = 0; i < 1000 && load_taken < 127; i++)
+          core_cycles(1);
+        core_cycles(6);
+        if (round == 1) begin
+          cfg.scale = 16'h1100;
+          write_config(cfg);
+          commit(1, 0);
+          core_cycles(20);
+          check_status(1, 0, 1);
+        end
+        load_pause_at = -1;
+        for (int i = 0; i < 1000 && load_active; i++)
+          core_cycles(1);
+        particle_queue.push_back(local_particle(cfg, 7 * 65536 + 30000, 7 * 65536 + 30000, 15 * 65536 + 30000,
+                                                -77777, 5 + round));
+        particle_queue.push_back(local_particle(cfg, 6 * 65536 + 1000, 7 * 65536, 14 * 65536 + 9000, 66666, 7 + round));
+        drain();
+        wait_applied();
+      end
     endtask
 
     // ==========================================================================
@@ -1525,6 +1594,53 @@ module gse_tb;
       check_status(0, 0, 1);
       core_cycles(140);
       unload_grid();
+      commit_after_commit();
+    endtask
+
+    // A commit written in the cycle after STATUS first shows the previous one
+    // applied, while its acknowledge is still on its way back
+    task commit_after_commit();
+      config_t cfg;
+      bit      seen_applied;
+
+      random_potentials(1 << 20);
+      load_grid();
+      cfg = make_config(0, 19'h40000, 16'h1000);
+      write_config(cfg);
+      commit(0, 1);
+
+      // STATUS read in every cycle, then the CTRL write at once
+      @(posedge hclk);
+      #0.5;
+      manual_bus = '{sel: 1'b1, addr: ADDR_STATUS, trans: NONSEQ, write: 1'b0, size: 3'd2, wdata: 32'h0};
+      ahb_manual = 1;
+      seen_applied = 0;
+      for (int i = 0; i < 400 && !seen_applied; i++) begin
+        @(posedge hclk);
+        #0.5;
+        seen_applied = hreadyout === 1'b1 && hrdata[STATUS_PENDING] === 1'b0;
+      end
+      if (!seen_applied)
+        error("commit not applied");
+      manual_bus = '{sel: 1'b1, addr: ADDR_CTRL, trans: NONSEQ, write: 1'b1, size: 3'd2, wdata: 32'h0};
+      @(posedge hclk);
+      #0.5;
+      manual_bus = '{sel: 1'b0, addr: ADDR_CTRL, trans: IDLE, write: 1'b0, size: 3'd2, wdata: 32'h0000_0003};
+      @(posedge hclk);
+      if (hresp !== 1'b0)
+        error("ERROR on a commit written after the previous one was applied");
+      #0.5;
+      ahb_manual = 0;
+      apply_commit();
+      register_write_model(ADDR_CTRL, 32'h0000_0003);
+
+      // The second commit selects interpolate mode
+      wait_applied();
+      results_taken = 0;
+      send_covering(make_config(1), 1 << 12);
+      drain();
+      if (results_taken != 128)
+        error($sformatf("%0d results after the second commit, expected 128", results_taken));
     endtask
 
     // Pipelined transfers: the read in the write's data phase sees the new value
@@ -1557,6 +1673,57 @@ module gse_tb;
 
     task spread_one(config_t cfg, logic [PARTICLE_BITS-1:0] record);
       particle_queue.push_back(record);
+      drain();
+    endtask
+
+    // Walking ones, then values whose three-bit windows take every radix-4
+    // digit at every position of the factor
+    function logic [31:0] digit_pattern(int index);
+      logic [31:0] patterns [15];
+      patterns = '{32'h5555_5555, 32'hAAAA_AAAA, 32'hFFFF_FFFF, 32'h8000_0000, 32'h7FFF_FFFF, 32'h3333_3333,
+                   32'hCCCC_CCCC, 32'h4924_9249, 32'h9249_2492, 32'h2492_4924, 32'hB6DB_6DB6, 32'h6DB6_DB6D,
+                   32'hDB6D_B6DB, 32'h8000_0001, 32'hFFFF_FFFE};
+      index = index % 47;
+      if (index < 32)
+        return 32'h1 << index;
+      return patterns[index - 32];
+    endfunction
+
+    // Charge of the same pattern, sign bit at bit 23
+    function longint digit_charge(int index);
+      logic [31:0] pattern;
+      pattern = digit_pattern(index);
+      if (index % 47 < 32)
+        pattern = 32'h1 << (index % 24);
+      return longint'(signed'(pattern[23:0]));
+    endfunction
+
+    task digit_patterns();
+      config_t cfg;
+
+      // Spread charges
+      cfg = make_config(0, 19'h40000, 16'h0C00);
+      configure(cfg, 1);
+      for (int i = 0; i < 47; i++)
+        particle_queue.push_back(local_particle(cfg, random_range(0, 8 * 65536 - 1), random_range(0, 8 * 65536 - 1),
+                                                random_range(0, 16 * 65536 - 1), digit_charge(i), i));
+      drain();
+      unload_grid();
+
+      // Potentials, with charges small enough that few results saturate
+      for (int n = 0; n < WORDS; n++)
+        for (int b = 0; b < BANKS; b++)
+          load_beats[n][32*b +: 32] = digit_pattern(n * BANKS + b);
+      load_grid();
+      cfg.interp = 1;
+      configure(cfg);
+      for (int z = 0; z < 16; z += 2)
+        for (int y = 0; y < 8; y += 2)
+          for (int x = 0; x < 8; x += 2)
+            particle_queue.push_back(local_particle(cfg, x * 65536 + random_range(0, 65535), y * 65536 + random_range(0, 65535),
+                                                    z * 65536 + random_range(0, 65535),
+                                                    ((x + y + z) % 4 == 0 ? -1 : 1) * (1 << ((x + 3 * y + z) % 12)),
+                                                    x + 8 * y + 64 * z));
       drain();
     endtask
 
@@ -1677,6 +1844,8 @@ module gse_tb;
         send_random(cfg, 8, 1 << 23);
         drain();
       end
+
+      digit_patterns();
     endtask
 
   endclass
@@ -1803,10 +1972,16 @@ module gse_tb;
               run.error($sformatf("interpolate latency %0d, earlier %0d", latency, latency_value));
           end
         end
-        if (result_ready)
+        if (result_ready) begin
           run.take_result();
+          if (result_grants > 0)
+            result_grants--;
+        end
       end
     end
+    if (result_queue.size() > RESULT_ENTRIES)
+      run.error($sformatf("%0d results held or in flight, above the %0d FIFO entries", result_queue.size(),
+                          RESULT_ENTRIES));
 
     // Particle driver
     if (!(particle_valid && particle_ready !== 1'b1)) begin
@@ -1846,7 +2021,7 @@ module gse_tb;
       result_stall_left--;
     else if (run.chance(result_stall_percent))
       result_stall_left = run.random_range(1, result_stall_burst);
-    result_ready <= result_stall_left == 0;
+    result_ready <= result_hold ? result_grants > 0 : result_stall_left == 0;
   end
 
   // ==========================================================================
