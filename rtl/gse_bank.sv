@@ -128,9 +128,17 @@ module gse_bank
   logic [VALUE_BITS-1:0] sum_older  [DEPTH-1];
   logic [VALUE_BITS-1:0] loop_value;
 
-  assign match[0] = add_valid & (fetch_addr == add_addr);
-  assign match[1] = added[0] & (fetch_addr == added_addr[0]);
-  assign match[2] = added[1] & (fetch_addr == added_addr[1]);
+  // A lane reaches its bank once every BANKS_PER_SLICE cycles at the most,
+  // so a write of age k can meet a read only where that spacing is at most
+  // k + 1. The ages that cannot meet are tied off, and at two lanes the loop
+  // takes the read register alone.
+  localparam bit REACH_NEWEST = BANKS_PER_SLICE <= 1;
+  localparam bit REACH_MIDDLE = BANKS_PER_SLICE <= 2;
+  localparam bit REACH_OLDEST = BANKS_PER_SLICE <= 3;
+
+  assign match[0] = REACH_NEWEST & add_valid & (fetch_addr == add_addr);
+  assign match[1] = REACH_MIDDLE & added[0] & (fetch_addr == added_addr[0]);
+  assign match[2] = REACH_OLDEST & added[1] & (fetch_addr == added_addr[1]);
 
   assign select[0] = match[0];
   assign select[1] = match[1] & ~match[0];
