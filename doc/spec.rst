@@ -332,8 +332,12 @@ and the read register, and the 32-bit adder back into the sum register, all
 beside the macro. The select flags are registered a cycle ahead, so the loop
 holds only the select and the add. A write that lands at the edge that
 samples a read of the same word returns an unknown word from the macro, and
-the oldest forwarding source covers exactly that case. In interpolate mode
-the potential is registered in the bank and again in the lane.
+the oldest forwarding source covers exactly that case. A lane reaches each
+of its banks once every 8 / ``LANES`` cycles at the most, and a write of age
+k can meet a read only where that spacing is at most k + 1. At two lanes the
+spacing is four cycles, so no write in flight meets a read, the unused ages
+are tied off and the loop takes the read register alone. In interpolate
+mode the potential is registered in the bank and again in the lane.
 
 6.4 Reduction and result
 ------------------------
