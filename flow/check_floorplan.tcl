@@ -441,5 +441,42 @@ result [expr {[dict size $seen] == [dict size $scan_flops]}] scan_coverage \
   "[dict size $seen] of [dict size $scan_flops] scan flops on a chain"
 result [expr {$spread <= 1}] scan_balance "core chains differ by $spread flops"
 
+# Every clock gate opens in shift mode by its test enable, which reaches the
+# scan_en port through buffers only
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::scan_enable} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set gates 0
+set closed {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
+    lappend closed [$inst getName]
+  }
+}
+result [expr {$gates > 0 && [llength $closed] == 0}] clock_gate_test \
+  "[llength $closed] of $gates clock gates without the scan enable[expr {[llength $closed] ? ": [lrange $closed 0 2]" : ""}]"
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

@@ -71,9 +71,30 @@ foreach flop $flops {
   incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates it infers low, so the
+# chains behind a closed gate would stop in shift mode. Every gate takes the
+# scan enable instead.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable_net} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    incr gates
+  }
+}
+
 global_connect
 check_supplies -floorplanning
 puts "Swapped $swapped flops to scan flops, $inverted with an inverter on D"
+puts "Gave $gates clock gates the scan enable"
 
 # ----------------------------------------------------------------------------
 # Left unswapped
