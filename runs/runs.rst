@@ -24,6 +24,8 @@ the placed standard cell area with scan flops, in um2.
    P3     06625ee   detail place     -108.8    -2,091.8    +4.8    n/a       n/a  11,765   copies in the lane, synthesis margin
    P4     760d156   detail place     -21.4     -51.4       +6.2    n/a       n/a  13,952   digits a stage ahead, four lanes
    P5     75b8440   detail place     -4.7      -10.3       +4.5    n/a       n/a  8,323    two lanes
+   P6     4ff640c   detail place     +17.5     0.0         +4.2    n/a       n/a  8,151    unreachable forwarding tied off
+   P7     2c6cc95   detail place     -8.8      -8.8        +4.4    n/a       n/a  8,151    clock gates take the scan enable
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
