@@ -1,13 +1,15 @@
 # ============================================================================
-# flow.mk  Layout stages from floorplan to detailed placement
+# flow.mk  Layout stages, pictures, checks and hand-off views
 # ============================================================================
 
-PNR_DIR  ?= $(BUILD)/pnr
-NETLIST  ?= $(BUILD)/synth/gse.v
-SDC_FILE ?= constraints/gse_func.sdc
-OPENROAD ?= openroad
+PNR_DIR    ?= $(BUILD)/pnr
+FINAL_DIR  ?= $(BUILD)/final
+NETLIST    ?= $(BUILD)/synth/gse.v
+SDC_FILE   ?= constraints/gse_func.sdc
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
 
-export PLATFORM PNR_DIR NETLIST SDC_FILE
+export PLATFORM PNR_DIR FINAL_DIR NETLIST SDC_FILE
 
 FLOW_COMMON = flow/settings.tcl $(wildcard tools/pnr_hooks.tcl)
 
@@ -44,13 +46,46 @@ $(PNR_DIR)/4_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3_g
 $(PNR_DIR)/5_detail_place.odb: flow/detail_place.tcl $(FLOW_COMMON) $(PNR_DIR)/4_scan_stitch.odb
 	$(PNR) -log $(PNR_DIR)/5_detail_place.log flow/detail_place.tcl
 
+$(PNR_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/5_detail_place.odb
+	$(PNR) -log $(PNR_DIR)/6_cts.log flow/cts.tcl
+
+$(PNR_DIR)/7_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(PNR_DIR)/6_cts.odb
+	$(PNR) -log $(PNR_DIR)/7_global_route.log flow/global_route.tcl
+
+$(PNR_DIR)/8_route.odb: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/7_global_route.odb
+	$(PNR) -log $(PNR_DIR)/8_route.log flow/route.tcl
+
+$(PNR_DIR)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/8_route.odb
+	$(PNR) -log $(PNR_DIR)/9_eco.log flow/eco.tcl
+
 .PHONY: floorplan scan_swap global_place scan_stitch detail_place place
+.PHONY: cts global_route route eco
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 scan_swap:    $(PNR_DIR)/2_scan_swap.odb
 global_place: $(PNR_DIR)/3_global_place.odb
 scan_stitch:  $(PNR_DIR)/4_scan_stitch.odb
 detail_place: $(PNR_DIR)/5_detail_place.odb
 place:        detail_place
+cts:          $(PNR_DIR)/6_cts.odb
+global_route: $(PNR_DIR)/7_global_route.odb
+route:        $(PNR_DIR)/8_route.odb
+eco:          $(PNR_DIR)/9_eco.odb
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Skew, insertion delay and the SRAM clock lead, on the tree with placement
+# estimates, or with CLOCK_DB=$(PNR_DIR)/9_eco.odb CLOCK_SPEF=$(PNR_DIR)/9_eco.spef
+# on the routed design
+CLOCK_DB   ?= $(PNR_DIR)/6_cts.odb
+CLOCK_SPEF ?=
+
+.PHONY: clock_report
+clock_report: flow/clock_report.tcl $(CLOCK_DB)
+	DESIGN_DB=$(CLOCK_DB) DESIGN_SPEF=$(CLOCK_SPEF) $(PNR) flow/clock_report.tcl > $(PNR_DIR)/clock.rpt.new
+	mv $(PNR_DIR)/clock.rpt.new $(PNR_DIR)/clock.rpt
+	cat $(PNR_DIR)/clock.rpt
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -63,8 +98,13 @@ $(PNR_DIR)/layout.png: flow/layout_image.tcl $(PNR_DIR)/5_detail_place.odb
 PLACED_DEF    ?= $(PNR_DIR)/5_detail_place.def
 FLOORPLAN_DEF ?= $(PNR_DIR)/2_scan_swap.def
 
-.PHONY: layout_image check_floorplan
+$(FINAL_DIR)/layout.png: flow/layout_image.tcl $(FINAL_DIR)/gse.def
+	LAYOUT_DEF=$(FINAL_DIR)/gse.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/layout_image.tcl
+
+.PHONY: layout_image final_image check_floorplan
 layout_image: $(PNR_DIR)/layout.png
+final_image:  $(FINAL_DIR)/layout.png
 
 # Reads the DEF files as they stand and builds nothing, so a missing layout
 # fails here rather than being made anew.
@@ -81,3 +121,51 @@ check_floorplan:
 stage_use:
 	DESIGN_FILE=$(PLACED_DEF) STAGE_USE_REPORT=$(PNR_DIR)/stage_use.rpt THREADS=$(THREADS) \
 	  $(OPENROAD) -no_splash -exit flow/stage_use.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+KIT_LEFS    = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM)/lef/fakeregfile_128x64.lef
+KIT_GDS     = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+FINAL_LAYOUT = $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse.v $(FINAL_DIR)/gse.lef \
+               $(FINAL_DIR)/gse_ss.spef $(FINAL_DIR)/gse_ff.spef
+
+# One session writes the layout views, so they come from one database.
+$(FINAL_LAYOUT) &: flow/final.tcl $(FLOW_COMMON) $(PNR_DIR)/9_eco.odb
+	mkdir -p $(FINAL_DIR)
+	$(PNR) -log $(FINAL_DIR)/final.log flow/final.tcl
+
+# The SRAM has no layout, so its cell stays empty for integration to fill.
+$(FINAL_DIR)/gse.gds: flow/gds_merge.py $(FINAL_DIR)/gse.def
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/gse.def \
+	  --lyt $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) \
+	  $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake.*' --out $@
+
+# Timing models come from constraints without the driving cell, which would
+# otherwise be counted into every arc.
+$(FINAL_DIR)/gse_views.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(FINAL_DIR)/gse_ss.lib: flow/timing_view.tcl $(FLOW_COMMON) $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ss.spef
+	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$(FINAL_DIR)/gse_views.sdc VIEW_LIB=$@ \
+	  $(PNR) -log $(FINAL_DIR)/gse_ss.log flow/timing_view.tcl
+
+$(FINAL_DIR)/gse_ff.lib: flow/timing_view.tcl $(FLOW_COMMON) $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ff.spef
+	VIEW_CORNER=fast VIEW_SPEF=$(FINAL_DIR)/gse_ff.spef VIEW_SDC=$(FINAL_DIR)/gse_views.sdc VIEW_LIB=$@ \
+	  $(PNR) -log $(FINAL_DIR)/gse_ff.log flow/timing_view.tcl
+
+# Constraints of each mode as the final layout resolves them
+$(FINAL_DIR)/gse_%.sdc: constraints/gse_%.sdc flow/timing_view.tcl $(FLOW_COMMON) $(FINAL_DIR)/gse_ss.spef
+	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$< VIEW_SDC_OUT=$@ \
+	  $(PNR) -log $(FINAL_DIR)/gse_$*_sdc.log flow/timing_view.tcl
+
+FINAL_VIEWS = $(FINAL_LAYOUT) $(FINAL_DIR)/gse.gds $(FINAL_DIR)/gse_ss.lib $(FINAL_DIR)/gse_ff.lib \
+              $(FINAL_DIR)/gse_func.sdc $(FINAL_DIR)/gse_shift.sdc
+
+.PHONY: final
+final: $(FINAL_VIEWS)

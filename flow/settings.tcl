@@ -144,6 +144,7 @@ set scan_en_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # ----------------------------------------------------------------------------
 
 set place_density   0.60
+set port_buffer     BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -200,8 +201,12 @@ set route_adjustments {
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
+# Largest setup miss (ps) on global routes from which detailed routing starts
+set route_setup_floor  50
+
 set route_bottom_layer M2
 set route_top_layer    M7
+set reroute_attempts   2
 set rc_rules           $platform/rcx_patterns.rules
 
 # Decap and filler in each threshold voltage, since a gap takes the implant
@@ -212,6 +217,9 @@ foreach vt {R L SL} {
     lappend fill_cells ${base}_ASAP7_75t_$vt
   }
 }
+
+# Cells without logic, left out of the hand-off netlist
+set physical_cells [concat $fill_cells [list $tap_master]]
 
 # ----------------------------------------------------------------------------
 # Shared steps
@@ -250,6 +258,24 @@ proc time_with_tree {args} {
   read_constraints $::sdc_file
 }
 
+# Global route within the adjusted capacities. The router stops where a
+# gcell edge runs over its real capacity. Edges over the adjusted capacity
+# alone still have free tracks, and are counted for the record.
+proc route_globally {report} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete $report
+  global_route -congestion_report_file $report -verbose
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set edges [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  puts "Global route: $edges gcell edges over the adjusted capacity"
+}
+
 proc report_corners {corners} {
   foreach corner $corners {
     puts [format "Corner %-4s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
@@ -276,6 +302,10 @@ proc scan_twin {master_name} {
 # matches nothing is only a warning to the timer, and the constraint that
 # holds it then does nothing. The capture runs its script in a scope of its
 # own and may swallow an error, so the script names only globals and values.
+# Messages of the first timing, which reading may start, can be let pass by
+# the tool hooks.
+set sdc_tolerated_messages {}
+
 proc read_constraints {sdc} {
   set ::sdc_failed 1
   set ::sdc_result "the constraints were not read"
@@ -285,7 +315,21 @@ proc read_constraints {sdc} {
   if {$::sdc_failed} {
     error "$sdc: $::sdc_result"
   }
-  set warnings [regexp -all -line {^\[?(WARNING|ERROR|Warning|Error)} $messages]
+  set warnings 0
+  foreach line [split $messages "\n"] {
+    if {![regexp {^\[?(WARNING|ERROR|Warning|Error)} $line]} {
+      continue
+    }
+    set tolerated 0
+    foreach code $::sdc_tolerated_messages {
+      if {[string first $code $line] >= 0} {
+        set tolerated 1
+      }
+    }
+    if {!$tolerated} {
+      incr warnings
+    }
+  }
   if {$warnings > 0} {
     error "$sdc: $warnings warnings while reading the constraints"
   }

@@ -1,0 +1,27 @@
+# ============================================================================
+# final.tcl  Final layout, netlist, abstract and parasitics
+# ============================================================================
+
+source flow/settings.tcl
+open_stage $pnr_dir/9_eco.odb
+
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and abstract
+# ----------------------------------------------------------------------------
+
+write_def $final_dir/gse.def
+write_verilog -remove_cells $physical_cells $final_dir/gse.v
+write_abstract_lef $final_dir/gse.lef
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the DEF. ASAP7 has
+# one set of extraction rules, so both corners get the same parasitics.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $final_dir/gse_ss.spef
+write_spef $final_dir/gse_ff.spef
