@@ -21,3 +21,36 @@ include tools/equiv.mk
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+
+SIGNOFF        = signoff run signoff/gse.toml -j $(THREADS)
+SIGNOFF_OUT    = $(BUILD)/signoff
+
+.PHONY: ci function_checks early_checks
+ci: function_checks place equiv early_checks check_floorplan
+
+function_checks:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early_checks: $(PNR_DIR)/5_detail_place.odb
+	$(SIGNOFF) --early $(PNR_DIR)/5_detail_place.def --out $(SIGNOFF_OUT)/early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The layout's own targets that the sign-off command does not measure
+.PHONY: signoff stage_use_routed own_checks
+stage_use_routed: $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse_ss.spef
+	DESIGN_FILE=$(FINAL_DIR)/gse.def SPEF_FILE=$(FINAL_DIR)/gse_ss.spef CLOCK_TREE_BUILT=1 \
+	  STAGE_USE_REPORT=$(FINAL_DIR)/stage_use.rpt THREADS=$(THREADS) \
+	  $(OPENROAD) -no_splash -exit flow/stage_use.tcl
+
+own_checks: stage_use_routed check_floorplan sim_xcheck
+
+signoff: final
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/gse
+	$(MAKE) own_checks
