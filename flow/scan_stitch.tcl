@@ -239,7 +239,9 @@ proc buffer_level {block net loads fanout master level} {
     set members [lrange $points $first [expr {$first + $fanout - 1}]]
     set name "scan_en_tree_${level}_$group"
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+
+    # A net may not share its name with a cell, or the netlist does not read back
+    set branch [odb::dbNet_create $block "${name}_net"]
     set sum_x 0.0
     set sum_y 0.0
     foreach point $members {
