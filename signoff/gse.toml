@@ -82,3 +82,30 @@ load_ff   = 8
 [[timing.port]]
 name   = ["core_clk", "hclk", "core_rst_n", "hresetn", "scan_en"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register has a field above bit 23, and unlisted bits read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["particle_data[112]", "particle_data[113]", "particle_data[114]", "particle_data[115]",
+          "particle_data[116]", "particle_data[117]", "particle_data[118]", "particle_data[119]",
+          "particle_data[120]", "particle_data[121]", "particle_data[122]", "particle_data[123]",
+          "particle_data[124]", "particle_data[125]", "particle_data[126]", "particle_data[127]"]
+reason = "bits 127:112 of the particle record are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a field above bit 23, so writes to those bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer is taken"
