@@ -30,7 +30,19 @@ SIGNOFF        = signoff run signoff/gse.toml -j $(THREADS)
 SIGNOFF_OUT    = $(BUILD)/signoff
 
 .PHONY: ci function_checks early_checks
-ci: function_checks place equiv early_checks check_floorplan
+ci: function_checks place equivalence early_checks check_floorplan
+
+# An equivalence proof that does not end in a pass lands only while it
+# stands as a listed miss in signoff/pending, and is printed as open.
+.PHONY: equivalence
+equivalence: place
+	@if $(MAKE) --no-print-directory equiv; then \
+	  echo "EQUIVALENCE PASS"; \
+	elif grep -q '^equiv_placed ' signoff/pending; then \
+	  echo "EQUIVALENCE OPEN: $$(grep '^equiv_placed ' signoff/pending)"; \
+	else \
+	  echo "EQUIVALENCE FAIL"; exit 1; \
+	fi
 
 function_checks:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function

@@ -109,3 +109,29 @@ reason = "no register has a field above bit 23, so writes to those bits are igno
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer is taken"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_first", "u_core_reset.u_second"]
+reason = "the core reset pin asserts the core reset synchronizer at once and is released by it on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_bus_reset.u_first", "u_bus_reset.u_second"]
+reason = "the register reset pin asserts the register reset synchronizer at once and is released by it on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.request", "u_config_sync.acknowledge", "u_control.configured", "u_core_reset.u_second"]
+reason = "the commit request, its acknowledge and the two status bits (core in reset, core configured) are levels that each enter a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snap_interp", "u_regs.snap_cutoff", "u_regs.snap_scale", "u_regs.snap_origin", "u_regs.snap_clear"]
+reason = "the configuration snapshot holds still from the commit until the acknowledge returns, and the core takes it only on the synchronized commit request"
