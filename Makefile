@@ -55,13 +55,16 @@ early_checks: $(PNR_DIR)/5_detail_place.odb
 # ============================================================================
 
 # The layout's own targets that the sign-off command does not measure
-.PHONY: signoff stage_use_routed own_checks
+.PHONY: signoff stage_use_routed vt_share own_checks
 stage_use_routed: $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse_ss.spef
 	DESIGN_FILE=$(FINAL_DIR)/gse.def SPEF_FILE=$(FINAL_DIR)/gse_ss.spef CLOCK_TREE_BUILT=1 \
 	  STAGE_USE_REPORT=$(FINAL_DIR)/stage_use.rpt THREADS=$(THREADS) \
 	  $(OPENROAD) -no_splash -exit flow/stage_use.tcl
 
-own_checks: stage_use_routed check_floorplan sim_xcheck
+vt_share: $(FINAL_DIR)/gse.v
+	tclsh flow/vt_share.tcl $(FINAL_DIR)/gse.v 28
+
+own_checks: stage_use_routed vt_share check_floorplan sim_xcheck
 
 signoff: final
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/gse
