@@ -106,6 +106,12 @@ $(FINAL_DIR)/layout.png: flow/layout_image.tcl $(FINAL_DIR)/gse.def
 layout_image: $(PNR_DIR)/layout.png
 final_image:  $(FINAL_DIR)/layout.png
 
+# The README's picture, from the final layout
+.PHONY: doc_image
+doc_image: $(FINAL_DIR)/gse.def
+	LAYOUT_DEF=$(FINAL_DIR)/gse.def LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/layout_image.tcl
+
 # Reads the DEF files as they stand and builds nothing, so a missing layout
 # fails here rather than being made anew.
 check_floorplan:
