@@ -56,8 +56,11 @@ early_checks: $(PNR_DIR)/5_detail_place.odb
 
 # The layout's own targets that the sign-off command does not measure
 .PHONY: signoff stage_use_routed vt_share own_checks
+# A stage's length runs from the launching clock pin, so the routed design is
+# timed with its extracted wires and ideal clocks, which leave the tree's
+# insertion delay out of every arrival.
 stage_use_routed: $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse_ss.spef
-	DESIGN_FILE=$(FINAL_DIR)/gse.def SPEF_FILE=$(FINAL_DIR)/gse_ss.spef CLOCK_TREE_BUILT=1 \
+	DESIGN_FILE=$(FINAL_DIR)/gse.def SPEF_FILE=$(FINAL_DIR)/gse_ss.spef \
 	  STAGE_USE_REPORT=$(FINAL_DIR)/stage_use.rpt THREADS=$(THREADS) \
 	  $(OPENROAD) -no_splash -exit flow/stage_use.tcl
 
