@@ -26,9 +26,14 @@ the placed standard cell area with scan flops, in um2.
    P5     75b8440   detail place     -4.7      -10.3       +4.5    n/a       n/a  8,323    two lanes
    P6     4ff640c   detail place     +17.5     0.0         +4.2    n/a       n/a  8,151    unreachable forwarding tied off
    P7     2c6cc95   detail place     -8.8      -8.8        +4.4    n/a       n/a  8,151    clock gates take the scan enable
+   S1     2b06c37   sign-off         +32.6     0.0         +6.9    0         0    8,833    first whole sign-off run
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-The record of each run stands in its own file in this folder.
+Runs P1, P3, P4, P5, P7 and S1 have a record of their own in this folder.
+Runs P2 and P6 are described in the records of the runs that followed them.
+Placement figures come from the flow's own timing with ideal clocks, and
+run S1's from the sign-off command with extracted parasitics and propagated
+clocks, hold at the FF corner.
