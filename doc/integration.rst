@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. integration.rst  Notes for integrating the gse block
+.. ===========================================================================
+
+==========================
+Integrating the gse block
+==========================
+
+1 Views
+=======
+
+``make final`` writes the hand-off views of the block into ``build/final``,
+as listed in the following table. None of them is committed, because each
+is rebuilt from the checkout.
+
+.. table:: Hand-off views
+
+   ====================  ==========================================================
+   File                  Content
+   ====================  ==========================================================
+   gse.gds               layout, merged with the kit's cells; the SRAM cells are
+                         empty and are filled by integration
+   gse.def               final placed and routed database
+   gse.lef               abstract, with the supply pins on M8 and M9
+   gse.v                 final netlist, with scan
+   gse_ss.lib            timing model at SS, 0.63 V, 100 C
+   gse_ff.lib            timing model at FF, 0.77 V, 25 C
+   gse_ss.spef           parasitics (ASAP7 has one set of extraction rules, so
+   gse_ff.spef           both files are the same)
+   gse_func.sdc          functional constraints
+   gse_shift.sdc         scan shift constraints
+   ====================  ==========================================================
+
+Each timing model was written in a session of its own, from constraints
+without ``set_driving_cell``, so the clock port's driver is not counted into
+its arcs. The models leave out the exceptions that name inner pins.
+
+2 Clocks and resets
+===================
+
+``core_clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous and need no
+phase relation. Both resets are asynchronous, active low, and each is
+synchronized inside the block. A reset of either domain alone is allowed at
+any time, and its outcome is given in the interface description, section 5.
+In run S1 the core clock's insertion delay was 311 ps at SS and 184 ps at
+FF, with 21 ps of skew, and the register clock's 97 ps at SS.
+
+3 Ports
+=======
+
+The particle, result and grid ports sit on the south edge in the station's
+order from the west, on M5 and M7. Their budgets count from the mean clock
+arrival at the block's port registers, as the table below gives. The
+station's flops must therefore take the block's insertion delay into
+account, or be clocked from the same tree level.
+
+.. table:: Port budgets outside the block
+
+   =================================  ========================
+   Ports                              Outside, input and output
+   =================================  ========================
+   particle and result                450 ps
+   grid load and unload               500 ps
+   AHB-Lite register slave (hclk)     1.0 ns of 2.0 ns
+   =================================  ========================
+
+A station must raise ``particle_valid`` without waiting for
+``particle_ready``, and must raise ``grid_unload_ready`` to request an
+unload, as the interface description's section 3 explains.
+
+4 Power
+=======
+
+The supply pins are straps on M8 and M9 across the whole block. Run S1
+estimated 108 mW on the workload at 1.0 GHz, of which the SRAMs are taken
+at 6 mW each as the specification states, and a static drop of 9.2% on VDD
+and 5.2% on VSS with ideal supplies at the pins. That drop is above the
+block's share of the limit and is open. Both figures rest on the SRAM's
+typical-only view and are estimates.
+
+5 Test
+======
+
+Scan has 16 chains on ``core_clk`` and one on ``hclk``, all mux-scan flops
+that drive QN, so each stage inverts. ``scan_en`` high opens every clock
+gate. The four reset synchronizer flops are not scanned. The scan shift
+simulation of the chains has not been run yet.

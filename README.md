@@ -96,4 +96,6 @@ Other targets:
   pipeline, floorplan, clocking and sizing.
 - [doc/interface.rst](doc/interface.rst): ports, registers and outcomes.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage.
+- [doc/integration.rst](doc/integration.rst): views, clocks, port budgets, power and test for integration.
+- [runs/cloning.rst](runs/cloning.rst): registers cloned from placed timing.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records.
