@@ -8,8 +8,14 @@ RTL_FILES = rtl/gse_pkg.sv $(filter-out rtl/gse_pkg.sv,$(sort $(wildcard rtl/*.s
 .PHONY: synth
 synth: $(SYNTH_DIR)/gse.v $(SYNTH_DIR)/gse.sdc
 
+# Inputs by content, so that a touched file does not rerun synthesis
+$(BUILD)/synth_inputs.sum: $(RTL_FILES) constraints/gse_func.sdc $(SYNTH_SCRIPT) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(RTL_FILES) constraints/gse_func.sdc $(SYNTH_SCRIPT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The netlist is written last, so a failed run leaves none behind
-$(SYNTH_DIR)/gse.v: $(RTL_FILES) constraints/gse_func.sdc $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/gse.v: $(BUILD)/synth_inputs.sum
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	THREADS=$(THREADS) $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
