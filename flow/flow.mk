@@ -24,6 +24,12 @@ $(PNR_DIR)/inputs.sum: $(NETLIST) $(SDC_FILE) FORCE
 	@md5sum $(NETLIST) $(SDC_FILE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Each script's stamp likewise follows its content and the settings'
+$(PNR_DIR)/script_%.sum: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(wildcard flow/$*.tcl flow/$*.py) $(FLOW_COMMON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: FORCE
 FORCE:
 
@@ -31,31 +37,31 @@ FORCE:
 # Stages
 # ----------------------------------------------------------------------------
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_DIR)/inputs.sum
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/script_floorplan.sum $(PNR_DIR)/inputs.sum
 	$(PNR) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/script_scan_swap.sum $(PNR_DIR)/1_floorplan.odb
 	$(PNR) -log $(PNR_DIR)/2_scan_swap.log flow/scan_swap.tcl
 
-$(PNR_DIR)/3_global_place.odb: flow/global_place.tcl $(FLOW_COMMON) $(PNR_DIR)/2_scan_swap.odb
+$(PNR_DIR)/3_global_place.odb: $(PNR_DIR)/script_global_place.sum $(PNR_DIR)/2_scan_swap.odb
 	$(PNR) -log $(PNR_DIR)/3_global_place.log flow/global_place.tcl
 
-$(PNR_DIR)/4_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3_global_place.odb
+$(PNR_DIR)/4_scan_stitch.odb: $(PNR_DIR)/script_scan_stitch.sum $(PNR_DIR)/3_global_place.odb
 	$(PNR) -log $(PNR_DIR)/4_scan_stitch.log flow/scan_stitch.tcl
 
-$(PNR_DIR)/5_detail_place.odb: flow/detail_place.tcl $(FLOW_COMMON) $(PNR_DIR)/4_scan_stitch.odb
+$(PNR_DIR)/5_detail_place.odb: $(PNR_DIR)/script_detail_place.sum $(PNR_DIR)/4_scan_stitch.odb
 	$(PNR) -log $(PNR_DIR)/5_detail_place.log flow/detail_place.tcl
 
-$(PNR_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/5_detail_place.odb
+$(PNR_DIR)/6_cts.odb: $(PNR_DIR)/script_cts.sum $(PNR_DIR)/5_detail_place.odb
 	$(PNR) -log $(PNR_DIR)/6_cts.log flow/cts.tcl
 
-$(PNR_DIR)/7_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(PNR_DIR)/6_cts.odb
+$(PNR_DIR)/7_global_route.odb: $(PNR_DIR)/script_global_route.sum $(PNR_DIR)/6_cts.odb
 	$(PNR) -log $(PNR_DIR)/7_global_route.log flow/global_route.tcl
 
-$(PNR_DIR)/8_route.odb: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/7_global_route.odb
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/script_route.sum $(PNR_DIR)/7_global_route.odb
 	$(PNR) -log $(PNR_DIR)/8_route.log flow/route.tcl
 
-$(PNR_DIR)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/8_route.odb
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/script_eco.sum $(PNR_DIR)/8_route.odb
 	$(PNR) -log $(PNR_DIR)/9_eco.log flow/eco.tcl
 
 .PHONY: floorplan scan_swap global_place scan_stitch detail_place place
@@ -141,12 +147,12 @@ FINAL_LAYOUT = $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse.v $(FINAL_DIR)/gse.lef \
                $(FINAL_DIR)/gse_ss.spef $(FINAL_DIR)/gse_ff.spef
 
 # One session writes the layout views, so they come from one database.
-$(FINAL_LAYOUT) &: flow/final.tcl $(FLOW_COMMON) $(PNR_DIR)/9_eco.odb
+$(FINAL_LAYOUT) &: $(PNR_DIR)/script_final.sum $(PNR_DIR)/9_eco.odb
 	mkdir -p $(FINAL_DIR)
 	$(PNR) -log $(FINAL_DIR)/final.log flow/final.tcl
 
 # The SRAM has no layout, so its cell stays empty for integration to fill.
-$(FINAL_DIR)/gse.gds: flow/gds_merge.py $(FINAL_DIR)/gse.def
+$(FINAL_DIR)/gse.gds: $(PNR_DIR)/script_gds_merge.sum $(FINAL_DIR)/gse.def
 	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/gse.def \
 	  --lyt $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS)) \
 	  $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake.*' --out $@
@@ -157,16 +163,16 @@ $(FINAL_DIR)/gse_views.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(FINAL_DIR)/gse_ss.lib: flow/timing_view.tcl $(FLOW_COMMON) $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ss.spef
+$(FINAL_DIR)/gse_ss.lib: $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ss.spef
 	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$(FINAL_DIR)/gse_views.sdc VIEW_LIB=$@ \
 	  $(PNR) -log $(FINAL_DIR)/gse_ss.log flow/timing_view.tcl
 
-$(FINAL_DIR)/gse_ff.lib: flow/timing_view.tcl $(FLOW_COMMON) $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ff.spef
+$(FINAL_DIR)/gse_ff.lib: $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ff.spef
 	VIEW_CORNER=fast VIEW_SPEF=$(FINAL_DIR)/gse_ff.spef VIEW_SDC=$(FINAL_DIR)/gse_views.sdc VIEW_LIB=$@ \
 	  $(PNR) -log $(FINAL_DIR)/gse_ff.log flow/timing_view.tcl
 
 # Constraints of each mode as the final layout resolves them
-$(FINAL_DIR)/gse_%.sdc: constraints/gse_%.sdc flow/timing_view.tcl $(FLOW_COMMON) $(FINAL_DIR)/gse_ss.spef
+$(FINAL_DIR)/gse_%.sdc: constraints/gse_%.sdc $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_ss.spef
 	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$< VIEW_SDC_OUT=$@ \
 	  $(PNR) -log $(FINAL_DIR)/gse_$*_sdc.log flow/timing_view.tcl
 
