@@ -26,7 +26,7 @@ clean:
 # Landing checks
 # ============================================================================
 
-SIGNOFF        = signoff run signoff/gse.toml -j $(THREADS)
+SIGNOFF        = signoff run signoff/gse.toml -D build=$(BUILD) -j $(THREADS)
 SIGNOFF_OUT    = $(BUILD)/signoff
 
 .PHONY: ci function_checks early_checks
@@ -55,7 +55,7 @@ early_checks: $(PNR_DIR)/5_detail_place.odb
 # ============================================================================
 
 # The layout's own targets that the sign-off command does not measure
-.PHONY: signoff stage_use_routed vt_share own_checks
+.PHONY: signoff stage_use_routed accumulate_loop vt_share own_checks
 # A stage's length runs from the launching clock pin, so the routed design is
 # timed with its extracted wires and ideal clocks, which leave the tree's
 # insertion delay out of every arrival.
@@ -64,10 +64,16 @@ stage_use_routed: $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse_ss.spef
 	  STAGE_USE_REPORT=$(FINAL_DIR)/stage_use.rpt THREADS=$(THREADS) \
 	  $(OPENROAD) -no_splash -exit flow/stage_use.tcl
 
+# Every bank's loop closes in one cycle, with slack, beside its macro
+accumulate_loop: $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse_ss.spef
+	DESIGN_FILE=$(FINAL_DIR)/gse.def SPEF_FILE=$(FINAL_DIR)/gse_ss.spef \
+	  LOOP_REPORT=$(FINAL_DIR)/accumulate_loop.rpt THREADS=$(THREADS) \
+	  $(OPENROAD) -no_splash -exit flow/accumulate_loop.tcl
+
 vt_share: $(FINAL_DIR)/gse.v
 	tclsh flow/vt_share.tcl $(FINAL_DIR)/gse.v 28
 
-own_checks: stage_use_routed vt_share check_floorplan sim_xcheck
+own_checks: stage_use_routed accumulate_loop vt_share check_floorplan sim_xcheck
 
 signoff: final
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/gse

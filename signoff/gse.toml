@@ -5,10 +5,14 @@
 include = "signoff/gse.limits.toml"
 design  = "design.json"
 
+# The build folder, which make passes as -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/gse.v"
-def   = "build/final/gse.def"
-gds   = "build/final/gse.gds"
+synth = "$build/synth/gse.v"
+def   = "$build/final/gse.def"
+gds   = "$build/final/gse.gds"
 
 # SRAM views
 [[macro]]
