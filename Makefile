@@ -45,7 +45,7 @@ equivalence: place
 	fi
 
 function_checks:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early_checks: $(PNR_DIR)/5_detail_place.odb
 	$(SIGNOFF) --early $(PNR_DIR)/5_detail_place.def --out $(SIGNOFF_OUT)/early
@@ -55,7 +55,7 @@ early_checks: $(PNR_DIR)/5_detail_place.odb
 # ============================================================================
 
 # The layout's own targets that the sign-off command does not measure
-.PHONY: signoff stage_use_routed accumulate_loop vt_share own_checks
+.PHONY: signoff stage_use_routed accumulate_loop clock_report_routed vt_share own_checks
 # A stage's length runs from the launching clock pin, so the routed design is
 # timed with its extracted wires and ideal clocks, which leave the tree's
 # insertion delay out of every arrival.
@@ -70,10 +70,14 @@ accumulate_loop: $(FINAL_DIR)/gse.def $(FINAL_DIR)/gse_ss.spef
 	  LOOP_REPORT=$(FINAL_DIR)/accumulate_loop.rpt THREADS=$(THREADS) \
 	  $(OPENROAD) -no_splash -exit flow/accumulate_loop.tcl
 
+# Skew, insertion delay and the SRAM clock lead on the routed tree
+clock_report_routed: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef
+	$(MAKE) clock_report CLOCK_DB=$(PNR_DIR)/9_eco.odb CLOCK_SPEF=$(PNR_DIR)/9_eco.spef
+
 vt_share: $(FINAL_DIR)/gse.v
 	tclsh flow/vt_share.tcl $(FINAL_DIR)/gse.v 28
 
-own_checks: stage_use_routed accumulate_loop vt_share check_floorplan sim_xcheck
+own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck
 
 signoff: final
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/gse
