@@ -35,3 +35,106 @@ $(SIM_DIR)/xcheck.pass: $(XCHECK_SOURCES)
 	  > $(SIM_DIR)/xcheck.log 2>&1 || { tail -n 20 $(SIM_DIR)/xcheck.log; exit 1; }
 	tail -n 1 $(SIM_DIR)/xcheck.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_DIR)/xcheck.log; exit 1; }
 	touch $@
+
+# ============================================================================
+# Scan shift on the final netlist
+# ============================================================================
+
+.PHONY: sim_scan sim_scan_broken
+sim_scan: $(SIM_DIR)/scan.pass
+sim_scan_broken: $(SIM_DIR)/scan_broken.pass
+
+SCAN_NETLIST = $(FINAL_DIR)/gse.v
+SCAN_LOG     = $(PNR_DIR)/4_scan_stitch.log
+SCAN_SOURCES = rtl/gse_pkg.sv tb/gse_scan_tb.sv tb/fakeregfile_128x64.sv
+
+# The layout is read as it stands and never rebuilt from here, so a missing
+# netlist or stitch log fails. The stamp changes only with their content.
+$(SIM_DIR)/scan_inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@for file in $(SCAN_NETLIST) $(SCAN_LOG); do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	@md5sum $(SCAN_NETLIST) $(SCAN_LOG) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Chain lengths and clocks from the stitch log
+$(SIM_DIR)/scan_chains.svh: $(SIM_DIR)/scan_inputs.sum
+	awk '/^Chain +[0-9]+: +[0-9]+ flops, / { \
+	       if ($$2 + 0 != count || ($$5 != "core_clk" && $$5 != "hclk")) { bad = 1 } \
+	       length_list = length_list (count ? ", " : "") $$3; \
+	       clock_list  = clock_list (count ? ", " : "") ($$5 == "hclk"); \
+	       count++ } \
+	     END { if (bad || count == 0) { print "unreadable chain list" > "/dev/stderr"; exit 1 } \
+	       print "localparam int CHAIN_COUNT = " count ";"; \
+	       print "localparam int CHAIN_LENGTH [CHAIN_COUNT] = '\''{" length_list "};"; \
+	       print "localparam bit CHAIN_ON_HCLK [CHAIN_COUNT] = '\''{" clock_list "};" }' \
+	  $(SCAN_LOG) > $@
+
+# The kit models RVT cells only. LVT and SLVT cells have the same functions,
+# so their models are renamed copies, without the primitives that the RVT
+# files already define.
+KIT_CELL_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SCAN_CELL_MODELS = $(KIT_CELL_MODELS) $(SIM_DIR)/cells_L.v $(SIM_DIR)/cells_SL.v
+
+$(SIM_DIR)/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no kit cell models"; exit 1; }
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  $(KIT_CELL_MODELS) > $@
+
+SCAN_SEED ?= 1
+SCAN_RUN = $(SIM) sim --threads 4 --seed $(SCAN_SEED) -nospecify --timescale 1ns/1ps +incdir+$(SIM_DIR) \
+             $(SCAN_SOURCES) $(SCAN_CELL_MODELS) --top gse_scan_tb
+SCAN_INPUTS = $(SCAN_SOURCES) $(SIM_DIR)/scan_chains.svh $(SIM_DIR)/scan_inputs.sum \
+              $(SIM_DIR)/cells_L.v $(SIM_DIR)/cells_SL.v
+
+$(SIM_DIR)/scan.pass: $(SCAN_INPUTS)
+	$(SCAN_RUN) $(SCAN_NETLIST) > $(SIM_DIR)/scan.log 2>&1 || { tail -n 30 $(SIM_DIR)/scan.log; exit 1; }
+	tail -n 1 $(SIM_DIR)/scan.log | grep -qx 'BENCH PASS' || { tail -n 30 $(SIM_DIR)/scan.log; exit 1; }
+	grep '^chain ' $(SIM_DIR)/scan.log
+	touch $@
+
+# A copy of the netlist has the SI pin of the hundredth flop before
+# scan_out[5] tied low, and the bench must then fail on chain 5 alone.
+BROKEN_CHAIN = 5
+BROKEN_DEPTH = 100
+
+$(SIM_DIR)/gse_broken.v: $(SIM_DIR)/scan_inputs.sum
+	awk -v chain=$(BROKEN_CHAIN) -v depth=$(BROKEN_DEPTH) ' \
+	  /^ [A-Za-z0-9_]+ [^ ]+ +\(/ { cell = $$1; name = $$2 } \
+	  NR == FNR { \
+	    if (cell !~ /^(BUF|INV|HB|SDF)/) next; \
+	    line = $$0; \
+	    while (match(line, /\.[A-Za-z0-9_]+\([^()]*\)/)) { \
+	      pin = substr(line, RSTART + 1, RLENGTH - 2); \
+	      line = substr(line, RSTART + RLENGTH); \
+	      split(pin, part, "("); \
+	      if (part[1] == "Y" || part[1] == "QN") driver[part[2]] = name; \
+	      if (part[1] == "A" || part[1] == "SI") source[name] = part[2]; \
+	      kind[name] = cell; \
+	    } \
+	    next } \
+	  FNR == 1 { \
+	    net = "scan_out[" chain "]"; \
+	    while (flops < depth) { \
+	      if (!(net in driver) || ++steps > 100000) { \
+	        print "chain " chain " not traced at " net > "/dev/stderr"; exit 1 } \
+	      target = driver[net]; \
+	      if (kind[target] ~ /^SDF/) flops++; \
+	      net = source[target]; \
+	    } \
+	    print "tied SI of " target > "/dev/stderr" } \
+	  name == target && /\.SI\(/ { sub(/\.SI\([^()]*\)/, ".SI(1\047b0)") } \
+	  { print }' $(SCAN_NETLIST) $(SCAN_NETLIST) > $@
+
+$(SIM_DIR)/scan_broken.pass: $(SCAN_INPUTS) $(SIM_DIR)/gse_broken.v
+	if $(SCAN_RUN) $(SIM_DIR)/gse_broken.v > $(SIM_DIR)/scan_broken.log 2>&1; then \
+	  echo "the bench passed with chain $(BROKEN_CHAIN) cut"; exit 1; \
+	fi
+	grep '^chain ' $(SIM_DIR)/scan_broken.log
+	test "$$(grep -c '^chain .* FAIL$$' $(SIM_DIR)/scan_broken.log)" -eq 1
+	grep -q '^chain *$(BROKEN_CHAIN) .* FAIL$$' $(SIM_DIR)/scan_broken.log
+	test "$$(grep -c '^chain .* PASS$$' $(SIM_DIR)/scan_broken.log)" -eq \
+	  "$$(( $$(grep -c '^Chain ' $(SCAN_LOG)) - 1 ))"
+	touch $@
