@@ -77,7 +77,7 @@ clock_report_routed: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef
 vt_share: $(FINAL_DIR)/gse.v
 	tclsh flow/vt_share.tcl $(FINAL_DIR)/gse.v 28
 
-own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck
+own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken
 
 signoff: final
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/gse
