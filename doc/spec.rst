@@ -374,9 +374,12 @@ order from the west (particle in, result out, grid load, grid unload), each
 bus least significant bit first, alternating between M5 and M7. The register
 slave, clocks, resets and scan pins sit on the west edge, alternating
 between M4 and M6. Signals are routed on M2 to M7, clocks on M4 to M7. The
-rails are M1 and M2 followpins, with straps on M5, M6 and M7 and a mesh on
-M8 and M9, where the block's supply pins lie. M5 straps cross each macro to
-reach its M4 supply stripes.
+rails are M1 and M2 followpins. Straps run on M5 and M6 at a 5.4 um pitch
+and on M7, M8 and M9 at a 10.8 um pitch, and the block's supply pins are the
+M8 and M9 straps. Each SRAM has a grid of its own over its M4 supply
+stripes, M5 straps 0.216 um wide at a 1.44 um pitch and two M7 pairs, tied
+to the core's M6 and M8, because the 6 mW of an SRAM crowds into the few
+core straps that cross it.
 
 8 Clocks, scan and clock gating
 ===============================

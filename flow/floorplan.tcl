@@ -307,10 +307,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# The M5 straps cross each macro and land on its M4 supply stripes.
+# SRAM grid
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+foreach {layer strap} [list M5 $sram_m5_strap M7 $sram_m7_strap] {
+  add_pdn_stripe -grid sram -layer $layer \
+    -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

@@ -97,10 +97,16 @@ set rail_width      0.018
 set m5_strap        {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set m6_strap        {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 
-# M6 and M8 run alike, so sparse M7 straps carry the current between them.
-set m7_strap        {width 0.544 spacing 0.256 pitch 21.600 offset 5.000}
-set m8_strap        {width 1.600 spacing 1.000 pitch 21.600 offset 5.000}
-set m9_strap        {width 1.600 spacing 1.000 pitch 21.600 offset 5.000}
+# M6 and M8 run alike, so M7 straps carry the current between them. At a
+# 21.6 um pitch the east SRAM of slice 1 sat beyond the last M7 and M9 pair.
+set m7_strap        {width 0.544 spacing 0.256 pitch 10.800 offset 5.000}
+set m8_strap        {width 1.600 spacing 1.000 pitch 10.800 offset 5.000}
+set m9_strap        {width 1.600 spacing 1.000 pitch 10.800 offset 5.000}
+
+# Each SRAM draws 6 mW through its M4 stripes, so it gets its own dense M5
+# and two M7 pairs of its own, tied into the core's M6 and M8.
+set sram_m5_strap   {width 0.216 spacing 0.264 pitch 1.440 offset 0.300}
+set sram_m7_strap   {width 0.544 spacing 0.256 pitch 4.000 offset 1.000}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
