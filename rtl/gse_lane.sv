@@ -67,6 +67,8 @@ module gse_lane
   localparam int OFFSET_DIGITS = (OFFSET_BITS + 1) / 2;
   localparam int LOW_DIGITS    = FRAC_BITS / 2;
   localparam int PRODUCT_BITS  = OFFSET_BITS + WEIGHT_BITS + 1;
+  localparam int HALF_DIGITS   = OFFSET_DIGITS / 2;
+  localparam int HALF_BITS     = WEIGHT_BITS + 2 * HALF_DIGITS + 1;
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -480,19 +482,35 @@ module gse_lane
   // Stage 5  moments d * w
   // --------------------------------------------------------------------------
 
-  // A negated row is its complement plus a one at its lowest bit
-  logic [PRODUCT_BITS-1:0] moment_row  [3][OFFSET_DIGITS];
+  // The ten rows are added as two halves of five digits, and the halves
+  // are then added at their places, because the equivalence check could
+  // not match one tree over all ten rows. A negated row is its complement
+  // plus a one at its lowest bit. That one fills a free low bit of the next
+  // row of its half, and the one of the top row of a half is added with the
+  // halves.
+  logic [HALF_BITS-1:0]    moment_row  [3][OFFSET_DIGITS];
+  logic [HALF_BITS-1:0]    moment_half [3][2];
   logic [PRODUCT_BITS-1:0] moment_full [3];
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      moment_full[axis] = '0;
       for (int index = 0; index < OFFSET_DIGITS; index++) begin
-        moment_row[axis][index] = ({PRODUCT_BITS{s4_offset_once[axis][index]}} & PRODUCT_BITS'(s4_weight_copy[axis]))
-                                | ({PRODUCT_BITS{s4_offset_twice[axis][index]}} & (PRODUCT_BITS'(s4_weight_copy[axis]) << 1));
+        moment_row[axis][index] = {HALF_BITS{s4_offset_negate[axis][index]}}
+                                ^ (({HALF_BITS{s4_offset_once[axis][index]}} & HALF_BITS'(s4_weight_copy[axis]))
+                                 | ({HALF_BITS{s4_offset_twice[axis][index]}} & (HALF_BITS'(s4_weight_copy[axis]) << 1)));
+      end
+
+      moment_full[axis] = '0;
+      for (int half = 0; half < 2; half++) begin
+        moment_half[axis][half] = moment_row[axis][half * HALF_DIGITS];
+        for (int index = 1; index < HALF_DIGITS; index++) begin
+          moment_half[axis][half] = moment_half[axis][half]
+                                  + ((moment_row[axis][half * HALF_DIGITS + index] << (2 * index))
+                                   | (HALF_BITS'(s4_offset_negate[axis][half * HALF_DIGITS + index - 1]) << (2 * index - 2)));
+        end
         moment_full[axis] = moment_full[axis]
-                          + (({PRODUCT_BITS{s4_offset_negate[axis][index]}} ^ moment_row[axis][index]) << (2 * index))
-                          + (PRODUCT_BITS'(s4_offset_negate[axis][index]) << (2 * index));
+                          + (PRODUCT_BITS'($signed(moment_half[axis][half])) << (2 * half * HALF_DIGITS))
+                          + (PRODUCT_BITS'(s4_offset_negate[axis][(half + 1) * HALF_DIGITS - 1]) << (2 * (half + 1) * HALF_DIGITS - 2));
       end
     end
   end
