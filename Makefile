@@ -79,6 +79,9 @@ vt_share: $(FINAL_DIR)/gse.v
 
 own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/gse
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse
 	$(MAKE) own_checks
