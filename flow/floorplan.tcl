@@ -108,6 +108,7 @@ set m5_tracks    [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
 set m5_pitch     [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 set m5_middle    [expr {[lindex $m5_tracks 0] + $m5_pitch / 2}]
 
+set bank_strips [dict create]
 for {set column 0} {$column < $columns} {incr column} {
   set column_x0 [expr {$core_lx + $column * $column_width}]
   set column_x1 [expr {$column_x0 + $column_width}]
@@ -123,6 +124,11 @@ for {set column 0} {$column < $columns} {incr column} {
 
   place_macro -macro_name [lindex $ordered [expr {2 * $column}] 1] -location [list $west_x $macro_y] -orientation MY -exact
   place_macro -macro_name [lindex $ordered [expr {2 * $column + 1}] 1] -location [list $east_x $macro_y] -orientation R0 -exact
+
+  set west_strip [expr {$west_x + $macro_width + $macro_halo}]
+  set east_strip [expr {$east_x - $macro_halo - $bank_strip_width}]
+  dict set bank_strips [expr {2 * $column}]     [list $west_strip [expr {$west_strip + $bank_strip_width}]]
+  dict set bank_strips [expr {2 * $column + 1}] [list $east_strip [expr {$east_strip + $bank_strip_width}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -137,13 +143,13 @@ tapcell \
   -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
-# Slice regions
+# Slice and bank regions
 # ----------------------------------------------------------------------------
 
-# Registers join the slice that their name gives. Gates of a flat netlist
-# carry no module name, so each joins the slice, or the port logic, that all
-# its labelled neighbours belong to, over nets of moderate fanout. Labels
-# spread one level a round from every side at once.
+# Registers join the bank or the slice that their name gives. Gates of a
+# flat netlist carry no module name, so each joins the bank, the slice, or
+# the port logic, that all its labelled neighbours belong to, over nets of
+# moderate fanout. Labels spread one level a round from every side at once.
 set labels [dict create]
 set open_cells {}
 foreach inst [$block getInsts] {
@@ -151,7 +157,10 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$inst isFixed]} {
     continue
   }
-  if {[regexp $slice_pattern [string map {\\ {}} [$inst getName]] -> slice]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp $bank_pattern $name -> slice part]} {
+    dict set labels $inst bank_[expr {$slice * $banks / $lanes + $part}]
+  } elseif {[regexp $slice_pattern $name -> slice]} {
     dict set labels $inst $slice
   } elseif {[$master isSequential]} {
     dict set labels $inst port
@@ -189,24 +198,49 @@ for {set round 0} {$round < $label_rounds && [llength $open_cells] > 0} {incr ro
 
 set strip_top [expr {$core_ly + $row_height * ceil($port_strip / $row_height)}]
 
+set strip_y0 [expr {$macro_y - $bank_strip_below}]
+
+proc region_box {region x0 y0 x1 y1} {
+  set dbu $::dbu
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 for {set slice 0} {$slice < $lanes} {incr slice} {
   set region [odb::dbRegion_create $block "slice_$slice"]
   set slice_x0 [expr {$core_lx + $slice * $slice_width}]
-  odb::dbBox_create $region \
-    [expr {round($slice_x0 * $dbu)}] [expr {round($strip_top * $dbu)}] \
-    [expr {round(($slice_x0 + $slice_width) * $dbu)}] [expr {round($core_uy * $dbu)}]
+  set slice_x1 [expr {$slice_x0 + $slice_width}]
+  region_box $region $slice_x0 $strip_top $slice_x1 $strip_y0
+
+  set edges {}
+  for {set bank [expr {$slice * $banks / $lanes}]} {$bank < ($slice + 1) * $banks / $lanes} {incr bank} {
+    lappend edges [dict get $bank_strips $bank]
+  }
+  set x $slice_x0
+  foreach edge [lsort -real -index 0 $edges] {
+    region_box $region $x $strip_y0 [lindex $edge 0] $core_uy
+    set x [lindex $edge 1]
+  }
+  region_box $region $x $strip_y0 $slice_x1 $core_uy
   odb::dbGroup_create $region "slice_$slice"
+}
+
+dict for {bank edge} $bank_strips {
+  set region [odb::dbRegion_create $block "bank_$bank"]
+  region_box $region [lindex $edge 0] $strip_y0 [lindex $edge 1] $core_uy
+  odb::dbGroup_create $region "bank_$bank"
 }
 
 set members [dict create]
 dict for {inst label} $labels {
   if {$label ne "port"} {
-    [$block findGroup "slice_$label"] addInst $inst
-    dict incr members $label
+    set group [expr {[string match bank_* $label] ? $label : "slice_$label"}]
+    [$block findGroup $group] addInst $inst
+    dict incr members $group
   }
 }
-for {set slice 0} {$slice < $lanes} {incr slice} {
-  puts "Region slice_$slice holds [dict get $members $slice] cells"
+foreach group [lsort -dictionary [dict keys $members]] {
+  puts "Region $group holds [dict get $members $group] cells"
 }
 puts "[llength $open_cells] cells are left to the port strip or between slices"
 

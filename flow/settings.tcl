@@ -62,6 +62,12 @@ set port_strip      15.0
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
 set slice_pattern   {^[a-z]+_slice\[(\d+)\]}
+set bank_pattern    {^[a-z]+_slice\[(\d+)\]\.u_slice\.g_bank\[(\d+)\]\.u_bank\.}
+
+# Each bank's loop logic is held in a strip beside its macro's pin edge,
+# from a little below the macro to the core's north edge
+set bank_strip_width 10.0
+set bank_strip_below 8.0
 set label_rounds    20
 set label_fanout    32
 
