@@ -29,8 +29,11 @@ clean:
 SIGNOFF        = signoff run signoff/gse.toml -D build=$(BUILD) -j $(THREADS)
 SIGNOFF_OUT    = $(BUILD)/signoff
 
+# The whole sign-off, from synthesis to GDS, with the project's own checks.
+# Its figures are compared with the recorded ones in runs/signoff.csv.
 .PHONY: ci function_checks early_checks
-ci: function_checks place equivalence early_checks check_floorplan
+ci: equivalence early_checks
+	$(MAKE) signoff
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.
