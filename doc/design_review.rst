@@ -65,4 +65,7 @@ mapping with one point per bank per sub-cube at 2, 4 and 8 lanes, forwarding
 depth two for consecutive particles that share points, the largest spread
 addend, the beat order, the record widths, the macro and core areas, the pin
 counts against the edge pitches, the accumulate loop near 740 ps at SS, the
-215 um transports, the latency budget and the IR figure.
+215 um transports, the latency budget and the IR figure. Three of these
+are measured on every layout as well: the accumulate loop by the loop check
+on routed timing, the transports by the stage-use script, and the IR drop by
+the sign-off command's ir check.

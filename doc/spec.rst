@@ -365,7 +365,9 @@ its east side (R0), so both pin edges face the column's middle and
 neighbouring columns meet back to back. The macros are flush with the north
 core edge with a 2 um halo. Slice k owns the columns that hold its banks,
 two at two lanes, and its logic is placed in that part of the core below and
-between its macros. A strip about 15 um tall along the south edge holds the
+between its macros. Each bank's logic, with its accumulate loop, is held in
+a strip 10 um wide beside its macro's pin edge, from 8 um below the macro to
+the north core edge, so that the loop closes next to the pins. A strip about 15 um tall along the south edge holds the
 port registers, the control, the reduction unit, the result FIFO and the
 grid port, in the order of the pins above them.
 
