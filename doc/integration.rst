@@ -42,8 +42,8 @@ its arcs. The models leave out the exceptions that name inner pins.
 phase relation. Both resets are asynchronous, active low, and each is
 synchronized inside the block. A reset of either domain alone is allowed at
 any time, and its outcome is given in the interface description, section 5.
-In run S1 the core clock's insertion delay was 311 ps at SS and 184 ps at
-FF, with 21 ps of skew, and the register clock's 97 ps at SS.
+In run S3 the core clock's insertion delay was 292 ps at SS and 172 ps at
+FF, with 22 ps of skew, and the register clock's 95 ps at SS.
 
 3 Ports
 =======
@@ -71,17 +71,23 @@ unload, as the interface description's section 3 explains.
 4 Power
 =======
 
-The supply pins are straps on M8 and M9 across the whole block. Run S1
-estimated 108 mW on the workload at 1.0 GHz, of which the SRAMs are taken
-at 6 mW each as the specification states, and a static drop of 9.2% on VDD
-and 5.2% on VSS with ideal supplies at the pins. That drop is above the
-block's share of the limit and is open. Both figures rest on the SRAM's
-typical-only view and are estimates.
+The supply pins are straps on M8 and M9 across the whole block, 1.6 um wide
+at a 10.8 um pitch. Run S3 estimated 108.6 mW on the workload at 1.0 GHz at
+TT. Of that, 92.1 mW is in the eight SRAMs, each taken at its Liberty's
+5.5 mW with the 6 mW that the specification gives added. The static drop
+was 1.02% on VDD and 1.42% on VSS, with ideal supplies along the block's M9
+pins, so a top-level grid must keep its own drop to the block's pins within
+the rest of the 3% budget. Both figures rest on the SRAM's typical-only view
+and are estimates.
 
 5 Test
 ======
 
 Scan has 16 chains on ``core_clk`` and one on ``hclk``, all mux-scan flops
 that drive QN, so each stage inverts. ``scan_en`` high opens every clock
-gate. The four reset synchronizer flops are not scanned. The scan shift
-simulation of the chains has not been run yet.
+gate. The four reset synchronizer flops are not scanned. Chains 0 to 15 hold
+575 or 576 flops and chain 16 holds 135. In run S3 a scan shift simulation
+of the final netlist pushed 1,216 random bits through all 17 chains at once
+and read every one back at ``scan_out``, inverted where a chain's length is
+odd, with ``scan_en`` high as ``gse_shift.sdc`` holds it and both resets
+released.

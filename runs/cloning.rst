@@ -57,3 +57,29 @@ The record was made at four lanes. The same RTL at two lanes keeps every
 copy, and its placement (run P6) had no failing path. The bank select
 copies remain in the RTL at two lanes, where the loop takes the read
 register alone and synthesis drops the unused select.
+
+3 Transport fan-out at two lanes
+================================
+
+The particle fields and the sub-cube index were not cloned from placed
+timing, because the RTL already splits their fan-out as the plan asks. The
+particle register and the applied configuration each drive one stage-0
+copy per lane, and each slice runs its own sequencer, whose sub-cube index
+reaches only its own lane's address registers and, through them, the read
+address register inside each of its four banks. No register of the south
+strip therefore drives more than two lanes or more than four bank address
+paths. The following table gives the worst routed path of each kind in run
+S3, with extracted wires and ideal clocks.
+
+.. table:: Transport paths in run S3
+
+   =================================  ==========  ==========
+   Path                               Lane 0, ps  Lane 1, ps
+   =================================  ==========  ==========
+   particle register to lane copy     372.3       375.5
+   configuration to lane copy         180.5       288.0
+   lane to reduction unit             583.7       586.4
+   =================================  ==========  ==========
+
+The longest of them takes 59% of the period, less than any lane stage, so
+no copy was added for them.

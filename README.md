@@ -11,49 +11,57 @@ with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 
 ## Targets and results
 
-The block is **not signed off**. The figures below come from run S1, the run of
-`make signoff` on commit 2b06c37, whose layout is unchanged at the
-README's commit. Runs are listed in [runs/runs.rst](runs/runs.rst).
+The block is **signed off**: run S3, `make signoff` on commit 565a7ff, ended
+in SIGNOFF PASS (28 checks passed, none failed, six with nothing to judge),
+and every own check passed after it. The layout is unchanged at the README's
+commit. Runs are listed in [runs/runs.rst](runs/runs.rst), and run S3's record
+is [runs/S3.rst](runs/S3.rst).
 
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured in run S3 | Status |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +32.6 ps at SS (func), +440 ps (shift) | met |
-| Hold at SS and FF, both modes | slack >= 0 | +6.9 ps at FF, +21.0 ps at SS | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +31.6 ps (func), +469 ps (shift) | met |
+| Hold at every corner, both modes | slack >= 0 | +6.9 ps at FF, +16.9 ps at SS | met |
 | Interpolate latency, fixed | at most 24 + 64/L = 56 cycles | 50 cycles for every particle (sign-off goals) | met |
 | Throughput | one particle each 64/L = 32 cycles | 32 cycles (sign-off goals) | met |
-| Accumulate loop in one cycle | one cycle | one cycle beside each macro, inside the setup slack above | met |
-| Lane stages | at least 700 ps each | 811 to 909 ps on routed wires | met |
-| SLVT share | at most 28% of cells | 8.5% of 55,211 cells | met |
-| Outline and start utilization | about 5:2, 53% | 221.6 x 88.6 um core, 2.50 to 1, 52.98% | met |
-| Signal routing | M1 to M7, power on M8 and M9 | signals M2 to M7, supply pins on M8 and M9, router clean | met |
-| Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 9.23%, VSS 5.15% | **open** |
-| Placed cells | about 50,000 | 55,211 placed, 48,760 synthesized, at two lanes | met |
+| Accumulate loop in one cycle beside each macro | one cycle | one cycle in every bank, +77.6 ps or more, sum registers 6.6 to 9.6 um from the macro | met |
+| Lane stages | at least 700 ps each | 809 to 890 ps on routed wires | met |
+| SLVT share | at most 28% of cells | 5.9% of 56,048 cells | met |
+| Outline and start utilization | about 5:2, 53% | 223.99 x 88.56 um core (2.53 to 1), 228.31 x 92.88 um die, 53.02% | met |
+| Signal routing | M1 to M7, power on M8 and M9 | signals M2 to M7, supply pins on M8 and M9, router and DRC clean | met |
+| Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.02%, VSS 1.42% | met |
+| Placed cells | about 50,000 | 56,048 placed, 50,059 synthesized, at two lanes | met |
 
 ## Status
 
 Closed: the specification and interface description, the reference model,
-the full RTL at two lanes, the self-checking testbench (11 runs, coverage
-and mutants pass), constraints for both modes, the flow from synthesis to
-GDS with its hand-off views, the floorplan and scan check, the lane
-stage-use check and the SLVT check. In run S1 the sign-off command passed
-setup and hold in both modes at every corner, clocks, electrical, routing,
-DRC, LVS, gate simulation, coverage, mutants, equivalence to the
-synthesized netlist, the RTL check, power and the goals. The RTL is not yet
-frozen.
+the RTL at two lanes, the self-checking testbench (11 runs, 100% line and
+99.7% branch coverage, 93.3% of mutants caught), constraints for both modes,
+the flow from synthesis to GDS with its hand-off views, and sign-off in both
+modes at every corner. The equivalence proof of the placed netlist against
+the RTL passes. The own checks pass: lane stage use, the accumulate loop
+beside each macro, the clock report with the SRAM clock lead, the SLVT
+share, the floorplan and scan check, the scan shift through every chain of
+the final netlist (and its failure on a cut chain), and the four-state reset
+check.
 
-Open, each listed in [signoff/pending](signoff/pending) with its figure:
+The RTL is frozen at commit 694716e, whose only change was to add the
+stage-5 moment rows in two halves so that the equivalence proof decides
+them. A change to `rtl/` after it reopens the whole sign-off.
 
-- Static IR drop: 9.23% on VDD and 5.15% on VSS against 3%, at the SRAMs,
-  whose current reaches their M4 stripes through narrow M5 and sparse M7
-  straps.
-- Equivalence of the placed netlist to the RTL: the proof stops undecided
-  after 900 s on 384 compare points of the lane's stage-5 moment sums. The
-  sign-off command's own RTL check passed on the final netlist, with 1,928
-  of 30,940 points resting on 20,000 random cycles.
+Nothing stands in [signoff/pending](signoff/pending). Known and left as
+they are:
 
-Not yet written: the scan shift simulation through every chain, the
-register cloning record for the two-lane layout, and the check of the
-accumulate loop's slack beside each macro.
+- Two mutants survive, judged unobservable: the grid port's busy term, which
+  only shifts an idle cycle that the specification does not fix, and a
+  recoding flag whose change cancels in the row sum.
+- Stage 2 of both lanes and stage 6 of lane 0 take 883 to 890 ps, above the
+  plan's ceiling of 880 ps. The limit of the specification is the floor of
+  700 ps, which holds.
+- Power and IR drop are estimates, because the SRAM has only a typical view
+  and no power model beyond its Liberty and the 6 mW that the specification
+  gives.
+- The SRAM clock pins lead their bank flops by 17 to 27 ps at FF, as
+  planned, but by 40 to 66 ps at SS.
 
 ## Use
 
@@ -67,13 +75,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks, synthesis and the flow through detailed placement (which stops on
-an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), the equivalence proof of the placed
-netlist, the early sign-off run on the placed DEF and the floorplan and
-scan check. An equivalence proof that does not pass is printed as open
-while it stands in `signoff/pending`, and fails CI otherwise.
+It builds the block from synthesis to GDS, proves the placed netlist equal
+to the RTL, runs the early sign-off on the placed DEF, and then the whole
+sign-off run (every check, both modes, every corner) and the project's own
+checks. The sign-off run compares its main figures with the recorded ones in
+`runs/signoff.csv`, within 2%. On eight cores it takes about an hour.
 
 Other targets:
 
@@ -82,7 +88,12 @@ Other targets:
 | `make synth` | the synthesized netlist, `build/synth/gse.v` |
 | `make place` | floorplan, scan, placement, `build/pnr/5_detail_place.def` |
 | `make final` | GDS, DEF, LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode, in `build/final/` |
-| `make signoff` | `make final`, the whole sign-off run and the project's own checks |
+| `make signoff` | `make final`, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
+| `make function_checks` | the sign-off command's lock, design, bench, coverage and mutant checks alone |
+| `make accumulate_loop` | the loop of every bank on routed timing |
+| `make clock_report_routed` | skew, insertion delay and the SRAM clock lead on the routed tree |
+| `make sim_scan`, `make sim_scan_broken` | scan shift through every chain of the final netlist, and of a copy with one chain cut |
+| `make equiv` | the equivalence proof of the placed netlist against the RTL |
 | `make stage_use`, `make stage_use_routed` | lane stage use on placed or routed timing |
 | `make check_floorplan` | floorplan, pin, macro and scan targets on the placed design |
 | `make vt_share` | SLVT share of the final netlist |
@@ -97,5 +108,5 @@ Other targets:
 - [doc/interface.rst](doc/interface.rst): ports, registers and outcomes.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage.
 - [doc/integration.rst](doc/integration.rst): views, clocks, port budgets, power and test for integration.
-- [runs/cloning.rst](runs/cloning.rst): registers cloned from placed timing.
+- [runs/cloning.rst](runs/cloning.rst): registers cloned from placed timing, and the transport fan-out.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records.
