@@ -387,10 +387,12 @@ core straps that cross it.
 ===============================
 
 Both SRAM clock pins take ``core_clk``. Every flop except the four reset
-synchronizer flops is a mux-scan flop (SDFH), swapped in after the
-floorplan and stitched by placement after global placement into 16 core
-chains and one register-domain chain. ASAP7's SDFH drives only QN, so each
-stage of a chain inverts. Coarse clock gates (``gse_clock_gate``) gate each
+synchronizer flops is a mux-scan flop (SDFH), swapped in after the floorplan
+and stitched by placement after global placement into 16 core chains and one
+register-domain chain. ASAP7's SDFH drives only QN, so each stage of a chain
+inverts. The four reset synchronizer flops stay out of the chains, because
+no ASAP7 scan flop has an asynchronous set or reset, and because a shift
+must never move a reset. Coarse clock gates (``gse_clock_gate``) gate each
 lane, each bank's loop, the grid paths, the reduction unit and the
 configuration and FIFO storage, and synthesis infers the fine gates. Every
 clock gate's test enable is ``scan_en``, and its functional enable includes
