@@ -63,6 +63,13 @@ they are:
 - The SRAM clock pins lead their bank flops by 17 to 27 ps at FF, as
   planned, but by 40 to 66 ps at SS.
 
+Open: a second review of the plan raised five cases that have not yet been
+tried on the design. They are the start of a grid unload (today
+`grid_unload_ready` requests it), coordinates at the periodic faces of the
+box, a particle and a grid load offered in the same cycle, a core reset
+during a grid load, and an AHB access in the first cycle after the bus
+reset. Any of them that fails will change the RTL and reopen the sign-off.
+
 ## Use
 
 The project needs the installed `signoff` command, the ASAP7 platform of
