@@ -57,7 +57,45 @@ by their plusargs (``+test=NAME``).
                      the loop strip.                             about 20 ps ahead of the bank flops.       against the bank flops
    ======  ========  ==========================================  =========================================  ==========================================
 
-2 Checked and found sound
+2 Second review
+===============
+
+A second review worked five more cases through the plan, on the order of
+requests at the ports and on resets. Four were faults, and the design was
+changed for each. The following table gives them in the same form.
+
+.. table:: Second review
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix or finding                             Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   R2-1    serious   The station holds grid_unload_ready high    CTRL.UNLOAD requests one unload through a  bench run ``unload_start``: ready held
+                     as plain backpressure. ready was the        commit, which starts once the engine is    high throughout, no unload before the
+                     unload request, so one unload follows       idle after the apply and ranks above       write, exactly one checked unload after
+                     another and particle_ready never rises.     particles. ready is backpressure only.     it, particles flow again, UNLOAD with
+                                                                 With CLEAR the unload runs first.          CLEAR unloads before the clear
+   R2-2    serious   A particle at z = 255.5 with origin 0 has   The local point coordinate is taken        bench run ``periodic``: wrapping stencils
+                     stencil points at 256 and 257, which the    modulo 256 on every axis before the        in spread and interpolate, against the
+                     in-grid test masks, so its charge is lost   in-grid test. The sender supplies the      model
+                     at the periodic face.                       image on a box shorter than 256 points.
+   R2-3    none      A particle and the first load beat are      Sound. particle_ready rises only for a     bench run ``same_cycle``: load first, the
+                     offered in the same cycle, or a load        particle already offered in a cycle with   particle's result from the new
+                     request arrives in a particle stream.       no grid request, so the load wins, and a   potentials, and the load start bound in
+                                                                 waiting load stops new particles. The      a stream
+                                                                 rule is now stated at the port.
+   R2-4    serious   core_rst_n alone pulses after 60 load       After a core reset both grid ports stay    bench run ``reset_in_load``: no beat
+                     beats. The load port opens at once, takes   closed until a commit is applied, and the  taken before the commit, the load
+                     the station's leftover beats as a new       station restarts at beat 0. A waiting      restarts at beat 0 and completes, and a
+                     transfer, and the commit written next       unload or clear is dropped.                later commit applies
+                     never applies.
+   R2-5    serious   An address phase completes in the first     The address-phase registers take no        bench run ``ahb_after_reset``: a write
+                     hclk cycle after hresetn rises, while the   reset. An access taken in the reset's      and a read in the first cycle after the
+                     synchronized reset is still asserted. It    last edges is held with hreadyout low      reset, the write read back, hreadyout
+                     is dropped and later acknowledged OKAY.     until the reset ends, then performed.      high in reset; the four-state simulation
+                                                                 hreadyout is high in reset.
+   ======  ========  ==========================================  =========================================  ==========================================
+
+3 Checked and found sound
 =========================
 
 The review also worked through these and found no fault: the bank and word

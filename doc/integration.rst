@@ -42,6 +42,9 @@ its arcs. The models leave out the exceptions that name inner pins.
 phase relation. Both resets are asynchronous, active low, and each is
 synchronized inside the block. A reset of either domain alone is allowed at
 any time, and its outcome is given in the interface description, section 5.
+The AHB-Lite master must drive IDLE while ``hresetn`` is low. An access whose
+address phase ends while the block's synchronized bus reset still lasts is
+held, with ``hreadyout`` low, and performed once that reset ends.
 In run S3 the core clock's insertion delay was 292 ps at SS and 172 ps at
 FF, with 22 ps of skew, and the register clock's 95 ps at SS.
 
@@ -65,8 +68,11 @@ account, or be clocked from the same tree level.
    =================================  ========================
 
 A station must raise ``particle_valid`` without waiting for
-``particle_ready``, and must raise ``grid_unload_ready`` to request an
-unload, as the interface description's section 3 explains.
+``particle_ready``. An unload is requested by software, with CTRL.UNLOAD,
+and ``grid_unload_ready`` is backpressure only. After a core reset both grid
+ports stay closed until a commit is applied, and the station must then start
+any transfer again at beat 0. The interface description's sections 3 and 5
+give these rules.
 
 4 Power
 =======

@@ -32,7 +32,7 @@ of ``core_clk``, and every register port on the rising edge of ``hclk``.
    grid_load_ready        out    1       core_clk  load beat taken
    grid_load_data         in     256     core_clk  load beat, eight potentials
    grid_unload_valid      out    1       core_clk  unload beat offered
-   grid_unload_ready      in     1       core_clk  unload beat taken, and unload request
+   grid_unload_ready      in     1       core_clk  unload beat taken
    grid_unload_data       out    256     core_clk  unload beat, eight charges
    hsel                   in     1       hclk      AHB-Lite slave select
    haddr                  in     8       hclk      byte address
@@ -93,8 +93,8 @@ transfer is word address n of every bank.
 
 A transfer on a valid/ready port completes at a rising edge at which both
 are high. A source that raises valid holds it and its data until the
-transfer completes. Every ready and valid output of the block is low while
-its domain is in reset, from the cycle in which the reset is asserted.
+transfer completes. Every ready and valid output of these ports is low while
+the core domain is in reset, from the cycle in which the reset is asserted.
 
 Particle port
   ``particle_ready`` is high only when a particle can start at once. It rises
@@ -105,7 +105,10 @@ Particle port
   while a commit is pending, while a grid transfer or a clear holds the
   banks or is waiting to start, in interpolate mode while the result FIFO
   has no free entry for the particle, and for 64/``LANES`` - 1 cycles after
-  each particle is accepted.
+  each particle is accepted. A grid load offered in the same cycle as a
+  particle is therefore served first. A load offered once ``particle_ready``
+  is already high waits for that particle, and while it waits no new
+  particle is taken.
 
 Result port
   ``result_valid`` is high while the result FIFO holds a record. Results
@@ -114,21 +117,22 @@ Result port
   with a free FIFO entry.
 
 Grid load port
-  A load starts when the engine is idle, no commit is pending and
-  ``grid_load_valid`` is high. ``grid_load_ready`` then rises and stays high
-  until exactly 128 beats have been taken. The station may drop
-  ``grid_load_valid`` between beats. Beat n is written to word address n.
+  A load starts when the engine is idle, a commit has been applied since the
+  last core reset, no commit is pending, no unload or clear requested by a
+  commit waits, and ``grid_load_valid`` is high. ``grid_load_ready`` then
+  rises and stays high until exactly 128 beats have been taken. The station
+  may drop ``grid_load_valid`` between beats. Beat n is written to word
+  address n. After a core reset ``grid_load_ready`` stays low until a commit
+  has been applied, and a station whose load was cut by the reset must
+  abandon it and restart at beat 0 after that commit.
 
 Grid unload port
-  An unload is requested by ``grid_unload_ready`` being high while the engine
-  is idle, no commit is pending and no load is requested. The block then
-  offers 128 beats in address order on ``grid_unload_valid``. The station may
-  drop ``grid_unload_ready`` between beats. Note that, unlike the other
-  ports, the block waits for ready before it raises valid at the start of an
-  unload, so the station must not wait for valid before raising ready. A new
-  unload does not start while beats of the previous one still wait in the
-  unload FIFO, so a station that holds ready high to drain an unload does not
-  request a second one.
+  An unload is requested only by a commit made with CTRL.UNLOAD (section 4).
+  It starts once that commit has been applied, the engine is idle and the
+  beats of any earlier unload have left the unload FIFO. The block then
+  offers 128 beats in address order on ``grid_unload_valid``.
+  ``grid_unload_ready`` is backpressure only and never starts an unload, so
+  the station may hold it high or drop it between beats.
 
 4 Registers
 ===========
@@ -136,17 +140,23 @@ Grid unload port
 The register slave is AHB-Lite with a 32-bit data bus. Every register is
 32 bits wide and is accessed as a word (``hsize`` = 2) at an aligned address.
 Reads and writes take no wait state, except a write of CTRL while a commit is
-pending, which takes one because the COMMIT bit arrives with the write data.
-``hreadyout`` and ``hresp`` are low while the register domain is in reset, so
-no transfer completes then. The registers are listed in the following
-table.
+pending, which takes one because the COMMIT and UNLOAD bits arrive with the
+write data. The master must drive IDLE while ``hresetn`` is low. The
+synchronized reset ends two ``hclk`` edges after ``hresetn`` rises, and an
+address phase taken at one of these two edges is held in its data phase with
+``hreadyout`` low until the reset has ended and for one cycle more, in which
+it is decoded. It then completes as any other access does, a write taking
+``hwdata`` at its last edge. Apart from such a held access,
+``hreadyout`` is high and ``hresp`` is low while the register domain is in
+reset. The registers are listed in the following table.
 
 .. table:: Register map
 
    =======  ========  ======  ===========  ======================================
    Offset   Name      Access  Reset        Fields
    =======  ========  ======  ===========  ======================================
-   0x00     CTRL      RW      0x00000000   [0] MODE, [1] COMMIT, [2] CLEAR
+   0x00     CTRL      RW      0x00000000   [0] MODE, [1] COMMIT, [2] CLEAR,
+                                           [3] UNLOAD
    0x04     CUTOFF    RW      0x00040000   [18:0] rc2, 16 fractional bits
    0x08     SCALE     RW      0x00001000   [15:0] scale, unsigned 4.12
    0x0C     ORIGIN    RW      0x00000000   [7:0] x, [15:8] y, [23:16] z
@@ -165,8 +175,11 @@ Unlisted bits read as 0 and ignore writes. The fields behave as follows.
    COMMIT       Writing 1 requests a commit of CTRL.MODE, CUTOFF, SCALE and ORIGIN
                 as they stand after this write. Reads 1 while the commit is
                 pending. Writing 0 does nothing.
-   CLEAR        Writing 1 together with COMMIT requests a clear of the charge
-                halves when the commit is applied. Reads 0.
+   CLEAR        Writing 1 together with COMMIT or UNLOAD requests a clear of the
+                charge halves when the commit is applied. With UNLOAD the clear
+                follows the unload. Reads 0.
+   UNLOAD       Writing 1 requests a commit exactly as COMMIT does, and one grid
+                unload of 128 beats once that commit has been applied. Reads 0.
    rc2          Squared cutoff. A write above 0x40000 (two spacings) stores
                 0x40000.
    scale        Factor from r2 to t.
@@ -178,9 +191,9 @@ Unlisted bits read as 0 and ignore writes. The fields behave as follows.
 
 A transfer gets a two-cycle ERROR response, and changes no register, when
 it addresses an offset beyond 0x10, has ``haddr[1:0]`` other than 0, has
-``hsize`` other than 2, writes STATUS, or writes CTRL with COMMIT set while
-a commit is pending. An IDLE or BUSY transfer gets a zero-wait OKAY and does
-nothing.
+``hsize`` other than 2, writes STATUS, or writes CTRL with COMMIT or UNLOAD
+set while a commit is pending. An IDLE or BUSY transfer gets a zero-wait
+OKAY and does nothing.
 
 5 Outcomes where requests meet
 ==============================
@@ -193,14 +206,25 @@ address or resource.
    =====================================================  ===============================================================
    Case                                                   Outcome
    =====================================================  ===============================================================
-   Commit and a particle, load or unload request in       The commit is served first. The other waits until it has
-   the same idle cycle                                    been applied, and the clear, if any, has finished.
+   Commit and a particle or load request in the same      The commit is served first. The other waits until it has
+   idle cycle                                             been applied, and its unload and clear, if any, have
+                                                          finished.
    Commit while a particle is in the pipeline             New particles stop. The commit is applied once the last
                                                           point has been written or its result is in the FIFO.
    Commit during a load or unload                         The transfer runs to its 128th beat. The commit is applied
                                                           after its last bank write or read.
-   Load and unload requested together                     The load is served first, then the unload.
-   Load or unload request and a particle together         The transfer is served first. The particle waits.
+   Commit with UNLOAD and CLEAR                           The unload starts once the engine is idle after the apply,
+                                                          and the clear follows its last bank read. The beats carry
+                                                          the charges from before the clear.
+   Commit with UNLOAD while beats of an earlier unload    The new unload starts once they have left the port.
+   wait in the unload FIFO                                Particles, loads and commits wait until it has started.
+   grid_unload_ready held high with no unload requested   No unload starts, and particles are served as usual.
+   Load offered while an unload or clear requested by a   The unload and then the clear are served first, then the
+   commit waits                                           load.
+   Load request and a particle offered in the same cycle  The load is served first. The particle waits.
+   Load request while particle_ready is already high      The particle offered is taken at that edge, and the load
+                                                          starts after it. No further particle is taken while the
+                                                          load waits.
    A particle hits the same word as an earlier one        Both addends count, in either order, through the bank's
                                                           forwarding.
    Unload with backpressure                               Reads stop when the unload FIFO is full. Beats in the FIFO
@@ -211,14 +235,19 @@ address or resource.
    Register access while the core is in reset             Completes normally. STATUS reads CORE_RESET = 1. A commit is
                                                           accepted and stays pending until the core leaves reset.
    core_rst_n asserted in mid-traffic                     Every core ready and valid output falls in the same cycle.
-                                                          Particles, results and beats in flight are dropped.
-                                                          The register domain is unaffected.
-   First cycle after core_rst_n ends                      particle_ready stays low until a commit has been applied.
-                                                          A commit pending across the reset is applied at once.
-                                                          Grid transfers are served as usual.
+                                                          Particles, results and beats in flight are dropped, and so
+                                                          are an unload and a clear that wait. The register domain
+                                                          is unaffected.
+   First cycle after core_rst_n ends                      particle_ready and grid_load_ready stay low, and no unload
+                                                          starts, until a commit has been applied. A commit pending
+                                                          across the reset is applied at once. A station whose load
+                                                          was cut by the reset restarts it at beat 0 after that
+                                                          commit.
    hresetn asserted in mid-traffic                        The core keeps running with its applied configuration.
                                                           The registers return to their defaults. A commit in flight
-                                                          is applied whole or not at all.
-   First cycle after hresetn ends                         A transfer is served as usual. The registers read their
-                                                          defaults, and PENDING reads 0.
+                                                          is applied whole or not at all. hreadyout is high and
+                                                          hresp low until the reset ends.
+   Address phase in the first cycle after hresetn ends    The access is held with hreadyout low until one cycle after
+                                                          the synchronized reset has ended, then performed as usual.
+                                                          The registers read their defaults, and PENDING reads 0.
    =====================================================  ===============================================================

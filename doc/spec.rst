@@ -52,10 +52,10 @@ overflows at the widths given in the following table.
    q            24       yes          particle charge
    tag          16       no           particle tag, returned in the result
    origin       8        no           grid origin per axis, whole grid units
-   P            25       yes          local position, 16 fractional bits
-   B            10       yes          stencil base per axis, whole units
+   P            24       no           local position, 16 fractional bits
+   B            8        no           stencil base per axis, whole units
    f            16       no           fraction of the local position
-   g            10       yes          grid point per axis, whole units
+   g            8        no           grid point per axis, whole units
    d            19       yes          point minus particle, 16 fractional bits
    r2           20       no           squared distance, 16 fractional bits
    t            24       no           scaled squared distance, 16 fractional bits
@@ -74,20 +74,28 @@ overflows at the widths given in the following table.
 ------------------------------
 
 For each axis a of x, y and z, the local position is
-P_a = coordinate_a - origin_a * 65,536, the whole part is I_a = P_a >>> 16,
-and the fraction is f_a = P_a mod 65,536 (the low 16 bits of P_a). The
-stencil base is B_a = I_a - 1.
+P_a = (coordinate_a - origin_a * 65,536) mod 2^24, the whole part is
+I_a = P_a >> 16, and the fraction is f_a = P_a mod 65,536 (the low 16 bits
+of P_a). The stencil base is B_a = (I_a - 1) mod 256.
 
 Sub-cube s (0 to 7) has the axis bits s_x = s[0], s_y = s[1] and
 s_z = s[2]. Bank b (0 to 7) has the axis bits b_x = b[0], b_y = b[1] and
 b_z = b[2]. The point of sub-cube s held in bank b has, per axis, the offset
-k_a = 2 * s_a + (b_a XOR B_a[0]) and the coordinate g_a = B_a + k_a. Its
-parity is b_a, so it is always stored in bank b. The 64 points of a particle
-are distinct, and each bank holds eight of them.
+k_a = 2 * s_a + (b_a XOR B_a[0]) and the coordinate
+g_a = (B_a + k_a) mod 256. Its parity is b_a, so it is always stored in
+bank b. The 64 points of a particle are distinct, and each bank holds eight
+of them.
 
-A point is in the grid when 0 <= g_x <= 7, 0 <= g_y <= 7 and
-0 <= g_z <= 15. Its word address in bank b is
-{g_z[3:1], g_y[2:1], g_x[2:1]} (7 bits).
+A point is in the grid when g_x <= 7, g_y <= 7 and g_z <= 15. Its word
+address in bank b is {g_z[3:1], g_y[2:1], g_x[2:1]} (7 bits).
+
+The whole coordinate spans 256 grid units, so every axis is periodic with a
+period of 256 points. A particle at z = 255.5 with origin 0 has
+B_z = 254, and its stencil reaches the local points 0 and 1 across the face.
+On an axis whose periodic box is shorter than 256 points the coordinate does
+not wrap at the box's face, so the sender must supply the periodic image of
+a particle near that face (the particle shifted by the box length) as a
+particle of its own.
 
 3.2 Distance, cutoff and mask
 -----------------------------
@@ -178,7 +186,8 @@ bank b in bits 32b + 31 to 32b, so one beat is one aligned 2x2x2 cube and
 (bits 63:32 of the SRAM word). An unload reads the charge half (bits 31:0).
 A clear writes zero to the charge half of all 1,024 words, one word of each
 bank per cycle, in 128 cycles. Every SRAM write is masked to one half, so the
-other half is kept.
+other half is kept. A load is started by the station, while an unload and a
+clear are requested by a commit (section 4.1).
 
 4 Operations and their order
 ============================
@@ -188,16 +197,24 @@ other half is kept.
 
 The configuration (mode, cutoff, scale and origin) is programmed in the
 register domain and handed to the core by a commit, which is a write of CTRL
-with its COMMIT bit set. A commit may also request a clear. The register
-domain copies the configuration into snapshot registers at the commit, and
-they hold still until the core acknowledges it, so the core never captures a
-partial configuration.
+with its COMMIT bit or its UNLOAD bit set. A commit may also request a clear,
+and a commit made with UNLOAD requests one grid unload. The register domain
+copies the configuration and the two requests into snapshot registers at the
+commit, and they hold still until the core acknowledges it, so the core
+never captures a partial configuration.
 
 A pending commit stops a new particle, a new grid transfer and a new clear
 from starting. A transfer that has started runs to its 128th beat. The core
 applies the commit once no particle, transfer or clear is in flight. Applying
 takes the snapshot into the core's configuration registers and starts the
-clear, if one was requested.
+clear, if one was requested without an unload.
+
+An unload requested by the commit starts in the first cycle after the apply
+in which the engine is idle and the beats of any earlier unload have left
+the unload FIFO. Until it starts it is served ahead of every other request,
+and particles, loads and commits wait. A clear requested together with the
+unload starts once the unload's last bank read has completed, so the
+unloaded beats carry the charges from before the clear.
 
 4.2 Exclusive operations
 ------------------------
@@ -206,8 +223,14 @@ Spread, interpolate, grid load, grid unload and clear use the banks and are
 mutually exclusive. An operation holds the banks from its first beat, point
 or word until its last bank read or write has completed. Beats of an unload
 that wait in its FIFO do not hold the banks. When several requests meet in
-an idle cycle they are served in the order commit, grid load, grid unload,
-particle.
+an idle cycle they are served in the following order: an unload requested by
+an applied commit, then the clear requested with it, a commit, a grid load,
+and a particle.
+
+A particle is taken only when it has been offered for a cycle in which no
+grid load and no commit was waiting, so a grid load offered in the same
+cycle as a particle is served first. A grid load that waits stops new
+particles as a pending commit does.
 
 A particle is accepted only when it can start at a fixed offset, so the
 particle port has no queue ahead of the sequencer and the interpolate
@@ -266,14 +289,17 @@ The following table gives what a reset of one domain alone does.
    =============  ===============================================  =========================================
    core_rst_n     Pipeline, pointers, FIFOs and the applied        Registers are kept. STATUS shows the core
                   configuration return to reset. Particles,        in reset. A pending commit stays pending
-                  results and beats in flight are dropped. SRAM    and is applied after the core leaves
-                  contents are kept but must be cleared or         reset.
-                  reloaded. The particle port stays closed until
-                  a commit has been applied, and STATUS shows the
-                  core as not configured.
+                  results and beats in flight are dropped, and     and is applied after the core leaves
+                  so are an unload and a clear that wait. SRAM     reset.
+                  contents are kept but must be cleared or
+                  reloaded. The particle port and both grid ports
+                  stay closed until a commit has been applied,
+                  and STATUS shows the core as not configured.
    hresetn        Keeps running with its applied configuration.    Registers return to their defaults. A
                                                                    commit in flight is applied whole or not
-                                                                   at all.
+                                                                   at all. An access taken before the
+                                                                   synchronized reset ends is held and then
+                                                                   performed.
    =============  ===============================================  =========================================
 
 The block has two modes. In ``func`` both clocks run at their rated

@@ -111,11 +111,12 @@ package gse_model_pkg;
       base      = (local_pos >>> 16) - 1;
       frac      = local_pos & 65535;
       k         = 2 * ((s >> a) & 1) + (((b >> a) & 1) ^ (base & 1));
-      g[a]      = base + k;
+      g[a]      = (base + k) & 255;
       d[a]      = (k - 1) * 65536 - frac;
     end
 
-    in_grid = (g[0] >= 0) && (g[0] <= 7) && (g[1] >= 0) && (g[1] <= 7) && (g[2] >= 0) && (g[2] <= 15);
+    // Grid points wrap modulo 256, the range of the whole coordinate
+    in_grid = (g[0] <= 7) && (g[1] <= 7) && (g[2] <= 15);
 
     point.bank = b;
     point.addr = in_grid ? int'((((g[2] >> 1) & 7) << 4) | (((g[1] >> 1) & 3) << 2) | ((g[0] >> 1) & 3)) : 0;

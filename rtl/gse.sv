@@ -96,6 +96,7 @@ module gse
   logic                   commit_apply;
   logic                   snap_interp;
   logic                   snap_clear;
+  logic                   snap_unload;
   logic [CUTOFF_BITS-1:0] snap_cutoff;
   logic [SCALE_BITS-1:0]  snap_scale;
   logic [ORIGIN_BITS-1:0] snap_origin;
@@ -122,6 +123,7 @@ module gse
     .status_configured (status_configured),
     .snap_interp       (snap_interp),
     .snap_clear        (snap_clear),
+    .snap_unload       (snap_unload),
     .snap_cutoff       (snap_cutoff),
     .snap_scale        (snap_scale),
     .snap_origin       (snap_origin)
@@ -171,6 +173,7 @@ module gse
     .commit_apply      (commit_apply),
     .snap_interp       (snap_interp),
     .snap_clear        (snap_clear),
+    .snap_unload       (snap_unload),
     .snap_cutoff       (snap_cutoff),
     .snap_scale        (snap_scale),
     .snap_origin       (snap_origin),
@@ -183,7 +186,6 @@ module gse
     .particle_accept   (particle_accept),
     .particle_open     (particle_open),
     .grid_load_valid   (grid_load_valid),
-    .grid_unload_ready (grid_unload_ready),
     .unload_port_busy  (unload_port_busy),
     .grid_busy         (grid_busy),
     .load_start        (load_start),
@@ -199,9 +201,9 @@ module gse
   // ==========================================================================
 
   logic                          start;
-  logic signed [BASE_BITS-1:0]   base_x;
-  logic signed [BASE_BITS-1:0]   base_y;
-  logic signed [BASE_BITS-1:0]   base_z;
+  logic [BASE_BITS-1:0]          base_x;
+  logic [BASE_BITS-1:0]          base_y;
+  logic [BASE_BITS-1:0]          base_z;
   logic [FRAC_BITS-1:0]          frac_x;
   logic [FRAC_BITS-1:0]          frac_y;
   logic [FRAC_BITS-1:0]          frac_z;

@@ -31,6 +31,7 @@ module gse_ahb_regs
   // Snapshot for the core
   output logic                   snap_interp,
   output logic                   snap_clear,
+  output logic                   snap_unload,
   output logic [CUTOFF_BITS-1:0] snap_cutoff,
   output logic [SCALE_BITS-1:0]  snap_scale,
   output logic [ORIGIN_BITS-1:0] snap_origin
@@ -55,13 +56,26 @@ module gse_ahb_regs
   localparam logic [2:0] INDEX_STATUS = ADDR_STATUS[4:2];
 
   response_t              response;
+  logic                   hold_first;
+  logic                   hold_second;
+
+  logic                   phase_valid;
   logic                   phase_write;
+  logic [7:0]             phase_addr;
+  logic [2:0]             phase_size;
   logic [2:0]             phase_index;
 
   logic                   mode;
   logic [CUTOFF_BITS-1:0] cutoff;
   logic [SCALE_BITS-1:0]  scale;
   logic [ORIGIN_BITS-1:0] origin;
+
+  function automatic logic access_error(logic [7:0] addr, logic [2:0] size, logic write);
+    return (addr > ADDR_STATUS) |
+           (addr[1:0] != 2'b00) |
+           (size != 3'd2) |
+           (write & (addr == ADDR_STATUS));
+  endfunction
 
   // ==========================================================================
   // Address phase
@@ -74,52 +88,79 @@ module gse_ahb_regs
   // NONSEQ or SEQ
   assign request = hsel & hready & ((htrans == 2'b10) | (htrans == 2'b11));
 
-  assign address_error = (haddr > ADDR_STATUS) |
-                         (haddr[1:0] != 2'b00) |
-                         (hsize != 3'd2) |
-                         (hwrite & (haddr == ADDR_STATUS));
+  assign address_error = access_error(haddr, hsize, hwrite);
 
   assign control_write = hwrite & (haddr == ADDR_CTRL);
+
+  // These registers take no reset, so that an access taken while the bus
+  // reset is still asserted reaches its data phase. A master drives IDLE in
+  // reset, so they hold no access once an edge has passed in reset.
+  always_ff @(posedge clk) begin
+    if (hready) begin
+      phase_valid <= hsel & ((htrans == 2'b10) | (htrans == 2'b11));
+      phase_write <= hwrite;
+      phase_addr  <= haddr;
+      phase_size  <= hsize;
+    end
+  end
+
+  assign phase_index = phase_addr[4:2];
+
+  // Held access
+  // An access taken at an edge in reset waits until the reset ends. The
+  // synchronizer releases the reset at most two edges later, so two flags
+  // cover the wait, and a stale flag at power-on clears in two edges.
+  always_ff @(posedge clk) begin
+    hold_first  <= rst & request;
+    hold_second <= rst & hold_first;
+  end
 
   // ==========================================================================
   // Data phase
   // ==========================================================================
 
+  logic held;
   logic write_done;
   logic commit_write;
   logic pending_next;
 
-  assign write_done = phase_write & (response == RESP_OKAY);
+  assign held = hold_first | hold_second;
 
-  assign commit_write = write_done & (phase_index == INDEX_CTRL) & hwdata[CTRL_COMMIT];
+  assign write_done = phase_valid & phase_write & (response == RESP_OKAY) & ~held & ~rst;
+
+  assign commit_write = write_done &
+                        (phase_index == INDEX_CTRL) &
+                        (hwdata[CTRL_COMMIT] | hwdata[CTRL_UNLOAD]);
 
   assign pending_next = commit_write | (commit_pending & ~commit_done);
 
   // A CTRL write while a commit is pending waits one cycle, because its
-  // COMMIT bit arrives with the data and decides between OKAY and ERROR.
+  // COMMIT and UNLOAD bits arrive with the data and decide between OKAY and
+  // ERROR. A held access is decoded from its capture registers instead.
   always_ff @(posedge clk) begin
     if (rst) begin
-      response    <= RESP_OKAY;
-      phase_write <= 1'b0;
-      phase_index <= '0;
+      response <= RESP_OKAY;
+    end else if (held) begin
+      if (access_error(phase_addr, phase_size, phase_write)) begin
+        response <= RESP_ERROR_FIRST;
+      end else if (phase_write & (phase_addr == ADDR_CTRL) & pending_next) begin
+        response <= RESP_CHECK;
+      end else begin
+        response <= RESP_OKAY;
+      end
     end else begin
       case (response)
         RESP_CHECK: begin
-          if (hwdata[CTRL_COMMIT]) begin
-            response    <= RESP_ERROR_FIRST;
-            phase_write <= 1'b0;
+          if (hwdata[CTRL_COMMIT] | hwdata[CTRL_UNLOAD]) begin
+            response <= RESP_ERROR_FIRST;
           end else begin
-            response    <= RESP_OKAY;
+            response <= RESP_OKAY;
           end
         end
         RESP_ERROR_FIRST: begin
           response <= RESP_ERROR_LAST;
         end
         default: begin
-          phase_write <= request & hwrite & ~address_error;
-          if (request) begin
-            phase_index <= haddr[4:2];
-          end
           if (request & address_error) begin
             response <= RESP_ERROR_FIRST;
           end else if (request & control_write & pending_next) begin
@@ -132,7 +173,8 @@ module gse_ahb_regs
     end
   end
 
-  assign hreadyout = ~response[0] & ~rst;
+  // High in reset, as AHB-Lite requires, except for a held access
+  assign hreadyout = ~held & (~response[0] | rst);
   assign hresp     = response[1] & ~rst;
 
   // ==========================================================================
@@ -174,6 +216,7 @@ module gse_ahb_regs
     if (commit_write) begin
       snap_interp <= hwdata[CTRL_MODE];
       snap_clear  <= hwdata[CTRL_CLEAR];
+      snap_unload <= hwdata[CTRL_UNLOAD];
       snap_cutoff <= cutoff;
       snap_scale  <= scale;
       snap_origin <= origin;

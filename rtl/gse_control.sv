@@ -17,6 +17,7 @@ module gse_control
   output logic                   commit_apply,
   input  logic                   snap_interp,
   input  logic                   snap_clear,
+  input  logic                   snap_unload,
   input  logic [CUTOFF_BITS-1:0] snap_cutoff,
   input  logic [SCALE_BITS-1:0]  snap_scale,
   input  logic [ORIGIN_BITS-1:0] snap_origin,
@@ -35,7 +36,6 @@ module gse_control
 
   // Grid ports
   input  logic                   grid_load_valid,
-  input  logic                   grid_unload_ready,
   input  logic                   unload_port_busy,
   input  logic                   grid_busy,
   output logic                   load_start,
@@ -64,6 +64,8 @@ module gse_control
   operation_t              operation;
   logic [SPACING_BITS-1:0] spacing;
   logic [CREDIT_BITS-1:0]  results_held;
+  logic                    unload_waiting;
+  logic                    clear_waiting;
 
   // ==========================================================================
   // Arbitration
@@ -71,23 +73,28 @@ module gse_control
 
   logic idle;
   logic engine_busy;
-  logic unload_request;
+  logic grid_waiting;
   logic credit_free;
 
   assign idle = (operation == OP_IDLE);
 
   assign engine_busy = (spacing != '0) | grid_busy | (|slice_busy) | reduce_busy;
 
+  // An unload or clear requested by an applied commit
+  assign grid_waiting = unload_waiting | clear_waiting;
+
+  assign commit_apply = idle & commit_request & ~particle_accept & ~grid_waiting;
+
+  // Both grid ports stay closed until a commit has been applied, so a station
+  // that restarts its transfer after a core reset is not taken mid-transfer.
+  assign load_start = idle & configured & ~commit_request & ~particle_accept & ~grid_waiting & grid_load_valid;
+
   // A new unload waits until the previous one has delivered its last beat
-  assign unload_request = grid_unload_ready & ~unload_port_busy;
+  assign unload_start = idle & ~particle_accept & unload_waiting & ~unload_port_busy;
 
-  assign commit_apply = idle & commit_request & ~particle_accept;
-
-  assign load_start = idle & ~commit_request & ~particle_accept & grid_load_valid;
-
-  assign unload_start = idle & ~commit_request & ~particle_accept & ~grid_load_valid & unload_request;
-
-  assign clear_start = commit_apply & snap_clear;
+  // A clear with an unload follows the unload, so the charges are read first
+  assign clear_start = (commit_apply & snap_clear & ~snap_unload) |
+                       (idle & ~particle_accept & clear_waiting & ~unload_waiting);
 
   assign credit_free = ~cfg_interp | (results_held < CREDIT_BITS'(RESULT_DEPTH));
 
@@ -98,7 +105,7 @@ module gse_control
                          configured &
                          ~commit_request &
                          ~grid_load_valid &
-                         ~unload_request &
+                         ~grid_waiting &
                          (idle | (operation == OP_PARTICLE)) &
                          (spacing == '0) &
                          credit_free;
@@ -125,6 +132,26 @@ module gse_control
           end
         end
       endcase
+    end
+  end
+
+  // Unload and clear requested by the applied commit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unload_waiting <= 1'b0;
+      clear_waiting  <= 1'b0;
+    end else begin
+      if (commit_apply & snap_unload) begin
+        unload_waiting <= 1'b1;
+      end else if (unload_start) begin
+        unload_waiting <= 1'b0;
+      end
+
+      if (commit_apply & snap_unload & snap_clear) begin
+        clear_waiting <= 1'b1;
+      end else if (clear_start) begin
+        clear_waiting <= 1'b0;
+      end
     end
   end
 

@@ -26,9 +26,9 @@ module gse_lane
 
   // Particle broadcast
   input  logic                          start,
-  input  logic signed [BASE_BITS-1:0]   base_x,
-  input  logic signed [BASE_BITS-1:0]   base_y,
-  input  logic signed [BASE_BITS-1:0]   base_z,
+  input  logic [BASE_BITS-1:0]          base_x,
+  input  logic [BASE_BITS-1:0]          base_y,
+  input  logic [BASE_BITS-1:0]          base_z,
   input  logic [FRAC_BITS-1:0]          frac_x,
   input  logic [FRAC_BITS-1:0]          frac_y,
   input  logic [FRAC_BITS-1:0]          frac_z,
@@ -92,7 +92,7 @@ module gse_lane
 
   // Held from start to the next start, so every point of the particle
   // issues from one copy
-  logic signed [BASE_BITS-1:0]   s0_base [3];
+  logic [BASE_BITS-1:0]          s0_base [3];
   logic [FRAC_BITS-1:0]          s0_frac [3];
   logic signed [CHARGE_BITS-1:0] s0_charge;
   logic [CUTOFF_BITS-1:0]        s0_cutoff;
@@ -120,7 +120,7 @@ module gse_lane
 
   logic [2:0]                  bank;
   logic [1:0]                  offset   [3];
-  logic signed [BASE_BITS-1:0] point    [3];
+  logic [BASE_BITS-1:0]        point    [3];
   logic signed [TERM_BITS-1:0] term     [3];
   logic [2*FRAC_BITS-1:0]      square   [3];
   logic                        in_grid;
@@ -136,7 +136,7 @@ module gse_lane
   // product, because the multiplier of synthesis was late.
   for (genvar axis = 0; axis < 3; axis++) begin : g_offset
     assign offset[axis] = {subcube[axis], bank[axis] ^ s0_base[axis][0]};
-    assign point[axis]  = s0_base[axis] + $signed(BASE_BITS'(offset[axis]));
+    assign point[axis]  = s0_base[axis] + BASE_BITS'(offset[axis]);
 
     logic [2*FRAC_BITS-1:0] diagonal;
 
@@ -162,6 +162,8 @@ module gse_lane
     end
   end
 
+  // Points wrap modulo 256 on every axis, so a stencil that crosses the
+  // periodic face reaches the points at the far side of the local grid.
   assign in_grid = (point[0][BASE_BITS-1:3] == '0)
                  & (point[1][BASE_BITS-1:3] == '0)
                  & (point[2][BASE_BITS-1:4] == '0);

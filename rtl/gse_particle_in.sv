@@ -24,9 +24,9 @@ module gse_particle_in
 
   // Broadcast to the slices and the reduction unit
   output logic                          start,
-  output logic signed [BASE_BITS-1:0]   base_x,
-  output logic signed [BASE_BITS-1:0]   base_y,
-  output logic signed [BASE_BITS-1:0]   base_z,
+  output logic [BASE_BITS-1:0]          base_x,
+  output logic [BASE_BITS-1:0]          base_y,
+  output logic [BASE_BITS-1:0]          base_z,
   output logic [FRAC_BITS-1:0]          frac_x,
   output logic [FRAC_BITS-1:0]          frac_y,
   output logic [FRAC_BITS-1:0]          frac_z,
@@ -91,7 +91,7 @@ module gse_particle_in
     end
   end
 
-  // Stencil base, one below the whole part of the local position
+  // Stencil base, one below the whole local position, modulo 256
   always_ff @(posedge particle_clk) begin
     if (accepted) begin
       base_x <= BASE_BITS'(whole_x) - BASE_BITS'(cfg_origin[0*AXIS_BITS +: AXIS_BITS]) - BASE_BITS'(1);

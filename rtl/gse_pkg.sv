@@ -16,7 +16,7 @@ package gse_pkg;
   localparam int COORD_BITS  = 24;
   localparam int CHARGE_BITS = 24;
   localparam int TAG_BITS    = 16;
-  localparam int BASE_BITS   = 10;
+  localparam int BASE_BITS   = 8;
   localparam int FRAC_BITS   = 16;
   localparam int OFFSET_BITS = 19;
   localparam int R2_BITS     = 20;
@@ -61,6 +61,7 @@ package gse_pkg;
   localparam int CTRL_MODE   = 0;
   localparam int CTRL_COMMIT = 1;
   localparam int CTRL_CLEAR  = 2;
+  localparam int CTRL_UNLOAD = 3;
 
   localparam int STATUS_PENDING    = 0;
   localparam int STATUS_CORE_RESET = 1;

@@ -19,9 +19,9 @@ module gse_slice
 
   // Particle broadcast
   input  logic                                    start,
-  input  logic signed [BASE_BITS-1:0]             base_x,
-  input  logic signed [BASE_BITS-1:0]             base_y,
-  input  logic signed [BASE_BITS-1:0]             base_z,
+  input  logic [BASE_BITS-1:0]                    base_x,
+  input  logic [BASE_BITS-1:0]                    base_y,
+  input  logic [BASE_BITS-1:0]                    base_z,
   input  logic [FRAC_BITS-1:0]                    frac_x,
   input  logic [FRAC_BITS-1:0]                    frac_y,
   input  logic [FRAC_BITS-1:0]                    frac_z,

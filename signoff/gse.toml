@@ -137,5 +137,6 @@ reason = "the commit request, its acknowledge and the two status bits (core in r
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.snap_interp", "u_regs.snap_cutoff", "u_regs.snap_scale", "u_regs.snap_origin", "u_regs.snap_clear"]
+from   = ["u_regs.snap_interp", "u_regs.snap_cutoff", "u_regs.snap_scale", "u_regs.snap_origin", "u_regs.snap_clear",
+          "u_regs.snap_unload"]
 reason = "the configuration snapshot holds still from the commit until the acknowledge returns, and the core takes it only on the synchronized commit request"
