@@ -66,7 +66,8 @@
       "+test=paused_reset",
       "+test=reset_edge",
       "+test=registers",
-      "+test=edges"
+      "+test=edges",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

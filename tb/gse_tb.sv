@@ -61,10 +61,8 @@ module gse_tb;
   logic [SCAN_CHAINS-1:0]   scan_in = '0;
   logic [SCAN_CHAINS-1:0]   scan_out;
 
-  // Single slave on the bus
-  assign hready = hreadyout;
-
-  // Bus driven by the master process, or by a run itself around a register reset
+  // Bus driven by the master process, by a run itself around a register
+  // reset, or by the release process across the end of one
   typedef struct packed {
     logic        sel;
     logic [7:0]  addr;
@@ -78,7 +76,26 @@ module gse_tb;
   bus_t master_bus = '{sel: 1'b0, addr: 8'h0, trans: 2'b00, write: 1'b0, size: 3'd2, wdata: 32'h0};
   bus_t manual_bus = '{sel: 1'b0, addr: 8'h0, trans: 2'b00, write: 1'b0, size: 3'd2, wdata: 32'h0};
 
-  assign {hsel, haddr, htrans, hwrite, hsize, hwdata} = ahb_manual ? manual_bus : master_bus;
+  bit   manual_driven = 0;
+  bus_t manual_pins = '{sel: 1'b0, addr: 8'h0, trans: 2'b00, write: 1'b0, size: 3'd2, wdata: 32'h0};
+  bit   release_active     = 0;
+  bit   release_ready_high = 0;
+  bus_t release_bus = '{sel: 1'b0, addr: 8'h0, trans: 2'b00, write: 1'b0, size: 3'd2, wdata: 32'h0};
+
+  // Every bus input is written by a process on hclk, because Verilator updates
+  // an assignment that also reads clocked values only at that clock's edges.
+  // A run changes its own bus before a falling edge, which copies it.
+  always @(negedge hclk) begin
+    manual_driven <= ahb_manual;
+    manual_pins   <= manual_bus;
+  end
+
+  assign {hsel, haddr, htrans, hwrite, hsize, hwdata} = manual_driven  ? manual_pins :
+                                                        release_active ? release_bus : master_bus;
+
+  // Single slave on the bus, except where the release process holds the
+  // fabric's hready high, as when another slave ends its transfer
+  assign hready = release_ready_high ? 1'b1 : hreadyout;
 
   gse dut (
     .core_clk          (core_clk),
@@ -164,6 +181,7 @@ module gse_tb;
   config_t register_cfg = CONFIG_DEFAULT;
   config_t snapshot_cfg = CONFIG_DEFAULT;
   bit      snapshot_clear = 0;
+  bit      snapshot_unload = 0;
   bit      configured = 0;
   bit      commit_outstanding = 0;
   int      commit_cycle = -1000;
@@ -211,6 +229,12 @@ module gse_tb;
   // Apply a written commit to the model when an operation offered well after it starts
   localparam int COMMIT_SEEN_CYCLES = 8;
 
+  // A waiting load stops new particles. A particle taken at the edge that
+  // first sees the request is in flight for at most 24 + 64/LANES cycles,
+  // and the idle engine then grants the load, raises grid_load_ready and
+  // takes beat 0 within three more cycles.
+  localparam int LOAD_WAIT_BOUND = 1 + 24 + POINT_CYCLES + 3;
+
   // ==========================================================================
   // Core side: grid ports
   // ==========================================================================
@@ -223,8 +247,10 @@ module gse_tb;
   int  load_offer_cycle = -1000;
   int  load_beat_cycle [WORDS] = '{default: -1000};
   int  load_done_cycle = -1000;
+  bit  load_restart = 0;
 
   logic [BEAT_BITS-1:0] unload_expected [WORDS];
+  logic [BEAT_BITS-1:0] unload_seen [WORDS];
   bit  unload_active = 0;
   bit  unload_started = 0;
   int  unload_taken = 0;
@@ -232,10 +258,12 @@ module gse_tb;
   int  unload_stall_burst = 8;
   int  unload_stall_left = 0;
   int  unload_pause_at = -1;
-  int  unload_offer_cycle = -1000;
   int  unload_first_valid_cycle = -1000;
   int  unload_done_cycle = -1000;
   int  unload_skipped = 0;
+  int  unload_nonzero = 0;
+  int  unloads_done = 0;
+  bit  unload_sink_open = 0;
 
   // ==========================================================================
   // Reset tracking
@@ -244,6 +272,7 @@ module gse_tb;
   int  core_release_edges = 0;
   bit  core_reset_applied = 0;
   int  handshakes_in_reset = 0;
+  int  load_ready_cycles = 0;
 
   // An ERROR response is two cycles, the first with hreadyout low
   logic hresp_last;
@@ -288,6 +317,28 @@ module gse_tb;
   logic         sampled_hready;
   logic         sampled_hresp;
 
+  // Access across the end of a register reset
+  typedef enum logic [2:0] {
+    RELEASE_IDLE,
+    RELEASE_RESET,
+    RELEASE_ADDRESS,
+    RELEASE_DATA,
+    RELEASE_DONE
+  } release_step_t;
+
+  // The run counts its requests and writes no variable of the process,
+  // because Verilator rejects blocking and non-blocking writes to one variable
+  int            release_requests = 0;
+  int            release_served = 0;
+  release_step_t release_step = RELEASE_IDLE;
+  bit            release_write = 0;
+  logic [31:0]   release_wdata = '0;
+  bit            release_low_at_edge = 0;
+  int            release_waits = 0;
+  bit            release_completed = 0;
+  logic          release_hresp;
+  logic [31:0]   release_hrdata;
+
   // ==========================================================================
   // Bench procedures
   // ==========================================================================
@@ -331,6 +382,7 @@ module gse_tb;
       applied_cfg        = snapshot_cfg;
       configured         = 1;
       commit_outstanding = 0;
+      snapshot_unload    = 0;
       if (snapshot_clear)
         grid.clear();
     endfunction
@@ -445,16 +497,17 @@ module gse_tb;
 
     function bit write_is_error(logic [7:0] addr, logic [31:0] wdata, logic [2:0] size);
       return addr > ADDR_STATUS || addr[1:0] != 2'b00 || size != 3'd2 || addr == ADDR_STATUS
-             || (addr == ADDR_CTRL && wdata[CTRL_COMMIT] && commit_outstanding);
+             || (addr == ADDR_CTRL && (wdata[CTRL_COMMIT] || wdata[CTRL_UNLOAD]) && commit_outstanding);
     endfunction
 
     function void register_write_model(logic [7:0] addr, logic [31:0] wdata);
       case (addr)
         ADDR_CTRL: begin
           register_cfg.interp = wdata[CTRL_MODE];
-          if (wdata[CTRL_COMMIT]) begin
+          if (wdata[CTRL_COMMIT] || wdata[CTRL_UNLOAD]) begin
             snapshot_cfg       = register_cfg;
             snapshot_clear     = wdata[CTRL_CLEAR];
+            snapshot_unload    = wdata[CTRL_UNLOAD];
             commit_outstanding = 1;
             commit_cycle       = cycle;
           end
@@ -520,6 +573,11 @@ module gse_tb;
     task commit(bit interp, bit clear);
       write_register(ADDR_CTRL, {29'b0, clear, 1'b1, interp});
     endtask
+
+    // An unload request is a commit of the registers as they stand
+    function logic [31:0] unload_word(bit clear = 0);
+      return {28'b0, 1'b1, clear, 1'b0, register_cfg.interp};
+    endfunction
 
     task wait_applied(int limit = 2000);
       logic [31:0] rdata;
@@ -605,14 +663,21 @@ module gse_tb;
       wait_load();
     endtask
 
-    task start_unload(int stall_percent = 0, int burst = 8, int pause_at = -1);
+    // The sink opens first, then the request is written, and waited for unless told not to
+    task start_unload(int stall_percent = 0, int burst = 8, int pause_at = -1, bit clear = 0,
+                      bit wait_write = 1);
+      int id;
       unload_pause_at      = pause_at;
       unload_stall_percent = stall_percent;
       unload_stall_burst   = burst;
       unload_taken         = 0;
       unload_started       = 0;
       unload_skipped       = 0;
+      unload_nonzero       = 0;
       unload_active        = 1;
+      id = ahb_request(1'b1, ADDR_CTRL, unload_word(clear), 3'd2, NONSEQ, 1'b1, 1'b0, 1'b1);
+      if (wait_write)
+        ahb_wait(id);
     endtask
 
     task wait_unload(int limit = 20000);
@@ -625,8 +690,8 @@ module gse_tb;
         error($sformatf("%0d unload beats had no known content", unload_skipped));
     endtask
 
-    task unload_grid(int stall_percent = 0, int burst = 8);
-      start_unload(stall_percent, burst);
+    task unload_grid(int stall_percent = 0, int burst = 8, bit clear = 0);
+      start_unload(stall_percent, burst, -1, clear);
       wait_unload();
     endtask
 
@@ -967,7 +1032,7 @@ module gse_tb;
       send_covering(cfg, 1 << 12);
       drain();
 
-      // Commit, load end, unload and particle meet when the load finishes
+      // Commit with an unload and a clear, load end and particle meet when the load finishes
       cfg.interp = 0;
       configure(cfg);
       send_random(cfg, 20, 1 << 20);
@@ -977,10 +1042,9 @@ module gse_tb;
         core_cycles(1);
       cfg.origin_x = 0;
       write_config(cfg);
-      commit(0, 1);
+      start_unload(0, 8, -1, 1);
       core_cycles(20);
       check_status(1, 0, 1);
-      start_unload();
       particle_queue.push_back(random_particle(cfg, 1 << 20));
       core_cycles(20);
       load_pause_at = -1;
@@ -1178,7 +1242,7 @@ module gse_tb;
       accept_before = particles_accepted;
       @(posedge core_clk);
       start_load();
-      start_unload(35, 6);
+      start_unload(35, 6, -1, 0, 0);
       particle_queue.push_back(random_particle(cfg, 1 << 20));
       wait_load();
       wait_unload();
@@ -1293,11 +1357,11 @@ module gse_tb;
       pulse_core_reset(20);
       core_cycles(10);
 
-      // A full load must start again at word 0
-      random_potentials(1 << 21);
-      load_grid();
+      // The grid ports open after a commit, and a full load must start again at word 0
       commit(1, 0);
       wait_applied();
+      random_potentials(1 << 21);
+      load_grid();
       send_covering(cfg, 1 << 12);
       send_random(cfg, 40, 1 << 12);
       drain();
@@ -1326,6 +1390,10 @@ module gse_tb;
       end
       if (!armed)
         error($sformatf("no %s handshake to reset into", port));
+
+      // An unload offered is past its own commit, even if the reset comes before the monitor sees it
+      if (port == "unload" && commit_outstanding && snapshot_unload)
+        apply_commit();
       core_rst_n = 1'b0;
       core_cycles(5);
       #(core_period * 0.4);
@@ -1340,11 +1408,11 @@ module gse_tb;
     endtask
 
     // Register reset between fabric clock edges
-    task pulse_fabric_reset(int cycles);
+    task pulse_fabric_reset(int cycles, real release_delay = 1.3);
       #0.7;
       hresetn = 1'b0;
       repeat (cycles) @(posedge hclk);
-      #1.3;
+      #(release_delay);
       hresetn = 1'b1;
       register_cfg = CONFIG_DEFAULT;
       if (commit_outstanding) begin
@@ -1373,6 +1441,8 @@ module gse_tb;
       random_potentials(1 << 20);
       start_load();
       core_reset_at_handshake("load");
+      commit(cfg.interp, 0);
+      wait_applied();
       wait_load();
 
       // Unload port
@@ -1410,7 +1480,7 @@ module gse_tb;
       #0.5;
       manual_bus = '{sel: 1'b1, addr: ADDR_SCALE, trans: NONSEQ, write: 1'b1, size: 3'd2, wdata: 32'h0000_0123};
       ahb_manual = 1;
-      pulse_fabric_reset(3);
+      pulse_fabric_reset(3, 0.5);
 
       // A write presented in the first cycle after the reset
       manual_bus.addr = ADDR_CUTOFF;
@@ -1488,7 +1558,7 @@ module gse_tb;
       check_register(ADDR_SCALE);
       write_register(ADDR_ORIGIN, 32'hFFFF_FFFF);
       check_register(ADDR_ORIGIN);
-      write_register(ADDR_CTRL, 32'hFFFF_FFF9);
+      write_register(ADDR_CTRL, 32'hFFFF_FFF1);
       check_register(ADDR_CTRL);
       write_register(ADDR_CTRL, 32'h0000_0004);
       check_register(ADDR_CTRL);
@@ -1848,6 +1918,392 @@ module gse_tb;
       digit_patterns();
     endtask
 
+    // ==========================================================================
+    // Run: unload_start
+    // ==========================================================================
+
+    task test_unload_start();
+      config_t cfg;
+      int      accepted;
+      int      request_cycle;
+
+      cfg = make_config(0, 19'h40000, 16'h1000, 8'd0, 8'd0, 8'd0);
+      configure(cfg, 1);
+
+      // The sink is ready from here on, which alone must never start an unload
+      unload_sink_open = 1;
+      send_random(cfg, 24, 1 << 20);
+      drain();
+      core_cycles(300);
+      if (unloads_done != 0 || unload_started)
+        error("unload started without a request");
+
+      // One request, one unload
+      unload_grid();
+      if (unload_nonzero == 0)
+        error("unload carried no charge");
+      core_cycles(400);
+      if (unloads_done != 1)
+        error($sformatf("%0d unloads after one request", unloads_done));
+
+      // Particles are taken again with the sink still ready
+      accepted = particles_accepted;
+      send_random(cfg, 12, 1 << 20);
+      wait_particles(2000);
+      drain();
+      if (particles_accepted - accepted != 12)
+        error($sformatf("%0d of 12 particles taken after the unload", particles_accepted - accepted));
+
+      // Unload with a clear: the charges leave first, then the grid reads zero
+      unload_grid(0, 8, 1);
+      if (unload_nonzero == 0)
+        error("unload ahead of the clear carried no charge");
+      core_cycles(140);
+      unload_grid();
+      if (unload_nonzero != 0)
+        error($sformatf("%0d beats not zero after the unload's clear", unload_nonzero));
+
+      // A request in a spread stream starts once the engine is idle, ahead of waiting particles
+      send_random(cfg, 30, 1 << 20);
+      for (int i = 0; i < 5000 && particle_queue.size() > 24; i++)
+        core_cycles(1);
+      start_unload();
+      request_cycle = cycle;
+      wait_unload();
+      drain();
+      foreach (accept_cycles[i])
+        if (accept_cycles[i] >= request_cycle + COMMIT_SEEN_CYCLES && accept_cycles[i] <= unload_first_valid_cycle)
+          error($sformatf("particle accepted at cycle %0d, after the request and before the unload", accept_cycles[i]));
+      if (accept_cycles[accept_cycles.size() - 1] <= unload_first_valid_cycle)
+        error("particles not taken after the unload");
+      unload_grid();
+
+      // A request while a commit is pending is refused, as a commit is
+      random_potentials(1 << 20);
+      start_load(0, 10);
+      for (int i = 0; i < 1000 && load_taken < 10; i++)
+        core_cycles(1);
+      commit(0, 0);
+      write_register(ADDR_CTRL, unload_word());
+      check_status(1, 0, 1);
+      load_pause_at = -1;
+      wait_load();
+      wait_applied();
+      accepted = unloads_done;
+      core_cycles(400);
+      if (unloads_done != accepted || unload_started)
+        error("refused unload request started an unload");
+      unload_sink_open = 0;
+      $display("R2-1 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: periodic
+    // ==========================================================================
+
+    // Sums over the wrapped points of a particle on whole x and y and at
+    // z = 255.5 with the z origin at 0, from the specification's formulas.
+    // Only the stencil points that wrap to local z 0 and 1 lie in the grid.
+    function void wrapped_sums(config_t cfg, output longint weight_sum, output longint moment_sum);
+      longint dx;
+      longint dy;
+      longint dz;
+      longint r2;
+      longint weight;
+      weight_sum = 0;
+      moment_sum = 0;
+      for (int kx = 0; kx < 4; kx++)
+        for (int ky = 0; ky < 4; ky++)
+          for (int kz = 2; kz < 4; kz++) begin
+            dx = (kx - 1) * 65536;
+            dy = (ky - 1) * 65536;
+            dz = (kz - 1) * 65536 - 32768;
+            r2 = ((dx * dx) >> 16) + ((dy * dy) >> 16) + ((dz * dz) >> 16);
+            if (r2 < longint'(cfg.cutoff)) begin
+              weight = weight_of((longint'(cfg.scale) * r2) >> 12);
+              weight_sum += weight;
+              moment_sum += (dz * weight) >>> 16;
+            end
+          end
+    endfunction
+
+    function longint addend_at(config_t cfg, longint charge, longint r2);
+      return (charge * weight_of((longint'(cfg.scale) * r2) >> 12)) >>> 8;
+    endfunction
+
+    task check_word(int word, int bank, longint expected, string what);
+      logic [31:0] value;
+      value = unload_seen[word][32*bank +: 32];
+      if (value !== 32'(expected) || expected == 0)
+        error($sformatf("%s: word %0d of bank %0d holds %08h, expected %08h", what, word, bank, value, 32'(expected)));
+    endtask
+
+    // Wrapped points in the model's stencil, so that a model without the wrap fails here
+    function void check_model_wraps(config_t cfg, logic [PARTICLE_BITS-1:0] record, int axis);
+      point_t point;
+      int     reached;
+      reached = 0;
+      for (int index = 0; index < 64; index++) begin
+        point = stencil_point(cfg, record, index / 8, index % 8);
+        if (!point.masked)
+          reached++;
+      end
+      if (reached == 0)
+        error($sformatf("model reaches no point of the particle wrapped on axis %0d", axis));
+    endfunction
+
+    task test_periodic();
+      config_t                  cfg;
+      logic [PARTICLE_BITS-1:0] z_particle;
+      logic [PARTICLE_BITS-1:0] x_low;
+      logic [PARTICLE_BITS-1:0] x_high;
+      longint                   weight_sum;
+      longint                   moment_sum;
+      longint                   charge;
+
+      // Spread over the z wrap, origin 0
+      cfg        = make_config(0);
+      charge     = 1 << 20;
+      z_particle = particle_record(3 * 65536, 3 * 65536, 255 * 65536 + 32768, charge, 1);
+      check_model_wraps(cfg, z_particle, 2);
+      configure(cfg, 1);
+      spread_one(cfg, z_particle);
+      unload_grid();
+
+      // Points (3, 3, 0) and (3, 3, 1) sit at 0.5 and 1.5 from the particle
+      check_word(7'b000_01_01, 3, addend_at(cfg, charge, 16384), "z wrap to local point 0");
+      check_word(7'b000_01_01, 7, addend_at(cfg, charge, 147456), "z wrap to local point 1");
+
+      // Spread over the x wrap, origin 250: x = 249.5 is local 255.5, x = 1.5 is local 7.5
+      cfg    = make_config(0, 19'h40000, 16'h1000, 8'd250, 8'd0, 8'd0);
+      x_low  = particle_record(249 * 65536 + 32768, 3 * 65536, 5 * 65536, charge, 2);
+      x_high = particle_record(1 * 65536 + 32768, 3 * 65536, 5 * 65536, -3 * charge, 3);
+      check_model_wraps(cfg, x_low, 0);
+      check_model_wraps(cfg, x_high, 0);
+      configure(cfg, 1);
+      spread_one(cfg, x_low);
+      spread_one(cfg, x_high);
+      unload_grid();
+      check_word(7'b010_01_00, 6, addend_at(cfg, charge, 16384), "x wrap to local point 0");
+      check_word(7'b010_01_00, 7, addend_at(cfg, charge, 147456), "x wrap to local point 1");
+      check_word(7'b010_01_11, 7, addend_at(cfg, -3 * charge, 16384), "x origin wrap to local point 7");
+
+      // Interpolate in a uniform potential of 1.0: energy and z gradient from the wrapped points
+      cfg = make_config(1);
+      configure(cfg, 1);
+      uniform_potentials(32'h0001_0000);
+      load_grid();
+      results_taken = 0;
+      particle_queue.push_back(z_particle);
+      drain();
+      wrapped_sums(cfg, weight_sum, moment_sum);
+      if (results_taken != 1) begin
+        error("no result for the particle over the z wrap");
+      end else begin
+        if (last_result[47:16] !== 32'(sat32((charge * weight_sum) >>> 16)))
+          error($sformatf("energy over the z wrap %08h, expected %08h", last_result[47:16],
+                          32'(sat32((charge * weight_sum) >>> 16))));
+        if (last_result[143:112] !== 32'(sat32((charge * moment_sum) >>> 16)))
+          error($sformatf("z gradient over the z wrap %08h, expected %08h", last_result[143:112],
+                          32'(sat32((charge * moment_sum) >>> 16))));
+      end
+
+      // Random potentials, both wraps and the corners of the coordinate range, against the model
+      random_potentials(1 << 24);
+      load_grid();
+      particle_queue.push_back(z_particle);
+      particle_queue.push_back(particle_record(random_range(0, 8 * 65536 - 1), random_range(0, 8 * 65536 - 1),
+                                               255 * 65536 + random_range(0, 65535), 50000, 4));
+      particle_queue.push_back(particle_record(24'hFFFFFF, 24'hFFFFFF, 24'hFFFFFF, -50000, 5));
+      drain();
+      cfg = make_config(1, 19'h40000, 16'h1000, 8'd250, 8'd0, 8'd0);
+      configure(cfg);
+      results_taken = 0;
+      particle_queue.push_back(x_low);
+      particle_queue.push_back(x_high);
+      for (int i = 0; i < 6; i++)
+        particle_queue.push_back(particle_record(random_range(247 * 65536, 256 * 65536 - 1),
+                                                 random_range(0, 8 * 65536 - 1), random_range(0, 16 * 65536 - 1),
+                                                 random_range(-(1 << 20), 1 << 20), 10 + i));
+      drain();
+      if (results_taken != 8)
+        error($sformatf("%0d of 8 results over the x wrap", results_taken));
+      $display("R2-2 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: same_cycle
+    // ==========================================================================
+
+    task load_in_stream(config_t cfg);
+      int wait_cycles;
+      send_random(cfg, 20, 1 << 16);
+      for (int i = 0; i < 5000 && particle_queue.size() > 14; i++)
+        core_cycles(1);
+      random_potentials(1 << 22);
+      start_load();
+      wait_load();
+      wait_cycles = load_beat_cycle[0] - load_offer_cycle;
+      note($sformatf("load waited %0d cycles behind the particle stream, bound %0d", wait_cycles, LOAD_WAIT_BOUND));
+      if (wait_cycles > LOAD_WAIT_BOUND)
+        error($sformatf("load waited %0d cycles behind particles, bound %0d", wait_cycles, LOAD_WAIT_BOUND));
+      foreach (accept_cycles[i])
+        if (accept_cycles[i] > load_offer_cycle + 1 && accept_cycles[i] <= load_done_cycle)
+          error($sformatf("particle accepted at cycle %0d while the load waited or ran", accept_cycles[i]));
+      drain();
+    endtask
+
+    task test_same_cycle();
+      config_t                  cfg;
+      logic [PARTICLE_BITS-1:0] record;
+      logic [RESULT_BITS-1:0]   earlier_result;
+
+      cfg = make_config(1);
+      configure(cfg, 1);
+      random_potentials(1 << 22);
+      load_grid();
+      record = local_particle(cfg, 3 * 65536 + 1000, 4 * 65536 + 2000, 7 * 65536 + 3000, 40000, 16'h5A5A);
+      earlier_result = grid.interpolate(cfg, record);
+      random_potentials(1 << 22);
+      core_cycles(20);
+
+      // Particle and first load beat offered in one cycle of an idle engine
+      results_taken = 0;
+      @(posedge core_clk);
+      start_load();
+      particle_queue.push_back(record);
+      wait_load();
+      drain();
+      if (particle_offer_cycle != load_offer_cycle)
+        error($sformatf("particle offered at %0d, load at %0d", particle_offer_cycle, load_offer_cycle));
+      if (accept_cycles[accept_cycles.size() - 1] <= load_done_cycle)
+        error("particle accepted ahead of the load offered with it");
+      if (results_taken != 1)
+        error("no result for the particle offered with the load");
+      else if (last_result === earlier_result)
+        error("result from the potentials before the load");
+
+      // Load requested in a particle stream, interpolate and spread
+      load_in_stream(cfg);
+      cfg.interp = 0;
+      configure(cfg);
+      load_in_stream(cfg);
+      $display("R2-3 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: reset_in_load
+    // ==========================================================================
+
+    task test_reset_in_load();
+      config_t cfg;
+
+      cfg = make_config(1);
+      configure(cfg, 1);
+      random_potentials(1 << 20);
+      load_grid();
+
+      // Core reset alone after 60 beats, with the station holding valid
+      random_potentials(1 << 21);
+      start_load();
+      for (int i = 0; i < 1000 && load_taken < 60; i++)
+        core_cycles(1);
+      note($sformatf("core reset after %0d load beats", load_taken));
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      #(core_period * 0.1);
+
+      // The station restarts its transfer at beat 0 and keeps valid high
+      start_load();
+      load_restart = 1;
+      core_cycles(4);
+      #(core_period * 0.55);
+      core_rst_n = 1'b1;
+
+      // No beat until a commit is applied
+      load_ready_cycles = 0;
+      core_cycles(200);
+      if (load_ready_cycles != 0 || load_taken != 0)
+        error($sformatf("grid_load_ready high for %0d cycles, %0d beats taken, before a commit", load_ready_cycles,
+                        load_taken));
+      if (grid_load_valid !== 1'b1)
+        error("station dropped valid");
+      check_status(0, 0, 0);
+      commit(1, 0);
+      wait_applied();
+      wait_load();
+
+      // A commit after the load applies, and particles flow
+      cfg.scale = 16'h0E00;
+      write_config(cfg);
+      commit(1, 0);
+      wait_applied();
+      check_status(0, 0, 1);
+      results_taken = 0;
+      send_covering(cfg, 1 << 12);
+      drain();
+      if (results_taken != 128)
+        error($sformatf("%0d of 128 results after the restarted load", results_taken));
+      $display("R2-4 checked");
+    endtask
+
+    // ==========================================================================
+    // Run: ahb_after_reset
+    // ==========================================================================
+
+    task test_ahb_after_reset();
+      bit          done;
+      logic [31:0] expected;
+      string       access;
+
+      configure(make_config(0), 1);
+      for (int variant = 0; variant < 2; variant++) begin
+        access = variant ? "read" : "write";
+
+        // Register reset of three fabric cycles, released between a rising and a falling edge
+        @(negedge hclk);
+        hresetn       = 1'b0;
+        release_write = !variant;
+        release_wdata = 32'h0001_2340;
+        release_requests++;
+        repeat (3) @(posedge hclk);
+        #0.5;
+        hresetn      = 1'b1;
+        register_cfg = CONFIG_DEFAULT;
+
+        // Write or read of CUTOFF in the first cycle after the reset
+        done = 0;
+        for (int i = 0; i < 40 && !done; i++) begin
+          @(posedge hclk);
+          done = release_step == RELEASE_DONE && release_served == release_requests;
+        end
+        note($sformatf("%s in the first cycle after the register reset took %0d wait states", access,
+                       release_waits));
+        if (!done || !release_completed)
+          error("access after the register reset never completed");
+        else if (release_waits == 0)
+          error("access after the register reset completed while the internal reset lasted");
+        if (release_hresp !== 1'b0)
+          error("ERROR on the access after the register reset");
+        if (!variant)
+          register_write_model(ADDR_CUTOFF, release_wdata);
+        expected = register_value(ADDR_CUTOFF);
+        if (variant && release_hrdata !== expected)
+          error($sformatf("read after the register reset gives %08h, expected %08h", release_hrdata, expected));
+        check_register(ADDR_CUTOFF);
+        check_register(ADDR_SCALE);
+        check_register(ADDR_CTRL);
+      end
+
+      // The core kept its configuration, and commits still apply
+      check_status(0, 0, 1);
+      configure(make_config(0, 19'h30000), 1);
+      send_random(make_config(0, 19'h30000), 8, 1 << 16);
+      drain();
+      unload_grid();
+      $display("R2-5 checked");
+    endtask
+
   endclass
 
   bench_runner run = new();
@@ -1911,9 +2367,12 @@ module gse_tb;
           unload_first_valid_cycle = cycle;
           if (load_active)
             run.error("unload started while a load is in progress");
-          run.apply_commit_before(unload_offer_cycle);
+
+          // The unload's own commit is applied before it starts, and its clear follows it
           for (int n = 0; n < WORDS; n++)
             unload_expected[n] = grid.unload_beat(n);
+          if (commit_outstanding && snapshot_unload)
+            run.apply_commit();
         end
         if (grid_unload_ready) begin
           if (!grid.beat_known(unload_taken))
@@ -1921,17 +2380,23 @@ module gse_tb;
           else if (grid_unload_data !== unload_expected[unload_taken])
             run.error($sformatf("unload beat %0d mismatch\n  got      %h\n  expected %h", unload_taken,
                             grid_unload_data, unload_expected[unload_taken]));
+          unload_seen[unload_taken] = grid_unload_data;
+          if (grid_unload_data != '0)
+            unload_nonzero++;
           unload_taken++;
           if (unload_taken == WORDS) begin
             unload_active     = 0;
             unload_started    = 0;
             unload_done_cycle = cycle;
+            unloads_done++;
           end
         end
       end
     end
 
     // Load beats
+    if (grid_load_ready === 1'b1)
+      load_ready_cycles++;
     if (grid_load_valid && grid_load_ready === 1'b1 && !load_active) begin
       run.error("load beat taken without a load");
     end else if (grid_load_valid && grid_load_ready === 1'b1) begin
@@ -1997,6 +2462,11 @@ module gse_tb;
     // Load driver
     if (!load_active) begin
       grid_load_valid <= 1'b0;
+    end else if (load_restart) begin
+      grid_load_valid  <= 1'b1;
+      grid_load_data   <= load_beats[0];
+      load_offer_cycle  = cycle;
+      load_restart      = 0;
     end else if (!(grid_load_valid && grid_load_ready !== 1'b1)) begin
       if (load_active && load_taken != load_pause_at && !run.chance(load_idle_percent)) begin
         grid_load_valid <= 1'b1;
@@ -2013,9 +2483,7 @@ module gse_tb;
       unload_stall_left--;
     else if (unload_started && run.chance(unload_stall_percent))
       unload_stall_left = run.random_range(1, unload_stall_burst);
-    if (unload_active && !grid_unload_ready && unload_stall_left == 0 && !unload_started)
-      unload_offer_cycle = cycle;
-    grid_unload_ready <= unload_active && unload_stall_left == 0 && unload_taken != unload_pause_at;
+    grid_unload_ready <= unload_sink_open || (unload_active && unload_stall_left == 0 && unload_taken != unload_pause_at);
 
     if (result_stall_left > 0)
       result_stall_left--;
@@ -2083,7 +2551,8 @@ module gse_tb;
       if (data_busy) begin
         if (data_request.checked)
           run.complete_write(data_request, hresp);
-        if (data_request.write && data_request.addr == ADDR_CTRL && data_request.wdata[CTRL_COMMIT] && hresp === 1'b0)
+        if (data_request.write && data_request.addr == ADDR_CTRL && hresp === 1'b0
+            && (data_request.wdata[CTRL_COMMIT] || data_request.wdata[CTRL_UNLOAD]))
           commit_may_be_pending = 1;
         if (!data_request.write && data_request.addr == ADDR_STATUS && hrdata[STATUS_PENDING] === 1'b0)
           commit_may_be_pending = 0;
@@ -2116,6 +2585,58 @@ module gse_tb;
   end
 
   // ==========================================================================
+  // Access across the end of a register reset
+  // ==========================================================================
+
+  // A run pulls hresetn low, makes a request and raises hresetn between a
+  // rising and a falling edge. The address phase goes out at that falling
+  // edge, so it completes at the first rising edge after the release.
+  always @(posedge hclk or negedge hclk) begin
+    if (hclk === 1'b0) begin
+      if (release_step == RELEASE_RESET && hresetn === 1'b1) begin
+        release_bus  <= '{sel: 1'b1, addr: ADDR_CUTOFF, trans: NONSEQ, write: release_write, size: 3'd2,
+                          wdata: 32'h0};
+        release_step <= RELEASE_ADDRESS;
+      end
+
+    // Bus idle, the fabric's hready high
+    end else if (release_requests != release_served || release_step == RELEASE_RESET) begin
+      release_served      <= release_requests;
+      release_step        <= RELEASE_RESET;
+      release_active      <= 1'b1;
+      release_ready_high  <= 1'b1;
+      release_low_at_edge <= hresetn !== 1'b1;
+      if (hresetn !== 1'b1 && hreadyout !== 1'b1)
+        run.error($sformatf("hreadyout %b in the register reset", hreadyout));
+
+    // Address phase taken, hready from the block from here on
+    end else if (release_step == RELEASE_ADDRESS) begin
+      if (!release_low_at_edge || hready !== 1'b1)
+        run.error("address phase not taken at the first edge after the register reset");
+      release_bus        <= '{sel: 1'b0, addr: 8'h0, trans: IDLE, write: 1'b0, size: 3'd2,
+                              wdata: release_write ? release_wdata : 32'h0};
+      release_ready_high <= 1'b0;
+      release_waits      <= 0;
+      release_completed  <= 1'b0;
+      release_step       <= RELEASE_DATA;
+
+    // Data phase
+    end else if (release_step == RELEASE_DATA) begin
+      if (release_write && hwdata !== release_wdata)
+        run.error($sformatf("hwdata %08h in the held data phase", hwdata));
+      if (hready === 1'b1 || release_waits >= 20) begin
+        release_completed <= hready === 1'b1;
+        release_hresp     <= hresp;
+        release_hrdata    <= hrdata;
+        release_active    <= 1'b0;
+        release_step      <= RELEASE_DONE;
+      end else begin
+        release_waits <= release_waits + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2130,18 +2651,35 @@ module gse_tb;
 
     run.power_up();
     case (test_name)
-      "workload":     run.test_workload();
-      "forwarding":   run.test_forwarding();
-      "backpressure": run.test_backpressure();
-      "transfers":    run.test_transfers();
-      "commits":      run.test_commits();
-      "load_unload":  run.test_load_unload();
-      "core_reset":   run.test_core_reset();
-      "paused_reset": run.test_paused_reset();
-      "reset_edge":   run.test_reset_edge();
-      "registers":    run.test_registers();
-      "edges":        run.test_edges();
-      default:        run.error($sformatf("unknown test %s", test_name));
+      "workload":        run.test_workload();
+      "forwarding":      run.test_forwarding();
+      "backpressure":    run.test_backpressure();
+      "transfers":       run.test_transfers();
+      "commits":         run.test_commits();
+      "load_unload":     run.test_load_unload();
+      "core_reset":      run.test_core_reset();
+      "paused_reset":    run.test_paused_reset();
+      "reset_edge":      run.test_reset_edge();
+      "registers":       run.test_registers();
+      "edges":           run.test_edges();
+      "unload_start":    run.test_unload_start();
+      "periodic":        run.test_periodic();
+      "same_cycle":      run.test_same_cycle();
+      "reset_in_load":   run.test_reset_in_load();
+      "ahb_after_reset": run.test_ahb_after_reset();
+      "review": begin
+        // The second review's cases in one run, each from power-up
+        run.test_unload_start();
+        run.power_up();
+        run.test_periodic();
+        run.power_up();
+        run.test_same_cycle();
+        run.power_up();
+        run.test_reset_in_load();
+        run.power_up();
+        run.test_ahb_after_reset();
+      end
+      default:           run.error($sformatf("unknown test %s", test_name));
     endcase
     run.pass_run();
   end
