@@ -9,7 +9,8 @@ SIM_LIST = tb/gse_tb.f
 CELL_MODELS ?= $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 BENCH_RUNS   = workload forwarding backpressure transfers commits load_unload \
-               core_reset paused_reset reset_edge registers edges
+               core_reset paused_reset reset_edge registers edges \
+               unload_start periodic same_cycle reset_in_load ahb_after_reset
 BENCH_PERIOD = 1
 
 SIM_SOURCES    = $(shell cat $(SIM_LIST))
@@ -25,7 +26,7 @@ $(SIM_DIR)/%.pass: $(SIM_SOURCES) $(SIM_LIST)
 	$(SIM) sim --threads 1 -f $(SIM_LIST) $(CELL_MODELS) --top gse_tb +test=$* +period_ns=$(BENCH_PERIOD) \
 	  > $(SIM_DIR)/$*.log 2>&1 || { tail -n 20 $(SIM_DIR)/$*.log; exit 1; }
 	tail -n 1 $(SIM_DIR)/$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_DIR)/$*.log; exit 1; }
-	grep -h '^FIGURE\|^DR-' $(SIM_DIR)/$*.log || true
+	grep -h '^FIGURE\|^DR-\|^R2-' $(SIM_DIR)/$*.log || true
 	touch $@
 
 # Four states from power-on, so an unreset control flop shows as x
