@@ -62,7 +62,9 @@ by their plusargs (``+test=NAME``).
 
 A second review worked five more cases through the plan, on the order of
 requests at the ports and on resets. Four were faults, and the design was
-changed for each. The following table gives them in the same form.
+changed for each. The following table gives them in the same form. The
+sign-off bench takes at most twelve runs, so it runs the five cases in order
+as one run, ``review``, and the simulator also runs each on its own.
 
 .. table:: Second review
 

@@ -45,8 +45,8 @@ any time, and its outcome is given in the interface description, section 5.
 The AHB-Lite master must drive IDLE while ``hresetn`` is low. An access whose
 address phase ends while the block's synchronized bus reset still lasts is
 held, with ``hreadyout`` low, and performed once that reset ends.
-In run S3 the core clock's insertion delay was 292 ps at SS and 172 ps at
-FF, with 22 ps of skew, and the register clock's 95 ps at SS.
+In run S4 the core clock's insertion delay was 298 ps at SS and 178 ps at
+FF, with 25 ps of skew, and the register clock's 85 ps at SS.
 
 3 Ports
 =======
@@ -78,13 +78,13 @@ give these rules.
 =======
 
 The supply pins are straps on M8 and M9 across the whole block, 1.6 um wide
-at a 10.8 um pitch. Run S3 estimated 108.6 mW on the workload at 1.0 GHz at
+at a 10.8 um pitch. Run S4 estimated 108.5 mW on the workload at 1.0 GHz at
 TT. Of that, 92.1 mW is in the eight SRAMs, each taken at its Liberty's
 5.5 mW with the 6 mW that the specification gives added. The static drop
-was 1.02% on VDD and 1.42% on VSS, with ideal supplies along the block's M9
-pins, so a top-level grid must keep its own drop to the block's pins within
-the rest of the 3% budget. Both figures rest on the SRAM's typical-only view
-and are estimates.
+was 1.18% on VDD and on VSS, with ideal supplies along the block's M9 pins,
+so a top-level grid must keep its own drop to the block's pins within the
+rest of the 3% budget. Both figures rest on the SRAM's typical-only view and
+are estimates.
 
 5 Test
 ======
@@ -92,8 +92,8 @@ and are estimates.
 Scan has 16 chains on ``core_clk`` and one on ``hclk``, all mux-scan flops
 that drive QN, so each stage inverts. ``scan_en`` high opens every clock
 gate. The four reset synchronizer flops are not scanned. Chains 0 to 15 hold
-575 or 576 flops and chain 16 holds 135. In run S3 a scan shift simulation
-of the final netlist pushed 1,216 random bits through all 17 chains at once
+574 or 575 flops and chain 16 holds 147. In run S4 a scan shift simulation
+of the final netlist pushed 1,214 random bits through all 17 chains at once
 and read every one back at ``scan_out``, inverted where a chain's length is
 odd, with ``scan_en`` high as ``gse_shift.sdc`` holds it and both resets
 released.

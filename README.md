@@ -11,64 +11,63 @@ with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 
 ## Targets and results
 
-The block is **signed off**: run S3, `make signoff` on commit 565a7ff, ended
-in SIGNOFF PASS (28 checks passed, none failed, six with nothing to judge),
-and every own check passed after it. The layout is unchanged at the README's
-commit. Runs are listed in [runs/runs.rst](runs/runs.rst), and run S3's record
-is [runs/S3.rst](runs/S3.rst).
+The block is **signed off**: run S4, `make ci` on a fresh checkout of commit
+d24fbdb, ended in SIGNOFF PASS (27 checks passed, none failed, seven with
+nothing to judge), and every own check passed after it. The layout is
+unchanged at the README's commit. Runs are listed in
+[runs/runs.rst](runs/runs.rst), and run S4's record is
+[runs/S4.rst](runs/S4.rst).
 
-| Target | Limit | Measured in run S3 | Status |
+| Target | Limit | Measured in run S4 | Status |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +31.6 ps (func), +469 ps (shift) | met |
-| Hold at every corner, both modes | slack >= 0 | +6.9 ps at FF, +16.9 ps at SS | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +33.8 ps (func), +460 ps (shift) | met |
+| Hold at every corner, both modes | slack >= 0 | +6.1 ps at FF, +14.7 ps at SS | met |
 | Interpolate latency, fixed | at most 24 + 64/L = 56 cycles | 50 cycles for every particle (sign-off goals) | met |
 | Throughput | one particle each 64/L = 32 cycles | 32 cycles (sign-off goals) | met |
-| Accumulate loop in one cycle beside each macro | one cycle | one cycle in every bank, +77.6 ps or more, sum registers 6.6 to 9.6 um from the macro | met |
-| Lane stages | at least 700 ps each | 809 to 890 ps on routed wires | met |
-| SLVT share | at most 28% of cells | 5.9% of 56,048 cells | met |
-| Outline and start utilization | about 5:2, 53% | 223.99 x 88.56 um core (2.53 to 1), 228.31 x 92.88 um die, 53.02% | met |
+| Accumulate loop in one cycle beside each macro | one cycle | one cycle in every bank, +91.1 ps or more, sum registers 7.2 to 8.7 um from the macro | met |
+| Lane stages | at least 700 ps each | 809 to 908 ps on routed wires | met |
+| SLVT share | at most 28% of cells | 6.6% of 55,442 cells | met |
+| Outline and start utilization | about 5:2, 53% | 223.13 x 88.56 um core (2.52 to 1), 227.45 x 92.88 um die, 52.99% | met |
 | Signal routing | M1 to M7, power on M8 and M9 | signals M2 to M7, supply pins on M8 and M9, router and DRC clean | met |
-| Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.02%, VSS 1.42% | met |
-| Placed cells | about 50,000 | 56,048 placed, 50,059 synthesized, at two lanes | met |
+| Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.18%, VSS 1.18% | met |
+| Placed cells | about 50,000 | 55,442 placed, 49,482 synthesized, at two lanes | met |
 
 ## Status
 
 Closed: the specification and interface description, the reference model,
-the RTL at two lanes, the self-checking testbench (11 runs, 100% line and
-99.7% branch coverage, 93.3% of mutants caught), constraints for both modes,
-the flow from synthesis to GDS with its hand-off views, and sign-off in both
-modes at every corner. The equivalence proof of the placed netlist against
-the RTL passes. The own checks pass: lane stage use, the accumulate loop
-beside each macro, the clock report with the SRAM clock lead, the SLVT
-share, the floorplan and scan check, the scan shift through every chain of
-the final netlist (and its failure on a cut chain), and the four-state reset
-check.
+the RTL at two lanes, the self-checking testbench (16 runs in the
+simulator, 12 in sign-off, 99.5% line and 99.0% branch coverage, 93.3% of
+mutants caught), constraints for both modes, the flow from synthesis to GDS
+with its hand-off views, and sign-off in both modes at every corner. The
+five cases of the second review of the plan each have a directed run; four
+were faults and are fixed, and one was sound (see the design review
+document). The equivalence proof of the placed netlist against the RTL
+passes. The own checks pass: lane stage use, the accumulate loop beside
+each macro, the clock report with the SRAM clock lead, the SLVT share, the
+floorplan and scan check, the scan shift through every chain of the final
+netlist (and its failure on a cut chain), and the four-state reset check.
 
-The RTL is frozen at commit 694716e, whose only change was to add the
-stage-5 moment rows in two halves so that the equivalence proof decides
-them. A change to `rtl/` after it reopens the whole sign-off.
+The RTL was frozen at commit 694716e, reopened for the second review's
+cases, and is frozen again at commit be37ecf. A change to `rtl/` after it
+reopens the whole sign-off.
 
 Nothing stands in [signoff/pending](signoff/pending). Known and left as
 they are:
 
-- Two mutants survive, judged unobservable: the grid port's busy term, which
-  only shifts an idle cycle that the specification does not fix, and a
-  recoding flag whose change cancels in the row sum.
-- Stage 2 of both lanes and stage 6 of lane 0 take 883 to 890 ps, above the
-  plan's ceiling of 880 ps. The limit of the specification is the floor of
-  700 ps, which holds.
+- Three mutants survive, judged unobservable: the grid port's busy term,
+  which only shifts an idle cycle that the specification does not fix, a
+  recoding flag whose change cancels in the row sum, and the grid port's
+  `delivering` flag, whose loss the unload FIFO's slots absorb.
+- Stages 2 and 6 of both lanes and stage 5 of lane 1 take 884 to 908 ps,
+  above the plan's ceiling of 880 ps. The limit of the specification is the
+  floor of 700 ps, which holds.
 - Power and IR drop are estimates, because the SRAM has only a typical view
   and no power model beyond its Liberty and the 6 mW that the specification
   gives.
 - The SRAM clock pins lead their bank flops by 17 to 27 ps at FF, as
-  planned, but by 40 to 66 ps at SS.
-
-Open: a second review of the plan raised five cases that have not yet been
-tried on the design. They are the start of a grid unload (today
-`grid_unload_ready` requests it), coordinates at the periodic faces of the
-box, a particle and a grid load offered in the same cycle, a core reset
-during a grid load, and an AHB access in the first cycle after the bus
-reset. Any of them that fails will change the RTL and reopen the sign-off.
+  planned, but by 41 to 67 ps at SS.
+- The held AHB access relies on the master driving IDLE while `hresetn` is
+  low, as the interface description requires.
 
 ## Use
 
@@ -86,7 +85,7 @@ It builds the block from synthesis to GDS, proves the placed netlist equal
 to the RTL, runs the early sign-off on the placed DEF, and then the whole
 sign-off run (every check, both modes, every corner) and the project's own
 checks. The sign-off run compares its main figures with the recorded ones in
-`runs/signoff.csv`, within 2%. On eight cores it takes about an hour.
+`runs/signoff.csv`, within 2%. On eight cores it takes about 40 minutes.
 
 Other targets:
 
