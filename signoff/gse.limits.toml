@@ -13,7 +13,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each SRAM is taken at 6 mW for power and static IR drop
+# each SRAM is taken at 6 mW; sign-off adds this to the SRAM's own Liberty
+# power, so the static IR drop is judged on more than 6 mW per SRAM
 [power]
 macro_mw.fakeregfile_128x64 = 6.0
 
@@ -87,3 +88,9 @@ max = 24
 figure = "interp_latency_spread_cycles"
 value = "bench_max_interp_latency_cycles - bench_min_interp_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: a 223.13 x 88.56 um core at 53% starting
+# utilization, 5:2, with a 2.16 um margin, gives a 227.45 x 92.88 um die
+[[goal]]
+figure = "die_area_um2"
+max = 21150
