@@ -379,11 +379,17 @@ only while the FIFO entries and the results in flight leave one free.
 7 Floorplan
 ===========
 
-The core is a 5:2 rectangle whose area is the cell area with scan flops and
-the macros' area over the starting utilization of 53%. At two lanes the
-first synthesis with scan flops gives 8,323 um2 of cells and the eight
-macros 2,247 um2, so the core is 19,952 um2 (225.3 x 88.6 um, 2.54 to 1,
-328 rows), with a 2.16 um margin to the die.
+The outline was fixed with the RTL at its freeze, so a later synthesis
+cannot move the abstract. The frozen netlist, with every flop counted as its
+scan twin, gives 8,224.5 um2 of cells, and the eight macros 2,247.2 um2. At
+the starting utilization of 53% that is 19,758 um2. A 5:2 rectangle of that
+area, rounded to whole groups of eight rows (2.16 um) and to whole sites in
+each of the four macro columns, is a core of 223.128 x 88.560 um (328 rows,
+1,033 sites a column, 2.52 to 1). With the 2.16 um margin the die is
+227.448 x 92.880 um (21,126 um2). The frozen netlist fills 52.99% of that
+core. The floorplan takes both sizes as fixed figures, and the floorplan
+check fails when the netlist's starting utilization leaves the band of 52%
+to 54%.
 
 The core is cut west to east into four columns, one for each pair of banks.
 Bank 2c sits at the west side of column c, mirrored (MY), and bank 2c + 1 at
@@ -396,6 +402,35 @@ a strip 10 um wide beside its macro's pin edge, from 8 um below the macro to
 the north core edge, so that the loop closes next to the pins. A strip about 15 um tall along the south edge holds the
 port registers, the control, the reduction unit, the result FIFO and the
 grid port, in the order of the pins above them.
+
+Spare cells for later metal-only fixes are added after placement repair,
+in 32 clusters on a grid of eight by four (27.9 x 22.1 um), so that every
+point of the core outside the macros has a cluster within 20 um. A cluster
+whose grid point meets a macro or its halo moves sideways to the nearer
+side of it. The following table gives the contents of each cluster.
+
+.. table:: Contents of one spare cluster
+
+   ===================  =====  ==========================================
+   Cell                 Count  Use
+   ===================  =====  ==========================================
+   INVx2                2      inversion, small buffering
+   BUFx2                2      buffering, hold delay
+   NAND2x1, NOR2x1      2, 2   general logic
+   AOI21x1, OAI21x1     1, 1   and-or logic
+   AOI22x1, OAI22x1     1, 1   two-way select
+   XOR2x1               1      parity and compare
+   DFFHQNx1             2      a state bit or a retiming stage
+   TIELOx1              2      ties for the 32 inputs, 16 each
+   ===================  =====  ==========================================
+
+All cells are RVT and are named ``spare_NN_KIND_N`` after their cluster.
+Every input is tied low through the cluster's tie cells and every output is
+open. The gates and tie cells are marked don't-touch, so repair neither
+removes nor resizes them. The flops are not, because the clock tree builder
+stops on a don't-touch flop; no repair step removes a flop. The spare flops
+sit off the scan chains with their clocks tied low. The 544 cells are 1% of
+the placed cells.
 
 The particle, result and grid pins sit on the south edge in the station's
 order from the west (particle in, result out, grid load, grid unload), each

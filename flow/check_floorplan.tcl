@@ -60,8 +60,9 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {$cell_area / [micron_area [$core dx] [$core dy]]}]
-result [expr {abs($start - $utilization) <= 0.005}] start_utilization \
-  [format "%.2f%% against %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+result [expr {$start >= $utilization_min && $start <= $utilization_max}] start_utilization \
+  [format "%.2f%%, cells as scan twins and macros, within %.0f%% to %.0f%%" [expr {100 * $start}] \
+  [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -72,15 +73,27 @@ proc microns {value} {
 }
 
 set ratio [expr {double([$core dx]) / [$core dy]}]
-result [expr {abs($ratio / $aspect_ratio - 1) <= 0.03}] outline \
+result [expr {abs($ratio / $aspect_ratio - 1) <= 0.03}] aspect_ratio \
   [format "core %.2f x %.2f um, %.3f to 1" [microns [$core dx]] [microns [$core dy]] $ratio]
+
+# The frozen outline, to the database unit
+set frozen [list [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
+  [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round(($core_margin + $core_height) * $dbu)}]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set die_box  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set die_frozen [list 0 0 [expr {[lindex $frozen 2] + round($core_margin * $dbu)}] \
+  [expr {[lindex $frozen 3] + round($core_margin * $dbu)}]]
+result [expr {$core_box eq $frozen && $die_box eq $die_frozen}] outline \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um, frozen at %.3f x %.3f um in a %.2f um margin" \
+  [microns [$core dx]] [microns [$core dy]] [microns [$die dx]] [microns [$die dy]] \
+  $core_width $core_height $core_margin]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set placed_area [expr {$placed_area + [micron_area [$box getDX] [$box getDY]]}]
 }
-result 1 utilization [format "%.2f%% after placement, taps included" \
+puts [format "INFO  %-22s %.2f%% after placement, taps included" utilization \
   [expr {100 * $placed_area / [micron_area [$core dx] [$core dy]]}]]
 
 # ----------------------------------------------------------------------------
@@ -277,6 +290,114 @@ result [expr {[llength $supply_faults] == 0}] supply_pins \
   [expr {[llength $supply_faults] ? [lsort -unique $supply_faults] : "M8 and M9 only"}]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each cluster holds its listed cells and the tie cells for their inputs,
+# with every input on a tie net of its own cluster and every output open.
+set expected [dict create]
+set input_count 0
+foreach {kind master_name count} $spare_contents {
+  dict incr expected $master_name $count
+  set master [$db findMaster $master_name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr input_count $count
+    }
+  }
+}
+dict set expected $spare_tie [expr {($input_count + $spare_tie_loads - 1) / $spare_tie_loads}]
+
+set clusters [dict create]
+set spare_faults {}
+set spare_total 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_total
+  if {![regexp {^(spare_\d+)_} $name -> cluster]} {
+    lappend spare_faults "$name: no cluster in its name"
+    continue
+  }
+  dict lappend clusters $cluster $inst
+  set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie ||
+          ![string match ${cluster}_* [[$driver getInst] getName]]} {
+        lappend spare_faults "$name/[[$iterm getMTerm] getName] not tied in its cluster"
+      }
+    } elseif {!$is_tie && $net ne "NULL"} {
+      lappend spare_faults "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+
+set centres {}
+dict for {cluster members} $clusters {
+  set found [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    dict incr found [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[lsort -stride 2 [dict get $found]] ne [lsort -stride 2 [dict get $expected]]} {
+    lappend spare_faults "$cluster holds [dict get $found]"
+  }
+  lappend centres [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+}
+
+# Reach over a 1 um grid of the core, outside the macros
+set macro_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set farthest 0.0
+set farthest_at {}
+for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {$x + 1.0}]} {
+  for {set y [microns [$core yMin]]} {$y <= [microns [$core yMax]]} {set y [expr {$y + 1.0}]} {
+    set covered 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set covered 1
+      }
+    }
+    if {$covered || [llength $centres] == 0} {
+      continue
+    }
+    set nearest inf
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_at [format "%.0f, %.0f" $x $y]
+    }
+  }
+}
+
+set cluster_count [expr {$spare_columns * $spare_rows}]
+set share [expr {100.0 * $spare_total / [llength [$block getInsts]]}]
+result [expr {[dict size $clusters] == $cluster_count && [llength $spare_faults] == 0}] spare_cells \
+  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] : \
+  [format "%d cells in %d clusters, %.2f%% of %d cells, inputs tied and outputs open" \
+  $spare_total [dict size $clusters] $share [llength [$block getInsts]]]}]
+result [expr {[llength $centres] > 0 && $farthest <= $spare_reach}] spare_reach \
+  [format "every core point within %.1f um of a cluster (at %s), limit %.0f um" $farthest $farthest_at $spare_reach]
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
@@ -377,10 +498,14 @@ proc first_stage {inst scan_flops} {
   return 0
 }
 
+# Spare flops are tied off and stay off the chains
 set unscanned {}
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master]} {
     dict set scan_flops $inst [clock_port [[$inst findITerm CLK] getNet]]
   } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master] &&

@@ -69,6 +69,13 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Added after repair, so that their tie nets stay shared within a cluster
+source flow/spare_cells.tcl
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 

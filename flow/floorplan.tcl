@@ -26,8 +26,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ----------------------------------------------------------------------------
 
-# Every flop is counted as its scan twin, so the core is sized for the
-# netlist that is placed.
+# The outline was fixed at RTL freeze, so a new netlist keeps the abstract.
+# Every flop is counted as its scan twin, so the starting utilization is the
+# one of the netlist that is placed.
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -48,14 +49,17 @@ if {[llength $macros] != $banks} {
   error "expected $banks $macro_master macros, found [llength $macros]"
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set row_count   [expr {$row_group * round(sqrt($core_area / $aspect_ratio) / ($row_height * $row_group))}]
-set core_height [expr {$row_count * $row_height}]
+set row_count [expr {round($core_height / $row_height)}]
+if {$row_count % $row_group != 0} {
+  error "the core height of $core_height um is not a whole number of row groups"
+}
 set columns      [expr {$banks / 2}]
-set column_sites [expr {round($core_area / $core_height / $columns / $site_width)}]
+set column_sites [expr {round($core_width / $columns / $site_width)}]
 set column_width [expr {$column_sites * $site_width}]
-set core_width   [expr {$columns * $column_width}]
-set slice_width  [expr {$core_width / $lanes}]
+if {abs($columns * $column_width - $core_width) > 0.001} {
+  error "the core width of $core_width um is not a whole number of sites a column"
+}
+set slice_width [expr {$core_width / $lanes}]
 
 set core_lx $core_margin
 set core_ly $core_margin
@@ -65,7 +69,7 @@ set die_ux  [expr {$core_ux + $core_margin}]
 set die_uy  [expr {$core_uy + $core_margin}]
 
 puts [format "Cell area with scan %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "Core %.3f x %.3f um, %d rows, slices %.3f um, utilization %.2f%%" \
+puts [format "Core %.3f x %.3f um, %d rows, slices %.3f um, starting utilization %.2f%%" \
   $core_width $core_height $row_count $slice_width \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

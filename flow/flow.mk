@@ -24,10 +24,13 @@ $(PNR_DIR)/inputs.sum: $(NETLIST) $(SDC_FILE) FORCE
 	@md5sum $(NETLIST) $(SDC_FILE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Each script's stamp likewise follows its content and the settings'
+# Each script's stamp likewise follows its content, the settings' and that
+# of the scripts it sources
+STAGE_PARTS_detail_place = flow/spare_cells.tcl
+
 $(PNR_DIR)/script_%.sum: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(wildcard flow/$*.tcl flow/$*.py) $(FLOW_COMMON) > $@.new
+	@md5sum $(wildcard flow/$*.tcl flow/$*.py) $(STAGE_PARTS_$*) $(FLOW_COMMON) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE

@@ -42,7 +42,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline frozen with the RTL. The frozen netlist, its flops counted as
+# scan twins, and the eight macros filled 53% of a 5:2 core, rounded to
+# whole row groups and to whole sites in each of the four macro columns.
+set core_width      223.128
+set core_height     88.560
 set utilization     0.53
+set utilization_min 0.52
+set utilization_max 0.54
 set aspect_ratio    2.5
 set banks           8
 
@@ -157,6 +164,31 @@ set scan_en_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 set place_density   0.60
 set port_buffer     BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A grid of 8 by 4 clusters leaves every point of the core within 18 um of
+# one. Each cluster holds the gates of a small metal-only fix and two flops.
+set spare_columns   8
+set spare_rows      4
+set spare_reach     20.0
+set spare_span      6.0
+set spare_contents {
+  inv   INVx2_ASAP7_75t_R    2
+  buf   BUFx2_ASAP7_75t_R    2
+  nand2 NAND2x1_ASAP7_75t_R  2
+  nor2  NOR2x1_ASAP7_75t_R   2
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R  1
+  oai22 OAI22x1_ASAP7_75t_R  1
+  xor2  XOR2x1_ASAP7_75t_R   1
+  flop  DFFHQNx1_ASAP7_75t_R 2
+}
+set spare_tie       TIELOx1_ASAP7_75t_R
+set spare_tie_loads 16
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -363,6 +395,18 @@ proc check_constraints {} {
       dict set open_scan_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
     }
   }
+  # Spare flops have their clock tied low until a fix takes them
+  set spare_clocks [dict create]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match spare_* [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::spare_tie} {
+      dict set spare_clocks "[$inst getName]/CLK" 1
+    }
+  }
   set idle_inputs [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -379,7 +423,7 @@ proc check_constraints {} {
       continue
     }
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
-      if {![string match "unconstrained endpoint*" $section]} {
+      if {![string match "unconstrained endpoint*" $section] && ![string match "unclocked register*" $section]} {
         lappend gaps $line
       }
       continue
@@ -388,10 +432,14 @@ proc check_constraints {} {
         ([dict exists $open_scan_inputs $line] || [dict exists $idle_inputs $line])} {
       continue
     }
+    if {[string match "unclocked register*" $section] && [dict exists $spare_clocks $line]} {
+      continue
+    }
     lappend gaps $line
   }
 
-  puts "check_setup: [dict size $open_scan_inputs] open scan inputs, [dict size $idle_inputs] inputs that drive nothing"
+  puts "check_setup: [dict size $open_scan_inputs] open scan inputs, [dict size $idle_inputs] inputs that drive nothing,\
+    [dict size $spare_clocks] spare flops tied off"
   if {[llength $gaps] > 0} {
     puts $report
     error "the constraints leave [llength $gaps] gaps (check_setup)"
