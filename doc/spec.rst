@@ -459,6 +459,75 @@ configuration and FIFO storage, and synthesis infers the fine gates. Every
 clock gate's test enable is ``scan_en``, and its functional enable includes
 the synchronized reset.
 
+8.1 SRAM clock branches
+-----------------------
+
+The SRAM clock pins (``rclk``, ``wclk``) are left off the core clock tree
+while it is built, because the tree builder would give the macros a tree of
+their own, clocked well ahead of their bank flops. Each macro is then tied
+to the ungated branch that passes closest to its pins, through a BUFx12f
+driver beside the macro and one or two BUFx2 buffers ahead of it. Buffers are
+added until the pins lead the mean early arrival of their bank flops at FF
+by about 20 ps, because hold into the macro binds there. From the same tap the
+bank flops are reached through the bank's clock gate (ICGx1) and two or
+three levels of tree buffers.
+
+The lead is the difference between two branches that are mostly cell delay,
+so it grows with the cell delay from FF to SS. On the routed layout of run
+S4 it is
+17 to 27 ps at FF (early arrival) and 41 to 67 ps at SS (late arrival). The
+following table splits the branches behind the tap of bank 1 in slice 0 for
+one of its flops. Delays include the 5% derate, early at FF and late at SS.
+
+.. table:: Clock branches of bank 1 in slice 0 (ps)
+
+   ======================================  =====  ======  =====
+   Part of the branch                      FF     SS      Ratio
+   ======================================  =====  ======  =====
+   SRAM, BUFx2 and BUFx12f cells           38.0   85.7    2.26
+   SRAM, wires                             15.0   17.9    1.19
+   Flop, clock gate and three buffers      67.2   151.0   2.25
+   Flop, wires                             12.8   15.9    1.24
+   Lead of the SRAM pins                   27.0   63.3    2.34
+   ======================================  =====  ======  =====
+
+The cells of both branches scale alike. The RVT BUFx2 (2.20) scales less
+than the RVT clock gate (2.51) and more than the LVT BUFx8 (2.03 to 2.08).
+The flop branch has 29 ps more cell delay at FF, and this becomes 65 ps at
+SS. Wire delay, which hardly changes between corners, is about the same on
+both sides and does not offset it. A lead that stays at 20 ps at both
+corners would need cells on the SRAM branch that slow down about 2.9 times
+from FF to SS, against 2.25 for those of the tree.
+
+The following table gives the worst slack of the paths into the macros
+(address, data, mask and enable pins) and out of them (read data to the
+bank's read registers) on the routed layout of run S4, each corner timed alone with
+its extracted parasitics. The columns for a 20 ps lead move the clock of
+every macro so that it leads its bank flops by 20 ps at that corner. The
+SRAM has a typical view only, so these figures are estimates.
+
+.. table:: Slack at the SRAM pins (ps)
+
+   ===================  ==========  ===========  ==========  ===========
+   Path                 SS, built   SS, 20 ps    FF, built   FF, 20 ps
+   ===================  ==========  ===========  ==========  ===========
+   setup into macros    340.9       374.8        637.6       640.7
+   hold into macros     86.8        43.7         17.2        11.5
+   setup out of macros  652.7       630.0        695.4       698.7
+   hold out of macros   101.7       146.1        145.4       149.7
+   ===================  ==========  ===========  ==========  ===========
+
+The larger lead at SS takes 34 ps of setup into the macros, which keep
+341 ps, and 44 ps of hold out of them, which keep 102 ps. It adds 43 ps of
+hold into the macros at SS. The macro paths stay far from the block's worst
+paths, which sign-off puts at +33.8 ps setup at SS, +14.7 ps hold at SS and
++6.1 ps hold at FF, none of them at a macro. At FF the branches give the
+lead that they are balanced for, and hold into the macros (17.2 ps) is the
+figure that the lead protects. The branches are therefore balanced at FF
+alone, and the lead at SS is left as it comes. The routed clock report
+prints the lead of every macro and, for each corner, the worst setup and
+hold slack into and out of every macro.
+
 9 Sizing
 ========
 

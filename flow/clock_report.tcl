@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_report.tcl  Skew, insertion delay and SRAM clock arrival
+# clock_report.tcl  Skew, insertion delay and SRAM clock timing
 # ============================================================================
 
 source flow/settings.tcl
@@ -82,4 +82,65 @@ foreach inst [$block getInsts] {
 
 if {$faults > 0} {
   error "$faults SRAMs could not be measured"
+}
+
+# ----------------------------------------------------------------------------
+# Slack into and out of the SRAMs
+# ----------------------------------------------------------------------------
+
+# These paths run from register to macro and back, so the port budgets, which
+# a session with both corners takes from one reference pin, do not enter them.
+proc worst_path {corner delay args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend srams [string map {\\ {}} [$inst getName]]
+  }
+}
+if {[llength $srams] == 0} {
+  error "no $macro_master found"
+}
+
+set checks {into_setup max into_hold min out_setup max out_hold min}
+foreach corner {slow fast} {
+  puts ""
+  puts "Worst slack into and out of the SRAMs at corner $corner (ps)"
+  puts [format "%-52s %10s %10s %10s %10s" macro {*}[dict keys $checks]]
+  set worst [dict create]
+  foreach name $srams {
+    set inputs  [get_pins -quiet "$name/*_in*"]
+    set outputs [get_pins -quiet "$name/rdata_out*"]
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+      error "$name: no data pins found"
+    }
+    set line [format "%-52s" $name]
+    dict for {check delay} $checks {
+      if {[string match into_* $check]} {
+        set path [worst_path $corner $delay -to $inputs]
+      } else {
+        set path [worst_path $corner $delay -through $outputs]
+      }
+      if {$path eq ""} {
+        error "$name: no timed path for $check at corner $corner"
+      }
+      append line [format " %10.1f" [lindex $path 0]]
+      if {![dict exists $worst $check] || [lindex $path 0] < [lindex [dict get $worst $check] 0]} {
+        dict set worst $check $path
+      }
+    }
+    puts $line
+  }
+  dict for {check path} $worst {
+    puts [format "  worst %-10s %8.1f  %s -> %s" $check {*}$path]
+  }
 }
