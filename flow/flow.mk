@@ -18,10 +18,11 @@ FLOW_COMMON = flow/settings.tcl $(wildcard tools/pnr_hooks.tcl)
 # ----------------------------------------------------------------------------
 
 # The stamp changes only when the netlist or constraints change in content,
-# so a rewrite of the same netlist does not restart the layout.
+# so a rewrite of the same netlist, or a build folder that was copied, does
+# not restart the layout.
 $(PNR_DIR)/inputs.sum: $(NETLIST) $(SDC_FILE) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(NETLIST) $(SDC_FILE) > $@.new
+	@cat $(NETLIST) $(SDC_FILE) | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each script's stamp likewise follows its content, the settings' and that
