@@ -550,3 +550,20 @@ counts at each legal lane count were as in the following table.
 Two lanes come nearest the planned 50,000 cells, so ``LANES`` is 2. The
 throughput is then one particle each 32 cycles, which the requirements
 accept.
+
+The RTL is also simulated at four and eight lanes, with ``LANES`` set by the
+define ``GSE_LANES`` (``make sim_lanes``), while synthesis and sign-off build
+the default of two. Every testbench run and the four-state check pass at both
+counts, and the run ``forward_ages`` offers particles two units apart, back
+to back and with gaps of one to three cycles, so that reads meet writes in
+flight at every age that section 6.3 allows, counted at each bank's select.
+The following table gives the figures of these runs.
+
+.. table:: Simulated figures at four and eight lanes
+
+   =====  ===========================  ===================  ==========================
+   LANES  Interpolate latency, cycles  Cycles per particle  Forwarded adds, ages 0/1/2
+   =====  ===========================  ===================  ==========================
+   4      34, at most 40               16                   0 / 6 / 6
+   8      26, at most 32               8                    6 / 24 / 41
+   =====  ===========================  ===================  ==========================

@@ -5,7 +5,11 @@
 package gse_pkg;
 
   // Lanes and banks
+`ifdef GSE_LANES
+  localparam int LANES           = `GSE_LANES;
+`else
   localparam int LANES           = 2;
+`endif
   localparam int BANKS           = 8;
   localparam int BANKS_PER_SLICE = BANKS / LANES;
   localparam int POINT_CYCLES    = 64 / LANES;

@@ -224,7 +224,7 @@ module gse_tb;
   int  latency_value = -1;
 
   // Result FIFO entries, each taken by a particle from its acceptance until its result leaves
-  localparam int RESULT_ENTRIES = 4;
+  localparam int RESULT_ENTRIES = 24 / POINT_CYCLES + 3;
 
   // Apply a written commit to the model when an operation offered well after it starts
   localparam int COMMIT_SEEN_CYCLES = 8;
@@ -338,6 +338,52 @@ module gse_tb;
   bit            release_completed = 0;
   logic          release_hresp;
   logic [31:0]   release_hrdata;
+
+  // ==========================================================================
+  // Forwarding in the banks
+  // ==========================================================================
+
+  localparam int FORWARD_AGES = 3;
+
+  int                       forward_expected [FORWARD_AGES] = '{default: 0};
+  int                       forward_seen [FORWARD_AGES] = '{default: 0};
+  int                       forward_not_onehot = 0;
+  bit                       forward_watch = 0;
+  logic [PARTICLE_BITS-1:0] forward_records [$];
+
+  // The forward_ages run counts, by age, the adds whose loop took a write
+  // still in flight, from each bank's select. Only the RTL has these names,
+  // so the probe is built only where the lane count is set from outside,
+  // which no run on a netlist does.
+`ifdef GSE_LANES
+  localparam bit FORWARD_PROBED = 1;
+
+  logic [BANKS-1:0]                 forward_add;
+  logic [BANKS-1:0][FORWARD_AGES:0] forward_select;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_forward_lane
+    for (genvar bank = 0; bank < BANKS_PER_SLICE; bank++) begin : g_forward_bank
+      assign forward_add[lane * BANKS_PER_SLICE + bank]    = dut.g_slice[lane].u_slice.g_bank[bank].u_bank.add_valid;
+      assign forward_select[lane * BANKS_PER_SLICE + bank] = dut.g_slice[lane].u_slice.g_bank[bank].u_bank.hit_copy[0];
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (forward_watch) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (forward_add[bank] === 1'b1) begin
+          if (!$onehot(forward_select[bank]))
+            forward_not_onehot++;
+          for (int age = 0; age < FORWARD_AGES; age++)
+            if (forward_select[bank][age] === 1'b1)
+              forward_seen[age]++;
+        end
+      end
+    end
+  end
+`else
+  localparam bit FORWARD_PROBED = 0;
+`endif
 
   // ==========================================================================
   // Bench procedures
@@ -920,6 +966,142 @@ module gse_tb;
                                                 random_range(7 * 65536, 8 * 65536), random_range(-(1 << 23), (1 << 23) - 1), i));
       drain();
       report_latency();
+    endtask
+
+    // ==========================================================================
+    // Run: forward_ages
+    // ==========================================================================
+
+    // Forwarding that the last spread stream must have caused. The lane of
+    // bank b issues sub-cube s at s * BANKS_PER_SLICE + b mod BANKS_PER_SLICE
+    // cycles after its first point, and a read meets the write of age k
+    // where its word was requested k + 1 cycles before.
+    function void predict_forwards(config_t cfg);
+      point_t point;
+      int     first;
+      int     request;
+      int     spacing;
+      int     last_request [BANKS][WORDS];
+
+      for (int age = 0; age < FORWARD_AGES; age++)
+        forward_expected[age] = 0;
+      for (int b = 0; b < BANKS; b++)
+        for (int n = 0; n < WORDS; n++)
+          last_request[b][n] = -1000;
+
+      first = accept_cycles.size() - forward_records.size();
+      for (int particle = 0; particle < forward_records.size(); particle++)
+        for (int index = 0; index < grid.point_count; index++) begin
+          point = stencil_point(cfg, forward_records[particle], index / 8, index % 8);
+          if (!point.masked) begin
+            request = int'(accept_cycles[first + particle]) + (index / 8) * BANKS_PER_SLICE
+                    + (index % 8) % BANKS_PER_SLICE;
+            spacing = request - last_request[point.bank][point.addr];
+            if (spacing >= 1 && spacing <= FORWARD_AGES)
+              forward_expected[spacing - 1]++;
+            last_request[point.bank][point.addr] = request;
+          end
+        end
+    endfunction
+
+    task test_forward_ages();
+      config_t                  cfg;
+      logic [PARTICLE_BITS-1:0] record;
+      longint                   whole [3];
+      longint                   frac [3];
+      longint                   step [3];
+      longint                   low;
+      longint                   high;
+      int                       gaps [$];
+      int                       seen_before [FORWARD_AGES];
+      int                       seen;
+      int                       first;
+      int                       spacing;
+
+      // Weights near 1.0 and full-scale charges, so the sums wrap modulo 2^32
+      cfg = make_config(0, 19'h40000, 16'h0010);
+      configure(cfg, 1);
+      particle_idle_percent = 0;
+
+      // Pairs two units apart on the axes of each bit pattern, so that the
+      // last sub-cubes of the first share words with the first sub-cubes of
+      // the second. Each pair follows back to back and with gaps of one to
+      // three cycles. Shared points lie within the cutoff of both particles
+      // only near the middle of the pair, so the particles sit on grid
+      // points. The rounds shift upward, except one with random signs in x
+      // and y, and one with small fractions.
+      forward_records.delete();
+      for (int round = 0; round < 6; round++)
+        for (int shift = 1; shift < 8; shift++)
+          for (int gap = 0; gap < 4; gap++) begin
+            for (int axis = 0; axis < 3; axis++) begin
+              step[axis] = 2 * ((shift >> axis) & 1);
+              if (round == 4 && axis < 2 && chance(50))
+                step[axis] = -step[axis];
+              low         = (step[axis] < 0) ? 3 : 1;
+              high        = ((axis == 2) ? 15 : 7) - ((step[axis] > 0) ? 2 : 0);
+              whole[axis] = random_range(low, high);
+              frac[axis]  = (round == 5) ? random_range(0, 6000) : 0;
+            end
+            record = local_particle(cfg, whole[0] * 65536 + frac[0], whole[1] * 65536 + frac[1],
+                                    whole[2] * 65536 + frac[2], random_range(-(1 << 23), (1 << 23) - 1), shift);
+            forward_records.push_back(record);
+            gaps.push_back(0);
+            record = local_particle(cfg, (whole[0] + step[0]) * 65536 + frac[0], (whole[1] + step[1]) * 65536 + frac[1],
+                                    (whole[2] + step[2]) * 65536 + frac[2], random_range(-(1 << 23), (1 << 23) - 1),
+                                    shift);
+            forward_records.push_back(record);
+            gaps.push_back(gap);
+          end
+
+      // A particle first offered POINT_CYCLES - 2 + gap edges after the
+      // previous acceptance is taken gap cycles later than back to back, so
+      // it is queued in the cycle before that edge
+      for (int i = 0; i < FORWARD_AGES; i++)
+        seen_before[i] = forward_seen[i];
+      forward_watch = 1;
+      first = particles_accepted;
+      foreach (forward_records[particle]) begin
+        if (particle > 0) begin
+          for (int i = 0; i < 1000 && particles_accepted < first + particle; i++) begin
+            @(posedge core_clk);
+            #(core_period * 0.25);
+          end
+          for (int i = 0; i < 1000 && int'(cycle) < last_accept_cycle + POINT_CYCLES - 3 + gaps[particle]; i++) begin
+            @(posedge core_clk);
+            #(core_period * 0.25);
+          end
+        end
+        particle_queue.push_back(forward_records[particle]);
+      end
+      drain();
+      forward_watch = 0;
+
+      // Spacing as offered
+      first = accept_cycles.size() - forward_records.size();
+      for (int particle = 1; particle < forward_records.size(); particle++) begin
+        spacing = accept_cycles[first + particle] - accept_cycles[first + particle - 1];
+        if (spacing != POINT_CYCLES + gaps[particle])
+          error($sformatf("particle %0d accepted %0d cycles after the previous one, expected %0d", particle, spacing,
+                          POINT_CYCLES + gaps[particle]));
+      end
+
+      // Forwarding by age from the order of issue, and as the banks saw it
+      predict_forwards(cfg);
+      for (int age = 0; age < FORWARD_AGES; age++) begin
+        $display("FIGURE forward_events_age%0d %0d", age, forward_expected[age]);
+        if (age + 1 >= BANKS_PER_SLICE && forward_expected[age] == 0)
+          error($sformatf("no read met a write of age %0d, which %0d lanes can reach", age, LANES));
+        seen = forward_seen[age] - seen_before[age];
+        if (FORWARD_PROBED && seen != forward_expected[age])
+          error($sformatf("%0d adds in the banks took a write of age %0d, expected %0d", seen, age,
+                          forward_expected[age]));
+      end
+      if (forward_not_onehot != 0)
+        error($sformatf("%0d adds without a one-hot loop select", forward_not_onehot));
+      if (!FORWARD_PROBED)
+        note("bank selects not probed, forwarding checked by the grid alone");
+      unload_grid();
     endtask
 
     // ==========================================================================
@@ -2653,6 +2835,7 @@ module gse_tb;
     case (test_name)
       "workload":        run.test_workload();
       "forwarding":      run.test_forwarding();
+      "forward_ages":    run.test_forward_ages();
       "backpressure":    run.test_backpressure();
       "transfers":       run.test_transfers();
       "commits":         run.test_commits();
