@@ -8,7 +8,7 @@ SIM_LIST = tb/gse_tb.f
 # poppy runs the kit's own models of the instantiated cells
 CELL_MODELS ?= $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-BENCH_RUNS   = workload forwarding backpressure transfers commits load_unload \
+BENCH_RUNS   = workload forwarding forward_ages backpressure transfers commits load_unload \
                core_reset paused_reset reset_edge registers edges \
                unload_start periodic same_cycle reset_in_load ahb_after_reset
 BENCH_PERIOD = 1
@@ -36,6 +36,37 @@ $(SIM_DIR)/xcheck.pass: $(XCHECK_SOURCES)
 	  > $(SIM_DIR)/xcheck.log 2>&1 || { tail -n 20 $(SIM_DIR)/xcheck.log; exit 1; }
 	tail -n 1 $(SIM_DIR)/xcheck.log | grep -qx 'BENCH PASS' || { tail -n 20 $(SIM_DIR)/xcheck.log; exit 1; }
 	touch $@
+
+# ============================================================================
+# Runs at four and eight lanes
+# ============================================================================
+
+# The block is built at two lanes. The other legal lane counts run every
+# bench run and the four-state check with LANES set by a define, each count
+# with its own stamps in $(BUILD)/sim_lN.
+LANE_COUNTS = 4 8
+
+.PHONY: sim_lanes
+sim_lanes: $(foreach lanes,$(LANE_COUNTS),$(BENCH_RUNS:%=$(BUILD)/sim_l$(lanes)/%.pass) $(BUILD)/sim_l$(lanes)/xcheck.pass)
+
+define lane_rules
+$(BUILD)/sim_l$(1)/xcheck.pass: $(XCHECK_SOURCES)
+	mkdir -p $$(@D)
+	$(SIM) sim --threads 1 -DGSE_LANES=$(1) $(XCHECK_SOURCES) $(CELL_MODELS) --top gse_xcheck_tb \
+	  > $$(@D)/xcheck.log 2>&1 || { tail -n 20 $$(@D)/xcheck.log; exit 1; }
+	tail -n 1 $$(@D)/xcheck.log | grep -qx 'BENCH PASS' || { tail -n 20 $$(@D)/xcheck.log; exit 1; }
+	touch $$@
+
+$(BUILD)/sim_l$(1)/%.pass: $(SIM_SOURCES) $(SIM_LIST)
+	mkdir -p $$(@D)
+	$(SIM) sim --threads 1 -DGSE_LANES=$(1) -f $(SIM_LIST) $(CELL_MODELS) --top gse_tb +test=$$* +period_ns=$(BENCH_PERIOD) \
+	  > $$(@D)/$$*.log 2>&1 || { tail -n 20 $$(@D)/$$*.log; exit 1; }
+	tail -n 1 $$(@D)/$$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $$(@D)/$$*.log; exit 1; }
+	grep -H '^FIGURE' $$(@D)/$$*.log || true
+	touch $$@
+endef
+
+$(foreach lanes,$(LANE_COUNTS),$(eval $(call lane_rules,$(lanes))))
 
 # ============================================================================
 # Scan shift on the final netlist
