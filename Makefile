@@ -29,11 +29,13 @@ clean:
 SIGNOFF        = signoff run signoff/gse.toml -D build=$(BUILD) -j $(THREADS)
 SIGNOFF_OUT    = $(BUILD)/signoff
 
-# The whole sign-off, from synthesis to GDS, with the project's own checks.
-# Its figures are compared with the recorded ones in runs/signoff.csv.
+# Landing checks: the function checks, the bench at four and eight lanes,
+# the flow through detailed placement with its gates, the equivalence proof
+# of the placed netlist, the early sign-off of the placed layout and the
+# floorplan and scan check
 .PHONY: ci function_checks early_checks
-ci: equivalence early_checks
-	$(MAKE) signoff
+ci: function_checks sim_lanes equivalence early_checks
+	$(MAKE) check_floorplan
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.
@@ -82,7 +84,10 @@ vt_share: $(FINAL_DIR)/gse.v
 
 own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# The whole sign-off, from synthesis to GDS, with the project's own checks,
+# on every layout that looks closed and at each release. Its figures are
+# compared with the recorded ones in runs/signoff.csv, and
+# SIGNOFF_FLAGS=--record writes them there.
 SIGNOFF_FLAGS ?=
 
 signoff: final

@@ -81,11 +81,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It builds the block from synthesis to GDS, proves the placed netlist equal
-to the RTL, runs the early sign-off on the placed DEF, and then the whole
-sign-off run (every check, both modes, every corner) and the project's own
-checks. The sign-off run compares its main figures with the recorded ones in
-`runs/signoff.csv`, within 2%. On eight cores it takes about 40 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the bench at four and eight lanes in the simulator, the flow from
+synthesis through detailed placement with its gates (unconstrained
+endpoint, constraint that matches nothing, illegal macro, unconnected
+supply), the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the placed DEF, and the floorplan and scan check.
+
+The whole sign-off runs outside CI, on every layout that looks closed and at
+each release:
+
+    make signoff SIGNOFF_FLAGS=--record
+
+It builds the block to GDS and the hand-off views, runs every sign-off
+check in both modes at every corner, compares the main figures with the
+recorded ones in `runs/signoff.csv` within 2%, and then runs the project's
+own checks. Its figures go into `runs/`.
 
 Other targets:
 
@@ -104,6 +115,7 @@ Other targets:
 | `make check_floorplan` | floorplan, pin, macro and scan targets on the placed design |
 | `make vt_share` | SLVT share of the final netlist |
 | `make sim`, `make sim_xcheck` | bench runs and the four-state reset check in the simulator |
+| `make sim_lanes` | every bench run and the four-state check at four and at eight lanes |
 
 `build/` is meant to be a link to a folder outside the checkout.
 
