@@ -87,7 +87,7 @@ $(SIM_DIR)/scan_inputs.sum: FORCE
 	@for file in $(SCAN_NETLIST) $(SCAN_LOG); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
-	@md5sum $(SCAN_NETLIST) $(SCAN_LOG) > $@.new
+	@cat $(SCAN_NETLIST) $(SCAN_LOG) | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Chain lengths and clocks from the stitch log
