@@ -102,7 +102,7 @@ foreach site $sites {
   set tie_count [expr {([llength $inputs] + $spare_tie_loads - 1) / $spare_tie_loads}]
   for {set tie 0} {$tie < $tie_count} {incr tie} {
     set inst [spare_instance $spare_tie "${prefix}_tie_$tie" $site_x [expr {$site_y - $row_height}]]
-    set net [odb::dbNet_create $block "${prefix}_tie_$tie"]
+    set net [odb::dbNet_create $block "${prefix}_low_$tie"]
     [$inst findITerm L] connect $net
     foreach iterm [lrange $inputs [expr {$tie * $spare_tie_loads}] [expr {($tie + 1) * $spare_tie_loads - 1}]] {
       $iterm connect $net
