@@ -109,3 +109,54 @@ counts against the edge pitches, the accumulate loop near 740 ps at SS, the
 are measured on every layout as well: the accumulate loop by the loop check
 on routed timing, the transports by the stage-use script, and the IR drop by
 the sign-off command's ir check.
+
+4 Verification follow-up
+========================
+
+The sign-off run of the testbench after the second review left three
+mutants alive, and coverage left four lines and three branches of the RTL
+unreached. Items VF-1 to VF-3 are the mutants and VF-4 to VF-6 the coverage
+gaps. The following table gives each case, its outcome and the test or
+proof that covers it.
+
+.. table:: Verification follow-up
+
+   ======  ==========================================  =========================================  ==========================================
+   Item    Case                                        Outcome                                    Covered by
+   ======  ==========================================  =========================================  ==========================================
+   VF-1    The grid port's busy term loses the write   No fault. Data and order do not change.    bench run ``transfers``: a particle waits
+           of a load's last beat. Where that beat      The interface now leaves the cycle free    behind a load whose last beat follows a
+           follows a gap, the engine turns idle while  between three and six cycles, so the       gap and behind one whose last beat does
+           the beat is still being written, and a      mutant stays alive.                        not, with its result and the cycle it is
+           waiting particle is taken three cycles                                                 taken checked
+           after the beat instead of six.
+   VF-2    The lane codes a factor whose bits 5 to 3   No fault. The complemented row and its     proof ``make lane_negate_equiv``: the
+           are 111 as a negated zero digit instead of  added one cancel in the byte product.      changed lane equals the lane as written at
+           a zero digit.                                                                          every output and register but the digit
+                                                                                                  flag and the rows it selects, by
+                                                                                                  induction with no bound, the clock
+                                                                                                  gates taken as open in both copies;
+                                                                                                  sign-off still counts it as a survivor
+   VF-3    The grid port's flag for beats left in the  Fault of the mutant, caught. The           bench run ``review`` (``unload_start``):
+           unload FIFO stays low. A second unload      interface now gives the least spacing      the station stops four beats before the
+           then reads while the last beats of the      from the last beat of an unload to the     end of an unload, a second unload is
+           first wait, its first beat follows them at  first beat of the next.                    requested, and its spacing and a waiting
+           once, and particles are taken six cycles                                               particle are checked
+           early.
+   VF-4    An access in error is held across the end   Sound. The two-cycle ERROR response        bench run ``review``
+           of the register reset.                      follows the hold, with one wait state      (``ahb_after_reset``): held write of
+                                                       more than a held access that passes, and   STATUS and held read of offset 0x14
+                                                       no register changes.
+   VF-5    A CTRL write with COMMIT is held across     Sound. OKAY without the check cycle, and   bench run ``review``
+           the end of a register reset that cut a      the new commit is applied after the load.  (``ahb_after_reset``): a commit waits
+           pending commit.                             The check cycle of a held CTRL write       behind a paused load, a register reset
+                                                       cannot be reached, because the reset       with a held commit, and the results of the
+                                                       clears PENDING at the edge that sets the   mode applied
+                                                       hold flags and a held access writes
+                                                       nothing before its hold ends.
+   VF-6    The branch of the applied configuration in  Cannot be reached in functional mode. The  none
+           the control that holds its value.           configuration's clock gate opens only for
+                                                       an apply or the core reset, which take
+                                                       the other two branches, and its test
+                                                       enable is low outside scan shift.
+   ======  ==========================================  =========================================  ==========================================

@@ -126,6 +126,11 @@ Grid load port
   has been applied, and a station whose load was cut by the reset must
   abandon it and restart at beat 0 after that commit.
 
+  The load holds the banks until its last beat has been written, two cycles
+  after that beat is taken. A particle that waits behind the load is taken
+  three to six cycles after the last beat, and a station must not depend on
+  the exact cycle within that range.
+
 Grid unload port
   An unload is requested only by a commit made with CTRL.UNLOAD (section 4).
   It starts once that commit has been applied, the engine is idle and the
@@ -133,6 +138,11 @@ Grid unload port
   offers 128 beats in address order on ``grid_unload_valid``.
   ``grid_unload_ready`` is backpressure only and never starts an unload, so
   the station may hold it high or drop it between beats.
+
+  An unload that waits behind the beats of an earlier one issues no bank
+  read before the last of those beats has been taken. Its first beat is
+  therefore offered at the earliest seven cycles after that beat, and
+  ``grid_unload_valid`` is low in between.
 
 4 Registers
 ===========
@@ -146,7 +156,10 @@ synchronized reset ends two ``hclk`` edges after ``hresetn`` rises, and an
 address phase taken at one of these two edges is held in its data phase with
 ``hreadyout`` low until the reset has ended and for one cycle more, in which
 it is decoded. It then completes as any other access does, a write taking
-``hwdata`` at its last edge. Apart from such a held access,
+``hwdata`` at its last edge, and a held access in error gets the two-cycle
+ERROR response after that cycle. The reset clears PENDING, so a held write
+of CTRL with COMMIT or UNLOAD set takes no extra wait state and is never
+refused. Apart from such a held access,
 ``hreadyout`` is high and ``hresp`` is low while the register domain is in
 reset. The registers are listed in the following table.
 
@@ -230,6 +243,9 @@ address or resource.
    Unload with backpressure                               Reads stop when the unload FIFO is full. Beats in the FIFO
                                                           do not hold the banks once the last read has completed.
    Commit write while a commit is pending                 ERROR response. The pending commit is kept.
+   Commit write held across the end of hresetn, while     OKAY. The reset has cleared PENDING, so the write requests a
+   the core still waits to apply an earlier commit        new commit. The earlier commit is applied whole or not at
+                                                          all, and the new one after it.
    Write to CUTOFF, SCALE, ORIGIN or CTRL.MODE while a    Accepted. It affects the next commit only.
    commit is pending
    Register access while the core is in reset             Completes normally. STATUS reads CORE_RESET = 1. A commit is

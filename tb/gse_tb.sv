@@ -235,6 +235,15 @@ module gse_tb;
   // takes beat 0 within three more cycles.
   localparam int LOAD_WAIT_BOUND = 1 + 24 + POINT_CYCLES + 3;
 
+  // A particle that waits behind a load is taken this many cycles after the
+  // last beat. The last beat reaches its bank two cycles after it is taken.
+  localparam int LOAD_TURN_MIN = 3;
+  localparam int LOAD_TURN_MAX = 6;
+
+  // An unload that waits behind the beats of an earlier one offers its first
+  // beat at the earliest this many cycles after the last of them is taken
+  localparam int UNLOAD_FOLLOW_MIN = 7;
+
   // ==========================================================================
   // Core side: grid ports
   // ==========================================================================
@@ -264,6 +273,9 @@ module gse_tb;
   int  unload_nonzero = 0;
   int  unloads_done = 0;
   bit  unload_sink_open = 0;
+
+  // A second unload requested while the first still offers its beats
+  bit  unload_queued = 0;
 
   // ==========================================================================
   // Reset tracking
@@ -333,6 +345,7 @@ module gse_tb;
   release_step_t release_step = RELEASE_IDLE;
   bit            release_write = 0;
   logic [31:0]   release_wdata = '0;
+  logic [7:0]    release_addr = ADDR_CUTOFF;
   bit            release_low_at_edge = 0;
   int            release_waits = 0;
   bit            release_completed = 0;
@@ -1299,6 +1312,32 @@ module gse_tb;
         drain();
         wait_applied();
       end
+      load_turnaround(cfg);
+    endtask
+
+    // A particle waits behind a load whose last beat follows the one before
+    // it, then one whose last beat comes after a gap. Each reads the word of
+    // the last beat.
+    task load_turnaround(config_t cfg);
+      int turnaround;
+
+      for (int gap = 0; gap < 2; gap++) begin
+        random_potentials(1 << 25);
+        start_load(0, WORDS - 2 + gap);
+        for (int i = 0; i < 1000 && load_taken < WORDS - 2 + gap; i++)
+          core_cycles(1);
+        particle_queue.push_back(local_particle(cfg, 7 * 65536 + 20000, 7 * 65536 + 20000, 15 * 65536 + 20000,
+                                                4321, 9 + gap));
+        core_cycles(10);
+        load_pause_at = -1;
+        wait_load();
+        drain();
+        turnaround = accept_cycles[accept_cycles.size() - 1] - load_done_cycle;
+        note($sformatf("particle taken %0d cycles after the last load beat, %s gap", turnaround, gap ? "after a" : "with no"));
+        if (turnaround < LOAD_TURN_MIN || turnaround > LOAD_TURN_MAX)
+          error($sformatf("particle taken %0d cycles after the last load beat, expected %0d to %0d", turnaround,
+                          LOAD_TURN_MIN, LOAD_TURN_MAX));
+      end
     endtask
 
     // ==========================================================================
@@ -2176,7 +2215,49 @@ module gse_tb;
       if (unloads_done != accepted || unload_started)
         error("refused unload request started an unload");
       unload_sink_open = 0;
+      unload_behind_unload(cfg);
       $display("R2-1 checked");
+    endtask
+
+    // The station stops four beats before the end of an unload, so the
+    // engine is idle with those beats in the unload FIFO when a second
+    // unload is requested. The second must not start its reads until they
+    // have left the port, and particles wait until it has started.
+    task unload_behind_unload(config_t cfg);
+      int first_done;
+      int accepted;
+      int follow;
+
+      send_random(cfg, 6, 1 << 20);
+      drain();
+      start_unload(0, 8, WORDS - 4);
+      for (int i = 0; i < 2000 && unload_taken < WORDS - 4; i++)
+        core_cycles(1);
+      core_cycles(40);
+      write_register(ADDR_CTRL, unload_word());
+      unload_queued = 1;
+      wait_applied();
+      accepted = particles_accepted;
+      particle_queue.push_back(random_particle(cfg, 1 << 20));
+      core_cycles(100);
+      if (unload_taken != WORDS - 4 || grid_unload_valid !== 1'b1)
+        error($sformatf("unload at beat %0d, valid %b, with the station stopped", unload_taken, grid_unload_valid));
+      if (particles_accepted != accepted)
+        error("particle taken while an unload waited behind the beats of another");
+
+      unload_pause_at = -1;
+      for (int i = 0; i < 200 && unload_queued; i++)
+        core_cycles(1);
+      first_done = unload_done_cycle;
+      wait_unload();
+      drain();
+      follow = unload_first_valid_cycle - first_done;
+      note($sformatf("second unload offered its first beat %0d cycles after the last beat of the first", follow));
+      if (follow < UNLOAD_FOLLOW_MIN)
+        error($sformatf("second unload offered its first beat %0d cycles after the last beat of the first, expected at least %0d",
+                        follow, UNLOAD_FOLLOW_MIN));
+      if (particles_accepted != accepted + 1 || accept_cycles[accept_cycles.size() - 1] <= unload_first_valid_cycle)
+        error("particle not served after the second unload started");
     endtask
 
     // ==========================================================================
@@ -2483,7 +2564,104 @@ module gse_tb;
       send_random(make_config(0, 19'h30000), 8, 1 << 16);
       drain();
       unload_grid();
+      held_errors();
+      held_commit();
       $display("R2-5 checked");
+    endtask
+
+    // Register reset of three fabric cycles with an access held across its end
+    task held_access(bit write, logic [7:0] addr, logic [31:0] wdata);
+      bit done;
+
+      @(negedge hclk);
+      hresetn       = 1'b0;
+      release_write = write;
+      release_addr  = addr;
+      release_wdata = wdata;
+      release_requests++;
+      repeat (3) @(posedge hclk);
+      #0.5;
+      hresetn      = 1'b1;
+      register_cfg = CONFIG_DEFAULT;
+
+      done = 0;
+      for (int i = 0; i < 40 && !done; i++) begin
+        @(posedge hclk);
+        done = release_step == RELEASE_DONE && release_served == release_requests;
+      end
+      if (!done || !release_completed)
+        error($sformatf("access to %02h held across the register reset never completed", addr));
+      release_addr = ADDR_CUTOFF;
+    endtask
+
+    // A held access in error gets the two-cycle ERROR response after the
+    // hold, so it takes one wait state more than a held access that passes
+    task held_errors();
+      int okay_waits;
+
+      held_access(1'b1, ADDR_CUTOFF, 32'h0002_2000);
+      okay_waits = release_waits;
+      if (release_hresp !== 1'b0)
+        error("ERROR on a held write of CUTOFF");
+      else
+        register_write_model(ADDR_CUTOFF, 32'h0002_2000);
+
+      held_access(1'b1, ADDR_STATUS, 32'h0000_0007);
+      if (release_hresp !== 1'b1 || release_waits != okay_waits + 1)
+        error($sformatf("held write of STATUS: hresp %b after %0d wait states, expected ERROR after %0d",
+                        release_hresp, release_waits, okay_waits + 1));
+      held_access(1'b0, 8'h14, 32'h0);
+      if (release_hresp !== 1'b1 || release_waits != okay_waits + 1)
+        error($sformatf("held read of offset 14: hresp %b after %0d wait states, expected ERROR after %0d",
+                        release_hresp, release_waits, okay_waits + 1));
+      check_register(ADDR_CTRL);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+      check_status(0, 0, 1);
+    endtask
+
+    // A commit waits behind a paused load when a register reset cuts it, and
+    // a CTRL write with COMMIT is held across the end of that reset. The
+    // reset cleared PENDING, so the write takes no check cycle and no ERROR,
+    // and its commit is the one applied after the load.
+    task held_commit();
+      int okay_waits;
+
+      configure(make_config(0), 1);
+      held_access(1'b1, ADDR_SCALE, 32'h0000_1000);
+      okay_waits = release_waits;
+
+      random_potentials(1 << 20);
+      start_load(0, 10);
+      for (int i = 0; i < 1000 && load_taken < 10; i++)
+        core_cycles(1);
+      write_config(make_config(0, 19'h2C000, 16'h0B00, 8'd1, 8'd0, 8'd0));
+      commit(0, 1);
+      core_cycles(20);
+      check_status(1, 0, 1);
+
+      // The reset cuts that commit, which is then applied whole or not at
+      // all, and its clear leaves the charges unknown
+      commit_outstanding = 0;
+      grid.forget_charges();
+      held_access(1'b1, ADDR_CTRL, 32'h0000_0003);
+      if (release_hresp !== 1'b0 || release_waits != okay_waits)
+        error($sformatf("held commit after the register reset: hresp %b after %0d wait states, expected OKAY after %0d",
+                        release_hresp, release_waits, okay_waits));
+      else
+        register_write_model(ADDR_CTRL, 32'h0000_0003);
+      check_status(1, 0, 1);
+      check_register(ADDR_CTRL);
+
+      load_pause_at = -1;
+      wait_load();
+      wait_applied();
+      results_taken = 0;
+      send_covering(make_config(1), 1 << 12);
+      drain();
+      if (results_taken != 128)
+        error($sformatf("%0d of 128 results after the held commit", results_taken));
     endtask
 
   endclass
@@ -2571,6 +2749,11 @@ module gse_tb;
             unload_started    = 0;
             unload_done_cycle = cycle;
             unloads_done++;
+            if (unload_queued) begin
+              unload_queued = 0;
+              unload_active = 1;
+              unload_taken  = 0;
+            end
           end
         end
       end
@@ -2776,7 +2959,7 @@ module gse_tb;
   always @(posedge hclk or negedge hclk) begin
     if (hclk === 1'b0) begin
       if (release_step == RELEASE_RESET && hresetn === 1'b1) begin
-        release_bus  <= '{sel: 1'b1, addr: ADDR_CUTOFF, trans: NONSEQ, write: release_write, size: 3'd2,
+        release_bus  <= '{sel: 1'b1, addr: release_addr, trans: NONSEQ, write: release_write, size: 3'd2,
                           wdata: 32'h0};
         release_step <= RELEASE_ADDRESS;
       end
