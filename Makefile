@@ -93,3 +93,30 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse
 	$(MAKE) own_checks
+
+# ============================================================================
+# Proof of a sign-off mutant that changes no output
+# ============================================================================
+
+# The lane with the change in tests/cases/lane_negate.patch is proved equal
+# to the lane as written by induction in Yosys. The equivalence checker gave
+# no answer on it, because the registers of the changed digit flag hold
+# other values in the two lanes and only the products that they select agree.
+LANE_CASE = $(BUILD)/lane_negate
+LANE_CASE_RTL = rtl/gse_pkg.sv rtl/gse_clock_gate.sv rtl/gse_exp_table.sv rtl/gse_lane.sv
+
+.PHONY: lane_negate_equiv
+lane_negate_equiv: $(LANE_CASE)/pass
+
+$(LANE_CASE)/pass: $(LANE_CASE_RTL) tests/cases/lane_negate.patch tests/cases/lane_negate.unmatched \
+                   tests/cases/lane_negate.ys
+	rm -rf $(@D)
+	mkdir -p $(@D)/golden $(@D)/changed
+	cp $(LANE_CASE_RTL) $(@D)/golden/
+	cp $(LANE_CASE_RTL) $(@D)/changed/
+	patch --no-backup-if-mismatch -d $(@D)/changed -p2 < tests/cases/lane_negate.patch
+	cp tests/cases/lane_negate.unmatched $(@D)/unmatched.txt
+	cd $(@D) && { yosys -q -l equiv.log -s $(CURDIR)/tests/cases/lane_negate.ys \
+	  || { tail -n 20 equiv.log; exit 1; }; }
+	grep -A 1 'Of those cells' $(@D)/equiv.log
+	touch $@
