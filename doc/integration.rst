@@ -97,3 +97,20 @@ of the final netlist pushed 1,214 random bits through all 17 chains at once
 and read every one back at ``scan_out``, inverted where a chain's length is
 odd, with ``scan_en`` high as ``gse_shift.sdc`` holds it and both resets
 released.
+
+6 Spare cells
+=============
+
+The block carries 544 spare cells (1% of the placed cells) for later
+metal-only fixes, in 32 clusters on a grid of eight by four across the
+core, so that every point of the core outside the SRAMs lies within 20 um
+of a cluster. Clusters whose grid point meets an SRAM move sideways, clear
+of its halo. Each cluster holds two INVx2, two BUFx2, two NAND2x1, two
+NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and XOR2x1, two
+DFFHQNx1 flops and two TIELOx1 cells, all RVT. Every input is tied low
+through the cluster's tie cells and every output is open. Instances are
+named ``spare_NN_KIND_N``, where NN is the cluster (0 to 31, west to east
+and then south to north), and their tie nets ``spare_NN_low_N``. The spare
+flops are off the scan chains and their clocks are tied low, so a fix that
+uses one must connect its clock to a branch of the core clock tree. The
+floorplan check lists the clusters and their reach.
