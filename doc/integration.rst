@@ -45,8 +45,9 @@ any time, and its outcome is given in the interface description, section 5.
 The AHB-Lite master must drive IDLE while ``hresetn`` is low. An access whose
 address phase ends while the block's synchronized bus reset still lasts is
 held, with ``hreadyout`` low, and performed once that reset ends.
-In run S4 the core clock's insertion delay was 298 ps at SS and 178 ps at
-FF, with 25 ps of skew, and the register clock's 85 ps at SS.
+In run S5 the core clock's insertion delay was 314 ps at SS and 187 ps at
+FF, with 23 ps of skew, and the register clock's 84 ps at SS and 49 ps at
+FF.
 
 3 Ports
 =======
@@ -78,10 +79,11 @@ give these rules.
 =======
 
 The supply pins are straps on M8 and M9 across the whole block, 1.6 um wide
-at a 10.8 um pitch. Run S4 estimated 108.5 mW on the workload at 1.0 GHz at
+at a 10.8 um pitch. Run S5 estimated 108.4 mW on the workload at 1.0 GHz at
 TT. Of that, 92.1 mW is in the eight SRAMs, each taken at its Liberty's
-5.5 mW with the 6 mW that the specification gives added. The static drop
-was 1.18% on VDD and on VSS, with ideal supplies along the block's M9 pins,
+5.5 mW with the 6 mW that the specification gives added, so the block's
+cells draw 16.3 mW and the total at 6 mW for each SRAM is 64.3 mW. The
+static drop was 1.18% on VDD and on VSS, with ideal supplies along the block's M9 pins,
 so a top-level grid must keep its own drop to the block's pins within the
 rest of the 3% budget. Both figures rest on the SRAM's typical-only view and
 are estimates.
@@ -92,7 +94,7 @@ are estimates.
 Scan has 16 chains on ``core_clk`` and one on ``hclk``, all mux-scan flops
 that drive QN, so each stage inverts. ``scan_en`` high opens every clock
 gate. The four reset synchronizer flops are not scanned. Chains 0 to 15 hold
-574 or 575 flops and chain 16 holds 147. In run S4 a scan shift simulation
+574 or 575 flops and chain 16 holds 147. In run S5 a scan shift simulation
 of the final netlist pushed 1,214 random bits through all 17 chains at once
 and read every one back at ``scan_out``, inverted where a chain's length is
 odd, with ``scan_en`` high as ``gse_shift.sdc`` holds it and both resets
@@ -101,7 +103,8 @@ released.
 6 Spare cells
 =============
 
-The block carries 544 spare cells (1% of the placed cells) for later
+The block carries 544 spare cells (1.0% of the 56,204 cells placed in run
+S5) for later
 metal-only fixes, in 32 clusters on a grid of eight by four across the
 core, so that every point of the core outside the SRAMs lies within 20 um
 of a cluster. Clusters whose grid point meets an SRAM move sideways, clear
@@ -113,4 +116,5 @@ named ``spare_NN_KIND_N``, where NN is the cluster (0 to 31, west to east
 and then south to north), and their tie nets ``spare_NN_low_N``. The spare
 flops are off the scan chains and their clocks are tied low, so a fix that
 uses one must connect its clock to a branch of the core clock tree. The
-floorplan check lists the clusters and their reach.
+floorplan check lists the clusters and their reach, 19.1 um at most in run
+S5.

@@ -31,10 +31,19 @@ The local grid has 8 x 8 x 16 points (x, y, z). It is held in eight
 point has a 32-bit charge accumulator and a 32-bit potential. Two 256-bit
 grid ports load potentials and unload charges, eight points per beat.
 
-``LANES`` is a parameter of ``gse_pkg``. Only 2, 4 and 8 are legal, because
-64/``LANES`` must be a whole number of cycles and each lane must serve the
-same number of banks. The block is built with ``LANES`` = 2 (section 9), and
-the figures in this document are for that value.
+``LANES`` is a parameter of ``gse_pkg``, which the define ``GSE_LANES`` can
+set for simulation. Only 2, 4 and 8 are legal, because 64/``LANES`` must be
+a whole number of cycles and each lane must serve the same number of banks.
+The block is built with ``LANES`` = 2 (section 9), and the figures in this
+document are for that value unless a table names another.
+
+The RTL was frozen at commit 694716e and reopened twice. The second review
+of the plan changed the RTL up to commit be37ecf. The RTL was then reopened
+once more, at commit e501da8, only so that ``GSE_LANES`` could set the lane
+count and the bench could run the forwarding at four and eight lanes. That
+change leaves the two-lane netlist identical byte for byte, so the outline
+(section 7) and every sign-off figure of the frozen netlist stand. The RTL
+is frozen at commit e501da8.
 
 2 Number formats
 ================
@@ -429,8 +438,9 @@ Every input is tied low through the cluster's tie cells and every output is
 open. The gates and tie cells are marked don't-touch, so repair neither
 removes nor resizes them. The flops are not, because the clock tree builder
 stops on a don't-touch flop; no repair step removes a flop. The spare flops
-sit off the scan chains with their clocks tied low. The 544 cells are 1% of
-the placed cells.
+sit off the scan chains with their clocks tied low. In run S5 the 544
+cells were 1.0% of 56,204 placed cells, and every point of the core lay
+within 19.1 um of a cluster.
 
 The particle, result and grid pins sit on the south edge in the station's
 order from the west (particle in, result out, grid load, grid unload), each
@@ -526,7 +536,10 @@ lead that they are balanced for, and hold into the macros (17.2 ps) is the
 figure that the lead protects. The branches are therefore balanced at FF
 alone, and the lead at SS is left as it comes. The routed clock report
 prints the lead of every macro and, for each corner, the worst setup and
-hold slack into and out of every macro.
+hold slack into and out of every macro. On the layout of run S5, with the
+spare cells, the lead was 15 to 27 ps at FF and 39 to 65 ps at SS, and the
+worst slack into the macros +262.9 ps setup and +87.4 ps hold at SS and
++14.3 ps hold at FF, out of them +640.9 ps setup and +104.0 ps hold at SS.
 
 9 Sizing
 ========

@@ -30,13 +30,17 @@ the placed standard cell area with scan flops, in um2.
    S2     a6f146f   sign-off         +36.5     0.0         +7.4    0         0    8,966    wider grid, split moment, sign-off passes
    S3     565a7ff   sign-off         +31.6     0.0         +6.9    0         0    8,937    bank strips, signed off
    S4     d24fbdb   sign-off         +33.8     0.0         +6.1    0         0    8,878    second review cases, signed off
+   S5a    29b92c2   sign-off         n/a       n/a         n/a     0         0    n/a      spare tie nets named as their cells
+   S5     67535c1   sign-off         +34.8     0.0         +6.5    0         0    8,961    frozen outline, spare cells, signed off
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-Runs P1, P3, P4, P5, P7 and S1 to S4 have a record of their own in this folder.
-Runs P2 and P6 are described in the records of the runs that followed them.
+Runs P1, P3, P4, P5, P7 and S1 to S5 have a record of their own in this folder.
+Runs P2, P6 and S5a are described in the records of the runs that followed
+them. Run S5a stopped in the checks that read the netlist, so its timing
+figures were not kept.
 Placement figures come from the flow's own timing with ideal clocks, and
 run S1's from the sign-off command with extracted parasitics and propagated
 clocks, hold at the FF corner.

@@ -11,61 +11,73 @@ with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 
 ## Targets and results
 
-The block is **signed off**: run S4, `make ci` on a fresh checkout of commit
-d24fbdb, ended in SIGNOFF PASS (27 checks passed, none failed, seven with
-nothing to judge), and every own check passed after it. The layout is
-unchanged at the README's commit. Runs are listed in
-[runs/runs.rst](runs/runs.rst), and run S4's record is
-[runs/S4.rst](runs/S4.rst).
+The block is **signed off**: run S5, `.ci/run` and then
+`make signoff SIGNOFF_FLAGS=--record` on a fresh checkout of commit 67535c1,
+ended in SIGNOFF PASS (28 checks passed, the lock among them, none failed,
+six with nothing to judge), and every own check passed after it. The layout
+is unchanged at the README's commit. Runs are listed in
+[runs/runs.rst](runs/runs.rst), and run S5's record is
+[runs/S5.rst](runs/S5.rst).
 
-| Target | Limit | Measured in run S4 | Status |
+| Target | Limit | Measured in run S5 | Status |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +33.8 ps (func), +460 ps (shift) | met |
-| Hold at every corner, both modes | slack >= 0 | +6.1 ps at FF, +14.7 ps at SS | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +34.8 ps (func), +471 ps (shift) | met |
+| Hold at every corner, both modes | slack >= 0 | +6.5 ps at FF, +10.9 ps at SS | met |
 | Interpolate latency, fixed | at most 24 + 64/L = 56 cycles | 50 cycles for every particle (sign-off goals) | met |
 | Throughput | one particle each 64/L = 32 cycles | 32 cycles (sign-off goals) | met |
-| Accumulate loop in one cycle beside each macro | one cycle | one cycle in every bank, +91.1 ps or more, sum registers 7.2 to 8.7 um from the macro | met |
-| Lane stages | at least 700 ps each | 809 to 908 ps on routed wires | met |
-| SLVT share | at most 28% of cells | 6.6% of 55,442 cells | met |
-| Outline and start utilization | about 5:2, 53% | 223.13 x 88.56 um core (2.52 to 1), 227.45 x 92.88 um die, 52.99% | met |
+| Accumulate loop in one cycle beside each macro | one cycle | one cycle in every bank, +91.9 ps or more, sum registers 7.2 to 8.7 um from the macro | met |
+| Lane stages | at least 700 ps each | 807 to 900 ps on routed wires | met |
+| SLVT share | at most 28% of cells | 6.3% of 56,204 cells | met |
+| Outline and start utilization | about 5:2, 53%; die at most 21,150 um2 | frozen 223.128 x 88.560 um core (2.52 to 1), 227.448 x 92.880 um die (21,125 um2), 52.99% | met |
 | Signal routing | M1 to M7, power on M8 and M9 | signals M2 to M7, supply pins on M8 and M9, router and DRC clean | met |
 | Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.18%, VSS 1.18% | met |
-| Placed cells | about 50,000 | 55,442 placed, 49,482 synthesized, at two lanes | met |
+| Placed cells | about 50,000 | 56,204 placed (544 spare cells among them), 49,482 synthesized, at two lanes | met |
 
 ## Status
 
 Closed: the specification and interface description, the reference model,
-the RTL at two lanes, the self-checking testbench (16 runs in the
-simulator, 12 in sign-off, 99.5% line and 99.0% branch coverage, 93.3% of
-mutants caught), constraints for both modes, the flow from synthesis to GDS
-with its hand-off views, and sign-off in both modes at every corner. The
-five cases of the second review of the plan each have a directed run; four
-were faults and are fixed, and one was sound (see the design review
-document). The equivalence proof of the placed netlist against the RTL
-passes. The own checks pass: lane stage use, the accumulate loop beside
-each macro, the clock report with the SRAM clock lead, the SLVT share, the
-floorplan and scan check, the scan shift through every chain of the final
+the RTL at two lanes, the self-checking testbench (17 runs in the
+simulator, 12 in sign-off, 99.7% line and 99.3% branch coverage, 93.3% of
+all mutants and 100% of control mutants caught), the bench at four and eight
+lanes with the banks' forwarding at every age, constraints for both modes,
+the flow from synthesis to GDS on the frozen outline with 544 spare cells
+and the hand-off views, and sign-off in both modes at every corner. The
+equivalence proof of the placed netlist against the RTL passes. The own
+checks pass: lane stage use, the accumulate loop beside each macro, the
+clock report with the SRAM clock lead and the slack at the SRAM pins, the
+SLVT share, the floorplan and scan check (starting utilization, frozen
+outline, spare cells), the scan shift through every chain of the final
 netlist (and its failure on a cut chain), and the four-state reset check.
 
-The RTL was frozen at commit 694716e, reopened for the second review's
-cases, and is frozen again at commit be37ecf. A change to `rtl/` after it
-reopens the whole sign-off.
+The RTL was frozen at commit 694716e and reopened for the second review's
+cases up to commit be37ecf. It was reopened once more, at commit e501da8,
+only so that a define can set the lane count for the runs at four and eight
+lanes. That change leaves the two-lane netlist identical, and the RTL is
+frozen at commit e501da8. The outline was frozen with it. A change to
+`rtl/` after it reopens the whole sign-off.
 
 Nothing stands in [signoff/pending](signoff/pending). Known and left as
 they are:
 
-- Three mutants survive, judged unobservable: the grid port's busy term,
-  which only shifts an idle cycle that the specification does not fix, a
-  recoding flag whose change cancels in the row sum, and the grid port's
-  `delivering` flag, whose loss the unload FIFO's slots absorb.
-- Stages 2 and 6 of both lanes and stage 5 of lane 1 take 884 to 908 ps,
-  above the plan's ceiling of 880 ps. The limit of the specification is the
-  floor of 700 ps, which holds.
+- Two mutants survive in sign-off. The grid port's busy term without its
+  write term only moves the cycle in which a particle waiting behind a load
+  is taken, within the three to six cycles that the interface description
+  leaves free, and the bench asserts that window. The recoding flag of the
+  lane is proved not to change the lane's outputs by an induction outside
+  sign-off (`make lane_negate_equiv`), with the clock gates taken as open.
+- Two branches are not reached: the check of a held CTRL write while a
+  commit is pending, which the bus reset rules out, and the hold branch of
+  the control's applied configuration, which only scan shift reaches.
+- Stages 2, 5 and 6 of both lanes take 881 to 900 ps, above the plan's
+  ceiling of 880 ps. The limit of the specification is the floor of
+  700 ps, which holds.
+- The SRAM clock pins lead their bank flops by 15 to 27 ps at FF, as
+  balanced, and by 39 to 65 ps at SS. The specification's clocking section
+  gives the cause and the slack it leaves at the SRAM pins.
 - Power and IR drop are estimates, because the SRAM has only a typical view
-  and no power model beyond its Liberty and the 6 mW that the specification
-  gives.
-- The SRAM clock pins lead their bank flops by 17 to 27 ps at FF, as
-  planned, but by 41 to 67 ps at SS.
+  and no power model beyond its Liberty. Sign-off adds the 6 mW that the
+  specification gives to each SRAM's Liberty power, so its 108.4 mW is
+  44 mW above the total with each SRAM at 6 mW.
 - The held AHB access relies on the master driving IDLE while `hresetn` is
   low, as the interface description requires.
 
@@ -86,7 +98,8 @@ checks, the bench at four and eight lanes in the simulator, the flow from
 synthesis through detailed placement with its gates (unconstrained
 endpoint, constraint that matches nothing, illegal macro, unconnected
 supply), the equivalence proof of the placed netlist against the RTL, the
-early sign-off of the placed DEF, and the floorplan and scan check.
+early sign-off of the placed DEF, and the floorplan and scan check. On a
+fresh checkout of commit 67535c1 it took 8.4 minutes at eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
@@ -96,7 +109,8 @@ each release:
 It builds the block to GDS and the hand-off views, runs every sign-off
 check in both modes at every corner, compares the main figures with the
 recorded ones in `runs/signoff.csv` within 2%, and then runs the project's
-own checks. Its figures go into `runs/`.
+own checks. Its figures go into `runs/`. In run S5 it took 31 minutes
+after the CI checks.
 
 Other targets:
 
@@ -116,6 +130,7 @@ Other targets:
 | `make vt_share` | SLVT share of the final netlist |
 | `make sim`, `make sim_xcheck` | bench runs and the four-state reset check in the simulator |
 | `make sim_lanes` | every bench run and the four-state check at four and at eight lanes |
+| `make lane_negate_equiv` | the proof that the lane's recoding mutant changes no output |
 
 `build/` is meant to be a link to a folder outside the checkout.
 
