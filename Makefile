@@ -31,11 +31,14 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 
 # Landing checks: the function checks, the bench at four and eight lanes,
 # the flow through detailed placement with its gates, the equivalence proof
-# of the placed netlist, the early sign-off of the placed layout and the
-# floorplan and scan check
+# of the placed netlist, the early sign-off of the placed layout, the
+# floorplan and scan check, and the check of the committed hand-off views,
+# also on a damaged copy
 .PHONY: ci function_checks early_checks
 ci: function_checks sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
+	$(MAKE) check_views
+	$(MAKE) check_views_broken
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.
@@ -82,17 +85,25 @@ clock_report_routed: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef
 vt_share: $(FINAL_DIR)/gse.v
 	tclsh flow/vt_share.tcl $(FINAL_DIR)/gse.v 28
 
-own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken
+own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken \
+            check_views_built check_views_broken
 
-# The whole sign-off, from synthesis to GDS, with the project's own checks,
-# on every layout that looks closed and at each release. Its figures are
+# The whole sign-off, from synthesis to GDS and the hand-off views, with the
+# project's own checks, on every layout that looks closed and at each
+# release. Its figures are
 # compared with the recorded ones in runs/signoff.csv, and
 # SIGNOFF_FLAGS=--record writes them there.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse
 	$(MAKE) own_checks
+
+# The release bars, on the build that 'make signoff' has just judged: nothing
+# may be open
+.PHONY: release_check
+release_check:
+	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release
 
 # ============================================================================
 # Proof of a sign-off mutant that changes no output

@@ -14,7 +14,9 @@ file mkdir $final_dir
 
 write_def $final_dir/gse.def
 write_verilog -remove_cells $physical_cells $final_dir/gse.v
-write_abstract_lef $final_dir/gse.lef
+# The abstract obstructs each occupied layer over the whole block, so that a
+# top routes nothing through it; the hand-off copy keeps M1 to M7 of these.
+write_abstract_lef -bloat_occupied_layers $final_dir/gse.lef
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -162,17 +162,25 @@ $(FINAL_DIR)/gse.gds: $(PNR_DIR)/script_gds_merge.sum $(FINAL_DIR)/gse.def
 	  $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake.*' --out $@
 
 # Timing models come from constraints without the driving cell, which would
-# otherwise be counted into every arc.
-$(FINAL_DIR)/gse_views.sdc: $(SDC_FILE)
+# otherwise be counted into every arc, and with the additions that give every
+# input that reaches a register its arcs.
+$(FINAL_DIR)/gse_model.sdc: $(SDC_FILE) constraints/gse_model.sdc
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
+	cat constraints/gse_model.sdc >> $@
 
-$(FINAL_DIR)/gse_ss.lib: $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ss.spef
-	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$(FINAL_DIR)/gse_views.sdc VIEW_LIB=$@ \
+# One corner a session, or the model takes the other corner's delays. Each
+# session also writes the mean clock arrival at the registers for its corner.
+$(FINAL_DIR)/gse_ss.lib $(FINAL_DIR)/gse_ss_arrival.txt &: $(PNR_DIR)/script_timing_view.sum \
+    $(FINAL_DIR)/gse_model.sdc $(FINAL_DIR)/gse_ss.spef
+	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$(FINAL_DIR)/gse_model.sdc \
+	  VIEW_LIB=$(FINAL_DIR)/gse_ss.lib VIEW_ARRIVAL=$(FINAL_DIR)/gse_ss_arrival.txt \
 	  $(PNR) -log $(FINAL_DIR)/gse_ss.log flow/timing_view.tcl
 
-$(FINAL_DIR)/gse_ff.lib: $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_views.sdc $(FINAL_DIR)/gse_ff.spef
-	VIEW_CORNER=fast VIEW_SPEF=$(FINAL_DIR)/gse_ff.spef VIEW_SDC=$(FINAL_DIR)/gse_views.sdc VIEW_LIB=$@ \
+$(FINAL_DIR)/gse_ff.lib $(FINAL_DIR)/gse_ff_arrival.txt &: $(PNR_DIR)/script_timing_view.sum \
+    $(FINAL_DIR)/gse_model.sdc $(FINAL_DIR)/gse_ff.spef
+	VIEW_CORNER=fast VIEW_SPEF=$(FINAL_DIR)/gse_ff.spef VIEW_SDC=$(FINAL_DIR)/gse_model.sdc \
+	  VIEW_LIB=$(FINAL_DIR)/gse_ff.lib VIEW_ARRIVAL=$(FINAL_DIR)/gse_ff_arrival.txt \
 	  $(PNR) -log $(FINAL_DIR)/gse_ff.log flow/timing_view.tcl
 
 # Constraints of each mode as the final layout resolves them
@@ -181,7 +189,91 @@ $(FINAL_DIR)/gse_%.sdc: constraints/gse_%.sdc $(PNR_DIR)/script_timing_view.sum 
 	  $(PNR) -log $(FINAL_DIR)/gse_$*_sdc.log flow/timing_view.tcl
 
 FINAL_VIEWS = $(FINAL_LAYOUT) $(FINAL_DIR)/gse.gds $(FINAL_DIR)/gse_ss.lib $(FINAL_DIR)/gse_ff.lib \
+              $(FINAL_DIR)/gse_ss_arrival.txt $(FINAL_DIR)/gse_ff_arrival.txt \
               $(FINAL_DIR)/gse_func.sdc $(FINAL_DIR)/gse_shift.sdc
 
 .PHONY: final
 final: $(FINAL_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# 'make views' gathers every hand-off view of the final layout into one
+# folder. The abstract and the two timing models get a header of their own
+# (and the abstract its obstructions on M1 to M7 only); they and the clock
+# arrivals are committed under views/ by 'make update_views', and the sign-off
+# run compares the committed copies with the ones in this folder.
+VIEWS_DIR       ?= $(BUILD)/views
+COMMITTED_VIEWS  = gse.lef gse_ss.lib gse_ff.lib gse_ss_arrival.txt gse_ff_arrival.txt
+LINKED_VIEWS     = gse.gds gse.v gse_ss.spef gse_ff.spef gse_func.sdc gse_shift.sdc \
+                   gse_ss_arrival.txt gse_ff_arrival.txt
+VIEW_FILES       = $(addprefix $(VIEWS_DIR)/,gse.lef gse_ss.lib gse_ff.lib $(LINKED_VIEWS))
+
+$(VIEWS_DIR)/gse.lef: flow/finish_view.py $(FINAL_DIR)/gse.lef
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/finish_view.py --kind lef \
+	  --source "the routed layout of the gse block; obstructions on M1 to M7" \
+	  $(FINAL_DIR)/gse.lef $@
+
+$(VIEWS_DIR)/gse_ss.lib: flow/finish_view.py $(FINAL_DIR)/gse_ss.lib
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/finish_view.py --kind lib \
+	  --source "the routed layout of the gse block at SS, 0.63 V, 100 C, with its extracted parasitics, in a session of its own, under the functional constraints without the driving cell and constraints/gse_model.sdc" \
+	  $(FINAL_DIR)/gse_ss.lib $@
+
+$(VIEWS_DIR)/gse_ff.lib: flow/finish_view.py $(FINAL_DIR)/gse_ff.lib
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/finish_view.py --kind lib \
+	  --source "the routed layout of the gse block at FF, 0.77 V, 0 C, with its extracted parasitics, in a session of its own, under the functional constraints without the driving cell and constraints/gse_model.sdc" \
+	  $(FINAL_DIR)/gse_ff.lib $@
+
+# The large views are the final layout's own files, linked in place
+$(addprefix $(VIEWS_DIR)/,$(LINKED_VIEWS)): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+.PHONY: views update_views check_views check_views_built check_views_broken
+views: $(VIEW_FILES)
+
+update_views: $(VIEW_FILES)
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# The abstract and both timing models read as one instance of a small top,
+# as integration reads them: pins against their sides and layers, and each
+# port group's arcs against the port budgets. CHECK_VIEWS names the folder,
+# the committed views by default.
+CHECK_VIEWS ?= views
+CHECK_VIEWS_WORK ?= $(BUILD)/check_views
+
+check_views:
+	@mkdir -p $(CHECK_VIEWS_WORK)
+	VIEWS_DIR=$(CHECK_VIEWS) VIEWS_WORK=$(CHECK_VIEWS_WORK) \
+	  $(PNR) flow/check_views.tcl
+
+check_views_built: $(VIEW_FILES)
+	$(MAKE) check_views CHECK_VIEWS=$(VIEWS_DIR)
+
+# The check is seen to fail on a damaged copy of the views: the FF timing
+# model without the arcs of one input (which a session with both models
+# would fill with the SS delays), and an abstract with one pin on M3. Each
+# must fail on its own item, and this target passes only if both do.
+BROKEN_VIEWS = $(BUILD)/check_views_broken
+
+check_views_broken:
+	@mkdir -p $(BROKEN_VIEWS)
+	$(PYTHON_EXE) tests/views/damage.py --kind arc --model ff --pin particle_valid $(CHECK_VIEWS) $(BROKEN_VIEWS)/arc
+	$(PYTHON_EXE) tests/views/damage.py --kind layer --pin hsel --layer M3 $(CHECK_VIEWS) $(BROKEN_VIEWS)/layer
+	@for case in arc layer; do \
+	  if $(MAKE) --no-print-directory check_views CHECK_VIEWS=$(BROKEN_VIEWS)/$$case \
+	       CHECK_VIEWS_WORK=$(BROKEN_VIEWS)/$$case.work > $(BROKEN_VIEWS)/$$case.log 2>&1; then \
+	    echo "views check passed on the damaged $$case copy"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BROKEN_VIEWS)/$$case.log; \
+	done
+	@grep -q '^FAIL  model gse_ff .*particle_valid setup to core_clk' $(BROKEN_VIEWS)/arc.log
+	@! grep -q '^FAIL  \(pin\|supply\|south\|west\|obstr\|model gse_ss\)' $(BROKEN_VIEWS)/arc.log
+	@grep -q '^FAIL  pin sides and layers .*hsel is on M3' $(BROKEN_VIEWS)/layer.log
+	@test "$$(grep -c '^FAIL' $(BROKEN_VIEWS)/layer.log)" = 1
+	@echo "views check failed on each damaged copy, as it must"
