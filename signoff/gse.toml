@@ -19,6 +19,20 @@ gds   = "$build/final/gse.gds"
 name  = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# Hand-off views committed under views/ by 'make update_views', each equal
+# to the one that 'make views' has just rebuilt from the layout
+[[rebuilt]]
+committed = "views/gse.lef"
+built     = "$build/views/gse.lef"
+
+[[rebuilt]]
+committed = "views/gse_*.lib"
+built     = "$build/views/gse_*.lib"
+
+[[rebuilt]]
+committed = "views/gse_*_arrival.txt"
+built     = "$build/views/gse_*_arrival.txt"
+
 # Modes
 [[mode]]
 name = "func"
