@@ -33,6 +33,14 @@ if {[info exists ::env(VIEW_ARRIVAL)]} {
   foreach clock {core_clk hclk} {
     puts $stream [format "%s %.1f" $clock [mean_clock_arrival $clock]]
   }
+  # The same registers' spread: the latest arrival less the earliest, each
+  # midway between early and late, as the mean takes them
+  puts $stream "# Skew among those registers, latest less earliest arrival, in ps."
+  foreach clock {core_clk hclk} {
+    set times [dict values [lindex [::clock_arrival::sinks $clock] 1]]
+    puts $stream [format "skew %s %.1f over %d registers" $clock \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+  }
   close $stream
 }
 if {[info exists ::env(VIEW_SDC_OUT)]} {
