@@ -6,115 +6,297 @@
 Integrating the gse block
 ==========================
 
+These notes go with release 1.0 of the block. Each figure names the run
+that measured it: run S5 is the sign-off run of the frozen layout, and run
+V1 is ``make views`` and ``make check_views`` on that same layout at commit
+357c878, which wrote and read the views that are committed. The README gives
+the release run and its commit.
+
 1 Views
 =======
 
-``make final`` writes the hand-off views of the block into ``build/final``,
-as listed in the following table. None of them is committed, because each
-is rebuilt from the checkout.
+``make views`` builds every hand-off view of the final layout, from a clean
+checkout, into ``build/views``. It runs synthesis and the whole layout flow
+first where they have not run. ``make update_views`` copies the abstract,
+the two timing models and the two clock arrival files into ``views/``, where
+they are committed; each sign-off run rebuilds them and compares the
+committed copies with the new ones (its rebuilt check), so a committed view
+always belongs to the layout that the flow builds. The GDS, the netlist and
+the parasitics are not committed.
 
-.. table:: Hand-off views
+.. table:: Hand-off views in build/views
 
-   ====================  ==========================================================
-   File                  Content
-   ====================  ==========================================================
-   gse.gds               layout, merged with the kit's cells; the SRAM cells are
-                         empty and are filled by integration
-   gse.def               final placed and routed database
-   gse.lef               abstract, with the supply pins on M8 and M9
-   gse.v                 final netlist, with scan
-   gse_ss.lib            timing model at SS, 0.63 V, 100 C
-   gse_ff.lib            timing model at FF, 0.77 V, 25 C
-   gse_ss.spef           parasitics (ASAP7 has one set of extraction rules, so
-   gse_ff.spef           both files are the same)
-   gse_func.sdc          functional constraints
-   gse_shift.sdc         scan shift constraints
-   ====================  ==========================================================
+   ====================  ============================================================  =========
+   File                  How it is made                                                Committed
+   ====================  ============================================================  =========
+   gse.gds               the final DEF streamed by KLayout with the kit's cell          no
+                         layouts merged in; the SRAM cells are empty
+   gse.lef               abstract written from the routed database (final step),       views/
+                         every occupied layer obstructed over the whole block, then
+                         only the obstructions on M1 to M7 kept
+   gse.v                 final netlist with scan flops, chains and spare cells, from    no
+                         the routed database (final step), without fill and tap cells
+   gse_ss.lib            timing model at SS (0.63 V, 100 C), from the routed            views/
+                         database and its extracted parasitics, in a session with
+                         the SS libraries only, under the functional constraints
+                         without ``set_driving_cell`` followed by
+                         ``constraints/gse_model.sdc``
+   gse_ff.lib            the same at FF (0.77 V, 0 C), in a session of its own          views/
+   gse_ss_arrival.txt    the mean clock arrival at the registers and their skew,       views/
+   gse_ff_arrival.txt    for each clock, written in the session of each model
+   gse_ss.spef           parasitics extracted from the final DEF; ASAP7 has one set    no
+   gse_ff.spef           of extraction rules, so the two files are the same
+   gse_func.sdc          functional and scan shift constraints as the final layout     no
+   gse_shift.sdc         resolves them (the port delays' reference pins named), at SS
+   ====================  ============================================================  =========
 
-Each timing model was written in a session of its own, from constraints
-without ``set_driving_cell``, so the clock port's driver is not counted into
-its arcs. The models leave out the exceptions that name inner pins.
+The models are written from constraints without the driving cell, so the
+clock port's driver is not counted into every arc; the top's own driver and
+wire to the block's pins add to the arcs as for any cell. The additions in
+``constraints/gse_model.sdc`` leave ``scan_en`` free, timed against both
+clocks, and time each reset pin as a plain input of its domain, so that every
+input that reaches a register has a setup and a hold arc.
 
-2 Clocks and resets
+``make check_views`` reads the committed abstract and both models as one
+instance of a small top, in one timer session with both corners, as
+integration reads them. It fails on a signal pin off its side or layer, a
+supply pin off M8 and M9, a routing layer from M1 to M7 not obstructed over
+the whole block, a connected port without its arcs in either model, or a port
+budget that is not met, and it prints each port group's arcs and budget
+slack (section 4). ``make check_views_broken`` runs it on two damaged copies,
+an FF model without the arcs of ``particle_valid`` and an abstract with
+``hsel`` on M3, and passes only if each fails on its own item. Both run in
+CI, on the committed views, and after each sign-off run, on the rebuilt ones.
+
+2 Pins
+======
+
+The abstract is 227.448 by 92.880 um. Every signal pin is a single
+rectangle on the block's edge, and the check of run V1 found all 913 on
+their side and layer:
+
+.. table:: Signal pins
+
+   ======  =====  ===========  ==============  ======================================
+   Edge    Pins   Layers       Least pitch     Span from the south-west corner
+   ======  =====  ===========  ==============  ======================================
+   south   792    M5 and M7    0.220 um        x = 5.148 to 222.288 um
+   west    121    M4 and M6    0.348 um        y = 5.148 to 52.140 um
+   ======  =====  ===========  ==============  ======================================
+
+On each edge, neighbouring pins alternate between the two layers. A pin on M5
+is 0.024 by 0.084 um, on M7 0.032 by 0.070 um, on M4 0.084 by 0.024 um and on
+M6 0.070 by 0.032 um, the longer side into the block.
+
+The south edge holds the station's ports in the station's order from the
+west, each bus least significant bit first (at the west): ``particle_valid``,
+``particle_ready``, ``particle_data`` (x = 5.7 to 40.6 um), ``result_valid``,
+``result_ready``, ``result_data`` (41.4 to 80.7 um), ``grid_load_valid``,
+``grid_load_ready``, ``grid_load_data`` (81.5 to 151.4 um),
+``grid_unload_valid``, ``grid_unload_ready`` and ``grid_unload_data`` (152.3
+to 222.3 um). Within a bus the pitch is 0.220 to 0.324 um.
+
+The west edge holds, from the north down, ``hsel``, ``haddr``, ``htrans``,
+``hwrite``, ``hsize``, ``hwdata`` (y = 46.2 to 34.1 um), ``hready``,
+``hreadyout``, ``hresp``, ``hrdata`` (32.6 to 20.4 um), ``hclk``,
+``core_clk``, ``hresetn``, ``core_rst_n``, ``scan_en``, ``scan_in`` (18.1 to
+11.8 um) and ``scan_out`` (11.4 to 5.1 um), each bus least significant bit
+first (at the north).
+
+The supply pins ``VDD`` and ``VSS`` are the block's straps on M8 and M9,
+1.6 um wide at a 10.8 um pitch, across the whole block. The abstract
+obstructs M1 to M7 over the whole block, so a top routes nothing through it
+below M8; on M8 and M9 the block holds only its supply pins. The abstract
+carries no antenna figures (section 8).
+
+3 Clocks and resets
 ===================
 
 ``core_clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous and need no
-phase relation. Both resets are asynchronous, active low, and each is
-synchronized inside the block. A reset of either domain alone is allowed at
-any time, and its outcome is given in the interface description, section 5.
+phase relation. Each has a tree of its own inside the block. The insertion
+delay is the mean clock arrival at the block's registers, midway between
+early and late, which is also what the port budgets count from (section 4).
+
+.. table:: Clock insertion delay and skew (ps)
+
+   ==========================================================  ======  ======
+   Figure                                                      SS      FF
+   ==========================================================  ======  ======
+   core_clk mean arrival, from a BUFx4 driving the pin (S5)    314.2   187.0
+   core_clk mean arrival, from the pin (V1, arrival files)     298.1   179.3
+   core_clk spread of the port registers about the mean (S5)    13.2    12.3
+   core_clk spread of all 9,195 registers, latest less          62.9    42.8
+   earliest (V1)
+   hclk mean arrival, from a BUFx4 driving the pin (S5)          83.7    48.9
+   hclk mean arrival, from the pin (V1, arrival files)           72.6    43.9
+   hclk spread of the port registers about the mean (S5)          1.2     3.1
+   hclk spread of all 149 registers (V1)                          1.6     4.1
+   ==========================================================  ======  ======
+
+Sign-off's clock skew figure for run S5 was 23.3 ps, and its clock slew at
+most 25.4 ps at TT. The SRAM clock pins
+lead their bank flops by design, by 15 to 27 ps at FF and 39 to 65 ps at SS
+in run S5 (the specification, section 8.1), and are left out of the figures
+above. The timing models give the clock tree's longest and shortest paths as
+clock-tree-path arcs on each clock pin.
+
+Both resets are asynchronous and active low. Each reaches only the
+asynchronous clear and set of a two-flop reset synchronizer in its own
+domain, which releases the domain on its own clock. A reset of either domain
+alone is allowed at any time, and its outcome is given in the interface
+description, section 5. The timing models carry setup and hold arcs on the
+reset pins, which stand for recovery and removal at the synchronizer's
+flops; since the synchronizer retimes the release, the top need not meet
+them, and sign-off times the pins with one period as their bound.
+
 The AHB-Lite master must drive IDLE while ``hresetn`` is low. An access whose
 address phase ends while the block's synchronized bus reset still lasts is
-held, with ``hreadyout`` low, and performed once that reset ends.
-In run S5 the core clock's insertion delay was 314 ps at SS and 187 ps at
-FF, with 23 ps of skew, and the register clock's 84 ps at SS and 49 ps at
-FF.
+held, with ``hreadyout`` low, and performed once that reset ends. A station
+must raise ``particle_valid`` without waiting for ``particle_ready``. An
+unload is requested by software, with CTRL.UNLOAD, and ``grid_unload_ready``
+is backpressure only. After a core reset both grid ports stay closed until a
+commit is applied, and the station must then start any transfer again at
+beat 0. The interface description's sections 3 and 5 give these rules.
 
-3 Ports
-=======
+4 Port budgets
+==============
 
-The particle, result and grid ports sit on the south edge in the station's
-order from the west, on M5 and M7. Their budgets count from the mean clock
-arrival at the block's port registers, as the table below gives. The
-station's flops must therefore take the block's insertion delay into
-account, or be clocked from the same tree level.
+The specification gives each port group a budget outside the block, counted
+from the mean clock arrival at the block's registers: the station's or the
+fabric's flop launches an input that many picoseconds before the block
+needs it, and has that long to take an output. The station's flops must
+therefore be clocked at the block's insertion delay after the block's clock
+pin (``gse_ss_arrival.txt`` and ``gse_ff_arrival.txt``: 298.1 ps at SS and
+179.3 ps at FF for ``core_clk``, from the pin), for example from the same
+level of the top's tree as the block's registers. A station clocked at the
+block's clock pin instead gives up that much of the output budget and gains
+it on the input side, and must check its hold the other way round.
 
 .. table:: Port budgets outside the block
 
-   =================================  ========================
-   Ports                              Outside, input and output
-   =================================  ========================
-   particle and result                450 ps
-   grid load and unload               500 ps
-   AHB-Lite register slave (hclk)     1.0 ns of 2.0 ns
-   =================================  ========================
+   =================================  ========  ============================
+   Ports                              Clock     Outside, inputs and outputs
+   =================================  ========  ============================
+   particle and result                core_clk  450 ps of 1.0 ns
+   grid load and unload               core_clk  500 ps of 1.0 ns
+   AHB-Lite register slave            hclk      1.0 ns of 2.0 ns
+   scan chains 0 to 15, functional    core_clk  100 ps (the block's own)
+   scan chain 16, functional          hclk      100 ps (the block's own)
+   =================================  ========  ============================
 
-A station must raise ``particle_valid`` without waiting for
-``particle_ready``. An unload is requested by software, with CTRL.UNLOAD,
-and ``grid_unload_ready`` is backpressure only. After a core reset both grid
-ports stay closed until a commit is applied, and the station must then start
-any transfer again at beat 0. The interface description's sections 3 and 5
-give these rules.
+In run V1 the views check read both models and gave the following figures.
+Setup and hold are the model's requirements at the input pins, from the
+block's clock pin; clock-to-output is the model's longest and shortest delay
+to the output pins at the specification's load (4 fF, 8 fF on the bus).
+Budget slack is what is left when the station launches and captures at the
+mean arrival, taken 5% early or late as the block's own flops are, with a
+BUFx4 driving every input and the clock, and the specification's clock
+uncertainty. This is close to how sign-off times the ports, not the same:
+sign-off counts from one register's arrival near the mean, so its port
+slacks differ by a few picoseconds.
 
-4 Power
+.. table:: Model arcs and port budget slack, run V1 (ps)
+
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
+                                          longest    shortest   setup      hold       setup      hold
+                                                                slack      slack      slack      slack
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   particle    SS       142.1    204.6    633.0      427.4      73.7       57.9       154.1      121.1
+   particle    FF       54.1     138.2    365.8      240.9      281.6      19.3       317.5      51.2
+   grid        SS       70.3     202.9    615.3      416.7      93.6       61.3       121.8      110.4
+   grid        FF       15.3     137.3    368.4      235.0      269.7      20.4       264.9      45.3
+   bus         SS       359.0    48.7     446.8      237.8      510.2      3.7        549.2      164.8
+   bus         FF       174.4    25.2     229.6      125.2      722.1      4.6        746.3      76.3
+   scan 0-15   SS       -68.9    191.6    619.9      385.2      633.3      72.7       517.2      78.9
+   scan 0-15   FF       -69.3    133.9    332.7      230.9      754.6      23.8       700.5      41.2
+   scan 16     SS       23.4     26.1     194.5      180.3      1746.1     26.5       1701.5     107.3
+   scan 16     FF       4.6      24.8     102.7      98.2       1792.1     5.2        1773.1     49.2
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+
+The register slave's input hold slack is the smallest, 3.7 ps at SS and
+4.6 ps at FF: the fabric must not launch its bus inputs earlier than the
+block's mean ``hclk`` arrival. ``scan_en`` has arcs against both clocks
+(setup 516.3 ps and hold 274.8 ps against ``core_clk`` at SS), and is held
+static in each mode. The inputs with no connection inside, which carry no
+arc, are the reserved ``particle_data[127:112]``, ``hwdata[31:24]`` and
+``htrans[0]`` (the slave treats SEQ as NONSEQ); ``hrdata[31:24]`` are tied
+low.
+
+5 Power
 =======
 
-The supply pins are straps on M8 and M9 across the whole block, 1.6 um wide
-at a 10.8 um pitch. Run S5 estimated 108.4 mW on the workload at 1.0 GHz at
-TT. Of that, 92.1 mW is in the eight SRAMs, each taken at its Liberty's
-5.5 mW with the 6 mW that the specification gives added, so the block's
-cells draw 16.3 mW and the total at 6 mW for each SRAM is 64.3 mW. The
-static drop was 1.18% on VDD and on VSS, with ideal supplies along the block's M9 pins,
-so a top-level grid must keep its own drop to the block's pins within the
-rest of the 3% budget. Both figures rest on the SRAM's typical-only view and
-are estimates.
+Run S5 estimated 108.4 mW on the sign-off workload at 1.0 GHz, at TT with
+its extracted parasitics. Of that, 92.1 mW is in the eight SRAMs: the
+sign-off command adds the specification's 6 mW for each SRAM to the SRAM's
+own Liberty power (about 5.5 mW on this workload). The block's cells draw
+16.3 mW. With
+each SRAM at the specification's 6 mW, the total is 16.3 + 8 x 6 = 64.3 mW,
+against the 108.4 mW that sign-off gives.
 
-5 Test
+The static drop in run S5 was 1.18% on VDD and 1.18% on VSS, with ideal
+supplies on the block's 20 VDD and 21 VSS M9 pins, and with the SRAMs at the
+sign-off figure above, so it errs high. The top-level grid's own drop to
+those pins is left to the top: it must stay within the rest of the
+specification's 3%, 1.8%. Both power and drop rest on the SRAM's
+typical-only view and are estimates.
+
+6 Test
 ======
 
 Scan has 16 chains on ``core_clk`` and one on ``hclk``, all mux-scan flops
-that drive QN, so each stage inverts. ``scan_en`` high opens every clock
-gate. The four reset synchronizer flops are not scanned. Chains 0 to 15 hold
-574 or 575 flops and chain 16 holds 147. In run S5 a scan shift simulation
-of the final netlist pushed 1,214 random bits through all 17 chains at once
-and read every one back at ``scan_out``, inverted where a chain's length is
-odd, with ``scan_en`` high as ``gse_shift.sdc`` holds it and both resets
-released.
+that drive QN, so each stage inverts. ``scan_in[n]`` feeds chain n and
+``scan_out[n]`` ends it. Chains 0 to 15 hold 574 or 575 flops and chain 16
+holds 147 (run S5); a chain of odd length returns its input inverted.
+``scan_en`` high selects shift in every scan flop and opens every clock gate
+through its test enable; it is static in each mode, low in functional mode
+and high for all of shift mode, which runs both clocks at 100 MHz
+(``gse_shift.sdc``, 2 ns outside budget on each side of the scan ports). The
+four reset synchronizer flops and the spare flops are not scanned. In run S5
+a scan shift simulation of the final netlist, with both resets released,
+pushed 1,214 random bits through all 17 chains at once and read every one
+back at ``scan_out``, inverted where a chain's length is odd.
 
-6 Spare cells
+7 Spare cells
 =============
 
 The block carries 544 spare cells (1.0% of the 56,204 cells placed in run
-S5) for later
-metal-only fixes, in 32 clusters on a grid of eight by four across the
-core, so that every point of the core outside the SRAMs lies within 20 um
-of a cluster. Clusters whose grid point meets an SRAM move sideways, clear
-of its halo. Each cluster holds two INVx2, two BUFx2, two NAND2x1, two
-NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and XOR2x1, two
-DFFHQNx1 flops and two TIELOx1 cells, all RVT. Every input is tied low
-through the cluster's tie cells and every output is open. Instances are
-named ``spare_NN_KIND_N``, where NN is the cluster (0 to 31, west to east
+S5) for later metal-only fixes, in 32 clusters on a grid of eight by four
+across the core, so that every point of the core outside the SRAMs lies
+within 20 um of a cluster. Clusters whose grid point meets an SRAM move
+sideways, clear of its halo. Each cluster holds two INVx2, two BUFx2, two
+NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and
+XOR2x1, two DFFHQNx1 flops and two TIELOx1 cells, all RVT. Every input is
+tied low through the cluster's tie cells and every output is open. Instances
+are named ``spare_NN_KIND_N``, where NN is the cluster (0 to 31, west to east
 and then south to north), and their tie nets ``spare_NN_low_N``. The spare
 flops are off the scan chains and their clocks are tied low, so a fix that
 uses one must connect its clock to a branch of the core clock tree. The
 floorplan check lists the clusters and their reach, 19.1 um at most in run
 S5.
+
+8 Limits of the views
+=====================
+
+- The SRAM has a typical view only. Every corner takes it with a 10% derate
+  (late 1.10, early 0.90), so all timing through the SRAMs, inside the block
+  and in the models, is an estimate.
+- The SRAM cells in the GDS are empty: the kit ships no layout for
+  ``fakeregfile_128x64``, and integration fills them from the SRAM's own
+  layout. Sign-off's DRC and LVS take the SRAM as a black box, its pins
+  compared.
+- The two SPEF files are the same, since the kit has one set of extraction
+  rules; the corners differ in their libraries only.
+- The models time functional mode, with ``scan_en`` free. Shift mode is
+  timed on the netlist with ``gse_shift.sdc``; no shift model is written.
+- The model writer leaves out exceptions given with a -through or -to list.
+  The block's only such exceptions are the bounds between its two clocks,
+  inside the block, which no port arc crosses.
+- The reset pins' arcs stand for recovery and removal at the reset
+  synchronizers and need not be met (section 3).
+- The models carry no power or noise figures, and the abstract no antenna
+  figures, so nets that the top brings to the block's pins are checked for
+  antennas at the top only.
+- The port budget slacks of the views check take the station's clock at the
+  mean arrival, 5% early or late, which sign-off approaches with one
+  register's arrival; they differ by a few picoseconds (section 4).
