@@ -41,13 +41,18 @@ simulator, 12 in sign-off, 99.7% line and 99.3% branch coverage, 93.3% of
 all mutants and 100% of control mutants caught), the bench at four and eight
 lanes with the banks' forwarding at every age, constraints for both modes,
 the flow from synthesis to GDS on the frozen outline with 544 spare cells
-and the hand-off views, and sign-off in both modes at every corner. The
+and sign-off in both modes at every corner. The hand-off views (abstract,
+SS and FF timing models, clock arrivals) are committed under
+[views/](views) and compared by every sign-off run with the ones it
+rebuilds, and a check reads them as one instance in a small top. The
 equivalence proof of the placed netlist against the RTL passes. The own
 checks pass: lane stage use, the accumulate loop beside each macro, the
 clock report with the SRAM clock lead and the slack at the SRAM pins, the
 SLVT share, the floorplan and scan check (starting utilization, frozen
 outline, spare cells), the scan shift through every chain of the final
-netlist (and its failure on a cut chain), and the four-state reset check.
+netlist (and its failure on a cut chain), the four-state reset check, and
+the views check (pins on their sides and layers, arcs at every connected
+port in both models, port budgets met; and its failure on damaged views).
 
 The RTL was frozen at commit 694716e and reopened for the second review's
 cases up to commit be37ecf. It was reopened once more, at commit e501da8,
@@ -98,8 +103,10 @@ checks, the bench at four and eight lanes in the simulator, the flow from
 synthesis through detailed placement with its gates (unconstrained
 endpoint, constraint that matches nothing, illegal macro, unconnected
 supply), the equivalence proof of the placed netlist against the RTL, the
-early sign-off of the placed DEF, and the floorplan and scan check. On a
-fresh checkout of commit 67535c1 it took 8.4 minutes at eight threads.
+early sign-off of the placed DEF, the floorplan and scan check, and the
+views check on the committed views and on two damaged copies of them. On a
+fresh checkout of commit d686531 it took 8.4 minutes (503 s) at eight
+threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
@@ -108,8 +115,10 @@ each release:
 
 It builds the block to GDS and the hand-off views, runs every sign-off
 check in both modes at every corner, compares the main figures with the
-recorded ones in `runs/signoff.csv` within 2%, and then runs the project's
-own checks. Its figures go into `runs/`. In run S5 it took 31 minutes
+recorded ones in `runs/signoff.csv` within 2% and the committed views with
+the rebuilt ones, and then runs the project's own checks. At a release,
+`make release_check` then runs the sign-off command's release bars on the
+same build. Its figures go into `runs/`. In run S5 it took 31 minutes
 after the CI checks.
 
 Other targets:
@@ -118,8 +127,13 @@ Other targets:
 |---|---|
 | `make synth` | the synthesized netlist, `build/synth/gse.v` |
 | `make place` | floorplan, scan, placement, `build/pnr/5_detail_place.def` |
-| `make final` | GDS, DEF, LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode, in `build/final/` |
-| `make signoff` | `make final`, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
+| `make views` | every hand-off view in `build/views/`: merged GDS, abstract, netlist with scan, Liberty at SS and FF, clock arrivals, SPEF, SDC of each mode |
+| `make update_views` | copies the abstract, the two timing models and the clock arrivals into `views/` |
+| `make check_views`, `make check_views_broken` | the views read as one instance in a small top (committed ones, or `CHECK_VIEWS=folder`), and its failure on two damaged copies |
+| `make check_views_built` | the same check on `build/views/` |
+| `make final` | the final layout's files in `build/final/`, from which the views come |
+| `make signoff` | `make views`, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
+| `make release_check` | the sign-off command's release bars on the build that `make signoff` judged |
 | `make function_checks` | the sign-off command's lock, design, bench, coverage and mutant checks alone |
 | `make accumulate_loop` | the loop of every bank on routed timing |
 | `make clock_report_routed` | skew, insertion delay and the SRAM clock lead on the routed tree |
@@ -140,6 +154,6 @@ Other targets:
   pipeline, floorplan, clocking and sizing.
 - [doc/interface.rst](doc/interface.rst): ports, registers and outcomes.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage.
-- [doc/integration.rst](doc/integration.rst): views, clocks, port budgets, power and test for integration.
+- [doc/integration.rst](doc/integration.rst): views, pins, clocks, resets, port budgets, power, test, spare cells and the views' limits, for integration.
 - [runs/cloning.rst](runs/cloning.rst): registers cloned from placed timing, and the transport fan-out.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records.
