@@ -6,11 +6,14 @@
 Integrating the gse block
 ==========================
 
-These notes go with release 1.0 of the block. Each figure names the run
-that measured it: run S5 is the sign-off run of the frozen layout, and run
-V1 is ``make views`` and ``make check_views`` on that same layout at commit
-357c878, which wrote and read the views that are committed. The README gives
-the release run and its commit.
+These notes go with release 1.0 of the block, commit 218d953. Each figure
+names the run that measured it: run S5 is the sign-off run of the frozen
+layout, and run V1 is ``make views`` and ``make check_views`` on that same
+layout at commit 357c878, which wrote and read the views that are
+committed. Run R1, the release run, rebuilt that layout and the views from a
+fresh checkout of commit 218d953; its sign-off figures equal run S5's, its
+rebuilt views equal the committed ones, and its views check gave run V1's
+figures.
 
 1 Views
 =======

@@ -9,17 +9,44 @@ with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 
 ![Routed layout](doc/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit 218d953, tagged `v1.0`. Its release run, run R1, was
+`.ci/run`, then `make signoff SIGNOFF_FLAGS=--record`, then
+`make release_check` (`signoff run signoff/gse.toml --release` on the same
+build), on a fresh checkout of that commit beside the locked limits:
+
+    make signoff:        SIGNOFF PASS gse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    make release_check:  SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed between the two. Nothing is open:
+[signoff/pending](signoff/pending) is empty. The run's record is
+[runs/R1.rst](runs/R1.rst); its figures equal those of run S5, the sign-off
+run of the same layout, and the table below gives them. Later commits change
+only this README and the records under `runs/` and `doc/`.
+
+The hand-off views are built from a clean checkout with
+
+    make views
+
+into `build/views/`: the merged GDS (SRAM cells empty), the abstract
+`gse.lef`, the netlist with scan `gse.v`, the timing models `gse_ss.lib` and
+`gse_ff.lib` (each written in a session of its own), the clock arrival files,
+the SPEF of both corners and the SDC of each mode. The abstract, the two
+models and the arrival files are committed under [views/](views), and every
+sign-off run compares them with the ones it rebuilds. `make check_views`
+reads them as one instance of a small top, as integration reads them.
+[doc/integration.rst](doc/integration.rst) gives each view, the pins, the
+clocks, the resets, the port budgets, power, test, the spare cells and the
+views' limits.
+
 ## Targets and results
 
-The block is **signed off**: run S5, `.ci/run` and then
-`make signoff SIGNOFF_FLAGS=--record` on a fresh checkout of commit 67535c1,
-ended in SIGNOFF PASS (28 checks passed, the lock among them, none failed,
-six with nothing to judge), and every own check passed after it. The layout
-is unchanged at the README's commit. Runs are listed in
-[runs/runs.rst](runs/runs.rst), and run S5's record is
-[runs/S5.rst](runs/S5.rst).
+The block is **signed off**. The table gives run R1, the release run on
+commit 218d953 (the same figures as run S5 on commit 67535c1, the first run
+of this layout). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | Measured in run S5 | Status |
+| Target | Limit | Measured in run R1 | Status |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +34.8 ps (func), +471 ps (shift) | met |
 | Hold at every corner, both modes | slack >= 0 | +6.5 ps at FF, +10.9 ps at SS | met |
@@ -85,6 +112,12 @@ they are:
   44 mW above the total with each SRAM at 6 mW.
 - The held AHB access relies on the master driving IDLE while `hresetn` is
   low, as the interface description requires.
+- The views check's smallest port budget slack is the register slave's
+  input hold, 3.7 ps at SS (run V1): the fabric must not launch its bus
+  inputs before the block's mean `hclk` arrival. The check takes the
+  station's clock at that mean, which sign-off approaches with one
+  register's arrival, so its port slacks differ from sign-off's by a few
+  picoseconds.
 
 ## Use
 
@@ -105,8 +138,8 @@ endpoint, constraint that matches nothing, illegal macro, unconnected
 supply), the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, the floorplan and scan check, and the
 views check on the committed views and on two damaged copies of them. On a
-fresh checkout of commit d686531 it took 8.4 minutes (503 s) at eight
-threads.
+fresh checkout of commit 218d953 (run R1) it took 7.7 minutes (460 s) at
+eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
