@@ -15,6 +15,7 @@ all: place
 
 include tools/synth.mk
 include flow/flow.mk
+include eco/rev1.mk
 include tools/equiv.mk
 -include tools/sim.mk
 
