@@ -18,6 +18,7 @@ include flow/flow.mk
 include eco/rev1.mk
 include tools/equiv.mk
 -include tools/sim.mk
+include eco/rev1_checks.mk
 
 .PHONY: clean
 clean:

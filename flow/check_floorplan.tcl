@@ -6,6 +6,7 @@ source flow/settings.tcl
 
 set placed_def    $::env(PLACED_DEF)
 set floorplan_def $::env(FLOORPLAN_DEF)
+set spares_file   [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 set failures      0
 
 proc result {ok name detail} {
@@ -17,7 +18,11 @@ proc result {ok name detail} {
   }
 }
 
-foreach file [list $placed_def $floorplan_def] {
+set inputs [list $placed_def $floorplan_def]
+if {$spares_file ne ""} {
+  lappend inputs $spares_file
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "FAIL  input                  $file is missing"
     exit 1
@@ -293,8 +298,9 @@ result [expr {[llength $supply_faults] == 0}] supply_pins \
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Each cluster holds its listed cells and the tie cells for their inputs,
-# with every input on a tie net of its own cluster and every output open.
+# Each cluster holds the cells of spare_contents and the tie cells for their
+# inputs. A spare that no change uses has every input on a tie net of its
+# own cluster and every output open.
 set expected [dict create]
 set input_count 0
 foreach {kind master_name count} $spare_contents {
@@ -308,9 +314,26 @@ foreach {kind master_name count} $spare_contents {
 }
 dict set expected $spare_tie [expr {($input_count + $spare_tie_loads - 1) / $spare_tie_loads}]
 
+# Spares taken by a metal-only change, one instance name a line in the file
+# that SPARES_USED names. Each must drive a net and have no input left on a
+# tie net.
+set used [dict create]
+if {$spares_file ne ""} {
+  set file [open $spares_file]
+  foreach line [split [read $file] "\n"] {
+    set name [string trim $line]
+    if {$name ne ""} {
+      dict set used $name 0
+    }
+  }
+  close $file
+}
+
 set clusters [dict create]
 set spare_faults {}
 set spare_total 0
+set used_connected 0
+set unused_tied 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
@@ -322,21 +345,67 @@ foreach inst [$block getInsts] {
     continue
   }
   dict lappend clusters $cluster $inst
-  set is_tie [expr {[[$inst getMaster] getName] eq $spare_tie}]
+  if {[[$inst getMaster] getName] eq $spare_tie} {
+    continue
+  }
+  set listed [dict exists $used $name]
+  if {$listed} {
+    dict set used $name 1
+  }
+  set tied {}
+  set open_pins {}
+  set untied {}
+  set connected {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
       continue
     }
+    set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {[$iterm isInputSignal]} {
-      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie ||
-          ![string match ${cluster}_* [[$driver getInst] getName]]} {
-        lappend spare_faults "$name/[[$iterm getMTerm] getName] not tied in its cluster"
+    if {$net eq "NULL"} {
+      lappend open_pins "$pin open"
+      if {[$iterm isInputSignal]} {
+        lappend untied "$name/$pin not tied in its cluster"
       }
-    } elseif {!$is_tie && $net ne "NULL"} {
-      lappend spare_faults "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+    } elseif {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie} {
+        lappend connected "$pin on [$net getName]"
+      } else {
+        lappend tied "$pin on [$net getName]"
+        if {![string match ${cluster}_* [[$driver getInst] getName]]} {
+          lappend untied "$name/$pin not tied in its cluster"
+        }
+      }
+    } else {
+      lappend connected "$pin drives [$net getName]"
     }
+  }
+
+  if {$listed && ([llength $tied] || [llength $open_pins])} {
+    lappend spare_faults "listed $name is not connected ([join [concat $tied $open_pins] ", "])"
+  } elseif {$listed} {
+    incr used_connected
+  } elseif {[llength $connected]} {
+    lappend spare_faults "unlisted $name is connected ([join $connected ", "])"
+  } elseif {[llength $untied]} {
+    set spare_faults [concat $spare_faults $untied]
+  } else {
+    incr unused_tied
+  }
+}
+
+dict for {name found} $used {
+  if {$found} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend spare_faults "listed $name is no instance"
+  } elseif {[[$inst getMaster] getName] eq $spare_tie} {
+    lappend spare_faults "listed $name is a tie cell"
+  } else {
+    lappend spare_faults "listed $name is not a spare cell"
   }
 }
 
@@ -390,10 +459,11 @@ for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {
 
 set cluster_count [expr {$spare_columns * $spare_rows}]
 set share [expr {100.0 * $spare_total / [llength [$block getInsts]]}]
+set use_counts "$used_connected used and connected, $unused_tied unused with inputs tied and outputs open"
 result [expr {[dict size $clusters] == $cluster_count && [llength $spare_faults] == 0}] spare_cells \
-  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] : \
-  [format "%d cells in %d clusters, %.2f%% of %d cells, inputs tied and outputs open" \
-  $spare_total [dict size $clusters] $share [llength [$block getInsts]]]}]
+  [expr {[llength $spare_faults] ? "$use_counts; [join [lrange $spare_faults 0 4] "; "]" : \
+  [format "%d cells in %d clusters, %.2f%% of %d cells, %s" \
+  $spare_total [dict size $clusters] $share [llength [$block getInsts]] $use_counts]}]
 result [expr {[llength $centres] > 0 && $farthest <= $spare_reach}] spare_reach \
   [format "every core point within %.1f um of a cluster (at %s), limit %.0f um" $farthest $farthest_at $spare_reach]
 
@@ -567,12 +637,14 @@ result [expr {[dict size $seen] == [dict size $scan_flops]}] scan_coverage \
 result [expr {$spread <= 1}] scan_balance "core chains differ by $spread flops"
 
 # Every clock gate opens in shift mode by its test enable, which reaches the
-# scan_en port through buffers only
+# scan_en port through buffers and an even number of inverters only. The
+# timing repair of the clock tree stage puts inverter pairs into that tree.
 proc from_scan_enable {net} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $::scan_enable} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -581,7 +653,13 @@ proc from_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

@@ -1,0 +1,2 @@
+spare_00_inv_0
+spare_00_oai21_0
