@@ -16,6 +16,7 @@ all: place
 include tools/synth.mk
 include flow/flow.mk
 include eco/rev1.mk
+include eco/rev1_function.mk
 include tools/equiv.mk
 -include tools/sim.mk
 include eco/rev1_checks.mk
@@ -31,13 +32,14 @@ clean:
 SIGNOFF        = signoff run signoff/gse.toml -D build=$(BUILD) -j $(THREADS)
 SIGNOFF_OUT    = $(BUILD)/signoff
 
-# Landing checks: the function checks, the bench at four and eight lanes,
-# the flow through detailed placement with its gates, the equivalence proof
-# of the placed netlist, the early sign-off of the placed layout, the
-# floorplan and scan check, and the check of the committed hand-off views,
-# also on a damaged copy
+# Landing checks: the function checks, those of release 1.1 with every bench
+# run on its patched sources, the bench at four and eight lanes, the flow
+# through detailed placement with its gates, the equivalence proof of the
+# placed netlist, the early sign-off of the placed layout, the floorplan and
+# scan check, and the check of the committed hand-off views, also on a
+# damaged copy
 .PHONY: ci function_checks early_checks
-ci: function_checks sim_lanes equivalence early_checks
+ci: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
 	$(MAKE) check_views
 	$(MAKE) check_views_broken
@@ -87,25 +89,41 @@ clock_report_routed: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef
 vt_share: $(FINAL_DIR)/gse.v
 	tclsh flow/vt_share.tcl $(FINAL_DIR)/gse.v 28
 
+# Release 1.1: used and tied spares, both releases' clock arrivals, scan
+# shift and SLVT share on its netlist, its committed views, and the bench
+# with the four-state check on its patched sources
+.PHONY: own_checks_rev1
+own_checks_rev1: check_floorplan_rev1 check_floorplan_rev1_broken compare_arrival_rev1 compare_arrival_broken \
+                 sim_scan_rev1 sim_scan_rev1_broken vt_share_rev1 check_views_rev1 sim_rev1
+
 own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken \
             check_views_built check_views_broken
 
 # The whole sign-off, from synthesis to GDS and the hand-off views, with the
 # project's own checks, on every layout that looks closed and at each
-# release. Its figures are
+# release. It signs off release 1.0 and release 1.1, the metal-only change
+# built on release 1.0's routed layout. Its figures are
 # compared with the recorded ones in runs/signoff.csv, and
 # SIGNOFF_FLAGS=--record writes them there.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+SIGNOFF_REV1 = signoff run signoff/gse_rev1.toml -D build=$(BUILD) -j $(THREADS)
+
+signoff: final views rev1_final rev1_views $(REV1_DIR)/design.json synth_rev1
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse
+	$(SIGNOFF_REV1) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse_rev1
 	$(MAKE) own_checks
+	$(MAKE) own_checks_rev1
 
 # The release bars, on the build that 'make signoff' has just judged: nothing
 # may be open
 .PHONY: release_check
 release_check:
 	$(SIGNOFF) --release --out $(SIGNOFF_OUT)/release
+
+.PHONY: release_check_rev1
+release_check_rev1:
+	$(SIGNOFF_REV1) --release --out $(SIGNOFF_OUT)/release_rev1
 
 # ============================================================================
 # Proof of a sign-off mutant that changes no output

@@ -174,7 +174,7 @@ reset. The registers are listed in the following table.
    0x08     SCALE     RW      0x00001000   [15:0] scale, unsigned 4.12
    0x0C     ORIGIN    RW      0x00000000   [7:0] x, [15:8] y, [23:16] z
    0x10     STATUS    RO      see below    [0] PENDING, [1] CORE_RESET,
-                                           [2] CONFIGURED
+                                           [2] CONFIGURED, [7:4] REVISION
    =======  ========  ======  ===========  ======================================
 
 Unlisted bits read as 0 and ignore writes. The fields behave as follows.
@@ -200,7 +200,16 @@ Unlisted bits read as 0 and ignore writes. The fields behave as follows.
    PENDING      A commit has been requested and not yet applied. Same as COMMIT.
    CORE_RESET   The core domain is in reset.
    CONFIGURED   The core has applied a commit since its last reset.
+   REVISION     Metal revision of the block, a constant: 0 in release 1.0 and 1
+                in release 1.1. It reads the same in every cycle, in the first
+                one after either reset ends, while the core is in reset and
+                while a commit is pending.
    ===========  ===================================================================
+
+Release 1.0 has no REVISION field, and its bits 7:4 read 0 as unlisted bits
+do, so software can read the field on every release without a bus error.
+Release 1.1 changes nothing else of the register slave: the offsets, the
+error decode and the zero-wait reads stay as they are.
 
 A transfer gets a two-cycle ERROR response, and changes no register, when
 it addresses an offset beyond 0x10, has ``haddr[1:0]`` other than 0, has

@@ -48,6 +48,16 @@ package gse_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Status register
+  // ==========================================================================
+
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+
+  function automatic logic [31:0] status_value(bit pending, bit core_reset, bit configured);
+    return {24'b0, METAL_REVISION, 1'b0, configured, core_reset, pending};
+  endfunction
+
+  // ==========================================================================
   // Weight
   // ==========================================================================
 

@@ -325,6 +325,10 @@ module gse_tb;
   logic [31:0]  ahb_rdata  [int];
   bit           ahb_failed [int];
 
+  // Fabric clock edge at which each transfer completed
+  int unsigned  hclk_edges = 0;
+  int unsigned  ahb_done_edge [int];
+
   // Bus outputs as sampled at the last hclk edge
   logic         sampled_hready;
   logic         sampled_hresp;
@@ -615,8 +619,8 @@ module gse_tb;
     task check_status(bit pending, bit core_reset, bit is_configured);
       logic [31:0] rdata;
       read_register(ADDR_STATUS, rdata);
-      if (rdata !== {29'b0, is_configured, core_reset, pending})
-        error($sformatf("STATUS reads %08h, expected %08h", rdata, {29'b0, is_configured, core_reset, pending}));
+      if (rdata !== status_value(pending, core_reset, is_configured))
+        error($sformatf("STATUS reads %08h, expected %08h", rdata, status_value(pending, core_reset, is_configured)));
     endtask
 
     // ==========================================================================
@@ -1798,6 +1802,8 @@ module gse_tb;
       write_register(ADDR_SCALE, 32'h0000_0007, 3'd1);
       write_register(ADDR_ORIGIN, 32'h0000_0007, 3'd3);
       write_register(ADDR_STATUS, 32'h0000_0007);
+      write_register(ADDR_STATUS, {24'b0, ~METAL_REVISION, 4'b0});
+      write_register(ADDR_STATUS, 32'hFFFF_FFFF);
       write_register(ADDR_CTRL, 32'h0000_0003, 3'd1);
       read_register(8'h14, rdata);
       read_register(8'h20, rdata);
@@ -1825,6 +1831,8 @@ module gse_tb;
 
       // Back-to-back transfers
       back_to_back();
+      status_reads(status_value(0, 0, 0));
+      status_between_writes();
 
       // Commit while one is pending: ERROR, and later writes wait for the next commit
       first = make_config(1, 19'h3E000, 16'h1200, 8'd0, 8'd1, 8'd2);
@@ -1843,6 +1851,7 @@ module gse_tb;
       core_cycles(20);
       check_status(1, 0, 1);
       check_register(ADDR_CTRL);
+      status_reads(status_value(1, 0, 1));
       cfg = make_config(0, 19'h21000, 16'h0700, 8'd1, 8'd1, 8'd1);
       write_config(cfg);
       write_register(ADDR_CTRL, 32'h0000_0002);
@@ -1879,13 +1888,24 @@ module gse_tb;
       check_status(1, 1, 0);
       core_cycles(30);
       check_status(1, 1, 0);
-      #(core_period * 0.6);
-      core_rst_n = 1'b1;
+      status_reads(status_value(1, 1, 0));
+      release_core_reset_reading_status();
       wait_applied();
       check_status(0, 0, 1);
       core_cycles(140);
       unload_grid();
       commit_after_commit();
+
+      // Core reset with no commit pending
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      core_cycles(10);
+      check_status(0, 1, 0);
+      release_core_reset_reading_status();
+      core_cycles(20);
+      check_status(0, 0, 0);
+      status_reads(status_value(0, 0, 0));
     endtask
 
     // A commit written in the cycle after STATUS first shows the previous one
@@ -1956,6 +1976,119 @@ module gse_tb;
       check_register(ADDR_CUTOFF);
       check_register(ADDR_SCALE);
       check_register(ADDR_ORIGIN);
+    endtask
+
+    function ahb_request_t transfer(bit write, logic [7:0] addr, logic [31:0] wdata = 32'h0);
+      ahb_request_t request;
+      request.write = write;
+      request.addr  = addr;
+      request.wdata = wdata;
+      request.size  = 3'd2;
+      return request;
+    endfunction
+
+    // Pipelined transfers, each checked for its response, its read data and
+    // the edge at which it ended. With no wait state a transfer ends one edge
+    // after the one before, and an ERROR response takes one edge more.
+    task check_burst(ahb_request_t transfers [$], logic [31:0] status);
+      int          first;
+      int          id;
+      bit          expect_error [$];
+      logic [31:0] expected;
+
+      first = ahb_requested;
+      foreach (transfers[i]) begin
+        expect_error.push_back(transfers[i].write && write_is_error(transfers[i].addr, transfers[i].wdata, 3'd2));
+        void'(ahb_request(transfers[i].write, transfers[i].addr, transfers[i].wdata, 3'd2, NONSEQ, 1'b1, i > 0,
+                          transfers[i].write));
+      end
+      ahb_wait(first + transfers.size() - 1);
+
+      foreach (transfers[i]) begin
+        id = first + i;
+        if (ahb_failed[id] !== expect_error[i])
+          error($sformatf("%s of %02h in a burst: response %s, expected %s", transfers[i].write ? "write" : "read",
+                          transfers[i].addr, ahb_failed[id] ? "ERROR" : "OKAY", expect_error[i] ? "ERROR" : "OKAY"));
+        if (i > 0 && ahb_done_edge[id] != ahb_done_edge[id - 1] + (expect_error[i] ? 2 : 1))
+          error($sformatf("%s of %02h in a burst ended %0d edges after the transfer before it",
+                          transfers[i].write ? "write" : "read", transfers[i].addr,
+                          ahb_done_edge[id] - ahb_done_edge[id - 1]));
+        if (!transfers[i].write) begin
+          expected = transfers[i].addr == ADDR_STATUS ? status : register_value(transfers[i].addr);
+          if (ahb_rdata[id] !== expected)
+            error($sformatf("read of %02h in a burst gives %08h, expected %08h", transfers[i].addr, ahb_rdata[id],
+                            expected));
+        end
+      end
+    endtask
+
+    // STATUS back to back with every register. Each ordered pair of the five
+    // registers occurs once in this order.
+    task status_reads(logic [31:0] status);
+      logic [7:0]   order [26];
+      ahb_request_t transfers [$];
+
+      order = '{ADDR_STATUS, ADDR_STATUS, ADDR_CTRL, ADDR_STATUS, ADDR_CUTOFF, ADDR_STATUS, ADDR_SCALE, ADDR_STATUS,
+                ADDR_ORIGIN, ADDR_CTRL, ADDR_CTRL, ADDR_CUTOFF, ADDR_CTRL, ADDR_SCALE, ADDR_CTRL, ADDR_ORIGIN,
+                ADDR_CUTOFF, ADDR_CUTOFF, ADDR_SCALE, ADDR_CUTOFF, ADDR_ORIGIN, ADDR_SCALE, ADDR_SCALE, ADDR_ORIGIN,
+                ADDR_ORIGIN, ADDR_STATUS};
+      foreach (order[i])
+        transfers.push_back(transfer(1'b0, order[i]));
+      check_burst(transfers, status);
+    endtask
+
+    // STATUS reads between writes of every register, STATUS included
+    task status_between_writes();
+      ahb_request_t transfers [$];
+
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      transfers.push_back(transfer(1'b1, ADDR_CTRL, 32'h0000_0001));
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      transfers.push_back(transfer(1'b1, ADDR_CUTOFF, 32'h0002_1234));
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      transfers.push_back(transfer(1'b1, ADDR_SCALE, 32'h0000_0ABC));
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      transfers.push_back(transfer(1'b1, ADDR_ORIGIN, 32'h0003_0201));
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      transfers.push_back(transfer(1'b1, ADDR_STATUS, 32'hFFFF_FFFF));
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      transfers.push_back(transfer(1'b1, ADDR_STATUS, {24'b0, ~METAL_REVISION, 4'b0}));
+      transfers.push_back(transfer(1'b0, ADDR_STATUS));
+      check_burst(transfers, status_value(commit_outstanding, 1'b0, configured));
+      check_register(ADDR_CTRL);
+      check_register(ADDR_CUTOFF);
+      check_register(ADDR_SCALE);
+      check_register(ADDR_ORIGIN);
+    endtask
+
+    // Core reset released just after a fabric clock edge, with a STATUS read
+    // whose address phase is taken at the next edge. The synchronizers decide
+    // when CORE_RESET falls and when a pending commit is applied, so those
+    // bits may read either value in that cycle.
+    task release_core_reset_reading_status();
+      logic [31:0] mask;
+      logic [31:0] expected;
+
+      mask     = commit_outstanding ? 32'hFFFF_FFF8 : 32'hFFFF_FFFD;
+      expected = status_value(commit_outstanding, 1'b0, 1'b0) & mask;
+
+      @(posedge hclk);
+      #0.3;
+      core_rst_n = 1'b1;
+      manual_bus = '{sel: 1'b1, addr: ADDR_STATUS, trans: NONSEQ, write: 1'b0, size: 3'd2, wdata: 32'h0};
+      ahb_manual = 1;
+      @(posedge hclk);
+      #0.5;
+      manual_bus = '{sel: 1'b0, addr: ADDR_STATUS, trans: IDLE, write: 1'b0, size: 3'd2, wdata: 32'h0};
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        error($sformatf("STATUS read in the first cycle after the core reset: hreadyout %b hresp %b", hreadyout,
+                        hresp));
+      if ($isunknown(hrdata) || (hrdata & mask) !== expected)
+        error($sformatf("STATUS reads %08h in the first cycle after the core reset, expected %08h (mask %08h)",
+                        hrdata, expected, mask));
+      @(posedge hclk);
+      #0.5;
+      ahb_manual = 0;
     endtask
 
     // ==========================================================================
@@ -2606,6 +2739,14 @@ module gse_tb;
       else
         register_write_model(ADDR_CUTOFF, 32'h0002_2000);
 
+      // The status synchronizers restart with the register reset, so
+      // CORE_RESET and CONFIGURED may read either value in a held read
+      held_access(1'b0, ADDR_STATUS, 32'h0);
+      if (release_hresp !== 1'b0 || release_waits != okay_waits || $isunknown(release_hrdata)
+          || (release_hrdata & 32'hFFFF_FFF9) !== status_value(0, 0, 0))
+        error($sformatf("held read of STATUS: hresp %b after %0d wait states with %08h, expected OKAY after %0d with %08h (mask fffffff9)",
+                        release_hresp, release_waits, release_hrdata, okay_waits, status_value(0, 0, 0)));
+
       held_access(1'b1, ADDR_STATUS, 32'h0000_0007);
       if (release_hresp !== 1'b1 || release_waits != okay_waits + 1)
         error($sformatf("held write of STATUS: hresp %b after %0d wait states, expected ERROR after %0d",
@@ -2910,6 +3051,7 @@ module gse_tb;
   // ==========================================================================
 
   always @(posedge hclk) begin
+    hclk_edges++;
     sampled_hready = hready;
     sampled_hresp  = hresp;
     if (!ahb_manual && hready === 1'b1) begin
@@ -2922,8 +3064,9 @@ module gse_tb;
         if (!data_request.write && data_request.addr == ADDR_STATUS && hrdata[STATUS_PENDING] === 1'b0)
           commit_may_be_pending = 0;
         data_waits = 0;
-        ahb_rdata[data_request.id]  = hrdata;
-        ahb_failed[data_request.id] = hresp;
+        ahb_rdata[data_request.id]     = hrdata;
+        ahb_failed[data_request.id]    = hresp;
+        ahb_done_edge[data_request.id] = hclk_edges;
         ahb_completed++;
         data_busy = 0;
       end

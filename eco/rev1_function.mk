@@ -1,0 +1,60 @@
+# ============================================================================
+# rev1_function.mk  Release 1.1 sources, bench and synthesis
+# ============================================================================
+
+REV1_DIR    = $(BUILD)/rev1
+REV1_SRC    = $(REV1_DIR)/src
+REV1_PATCH  = eco/rev1.patch
+REV1_INPUTS = $(sort $(wildcard rtl/*.sv model/*.sv model/*.py tb/*.sv tb/*.f)) design.json $(REV1_PATCH)
+
+.PHONY: rev1_src sim_rev1 synth_rev1 rev1_function_checks ci_rev1
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+
+rev1_src: $(REV1_SRC)/patched
+
+# Inputs by content, so that a touched file does not remake the copy
+$(REV1_DIR)/src_inputs.sum: $(REV1_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(REV1_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REV1_SRC)/patched: $(REV1_DIR)/src_inputs.sum
+	rm -rf $(REV1_SRC)
+	mkdir -p $(REV1_SRC)
+	cp -r rtl model tb design.json $(REV1_SRC)/
+	patch --no-backup-if-mismatch -d $(REV1_SRC) -p1 < $(REV1_PATCH)
+	touch $@
+
+# Sign-off runs from the repository root, so the copy's sources are named
+# from there. The specification, flow and constraints stay release 1.0's.
+$(REV1_DIR)/design.json: $(REV1_SRC)/patched
+	sed -e 's#"\(rtl\|model\|tb\)/#"$(REV1_SRC)/\1/#' $(REV1_SRC)/design.json > $@
+
+$(REV1_DIR)/gse_tb.f: $(REV1_SRC)/patched
+	sed -e 's#^#$(REV1_SRC)/#' $(REV1_SRC)/tb/gse_tb.f > $@
+
+# ============================================================================
+# Bench and synthesis of the copy
+# ============================================================================
+
+# Release 1.0's own rules, run with the copy's sources and a build folder of
+# their own
+sim_rev1: $(REV1_DIR)/gse_tb.f
+	$(MAKE) --no-print-directory sim sim_xcheck BUILD=$(REV1_DIR) SIM_LIST=$(REV1_DIR)/gse_tb.f \
+	  XCHECK_SOURCES="$(addprefix $(REV1_SRC)/,$(XCHECK_SOURCES))"
+
+synth_rev1: $(REV1_SRC)/patched
+	$(MAKE) --no-print-directory synth BUILD=$(REV1_DIR) RTL_FILES="$(addprefix $(REV1_SRC)/,$(RTL_FILES))"
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+
+rev1_function_checks: $(REV1_DIR)/design.json
+	signoff run signoff/gse_rev1.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/rev1_function
+
+ci_rev1: rev1_function_checks sim_rev1
