@@ -160,3 +160,53 @@ proof that covers it.
                                                        the other two branches, and its test
                                                        enable is low outside scan shift.
    ======  ==========================================  =========================================  ==========================================
+
+5 Review of release 1.1
+=======================
+
+The plan of release 1.1, a revision field made as a metal-only change of
+release 1.0 (section 10 of the specification), was reviewed in seven cases.
+A first draft with an ID register at 0x14 was dropped under E-1. The
+following table gives each case, its fix and the test or run that covers
+it. Runs E1 and R2 are recorded under ``runs/``.
+
+.. table:: Review of release 1.1
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   E-1     serious   Software reads an ID register at 0x14 on    No new offset. STATUS[7:4] REVISION        bench runs ``registers`` and ``review`` on
+                     release 1.0, which answers with the         reads 0 in release 1.0 and 1 in release    both releases: STATUS back to back with
+                     two-cycle ERROR.                            1.1, and the error decode is untouched.    every register, between writes, in the
+                                                                                                            first cycle after each reset ends, held
+                                                                                                            across the bus reset's end, with the core
+                                                                                                            in reset and with a commit pending, each
+                                                                                                            with OKAY and no wait state; a STATUS
+                                                                                                            write gets ERROR and changes nothing
+   E-2     minor     The spares and their tie nets are held,     The change releases the two spares and     run E1's record: spares used, nets
+                     so the first connect on a spare input       both tie nets it uses, reconnects them     touched, and the spares held again
+                     stops the script.                           and holds them again.
+   E-3     minor     The floorplan check fails on any used       The check takes the list of used spares    ``make check_floorplan_rev1`` (2 used,
+                     spare, so release 1.1 cannot pass every     (``eco/rev1_spares.txt``), checks those    478 tied) and
+                     own check.                                  as connected and every other spare as      ``make check_floorplan_rev1_broken``,
+                                                                 tied, and reports both counts.             which must fail with spare_00_inv_0 left
+                                                                                                            off the list
+   E-4     minor     The spare mix has no OR gate, and the       The change uses an OAI21 and an inverter   run E1's record: setup and hold slack of
+                     detour through spare_00 costs 40 to 60 ps   on the decode that release 1.0 already     the touched paths at SS and FF, before
+                     at SS.                                      has, and the bus output setup slack of     and after
+                                                                 about 600 ps covers the detour.
+   E-5     serious   An incremental route may move the core_clk  Every net but the seven touched ones is    the [frozen] check of release 1.1's
+                     trunk over spare_00 or the hclk tree, and   frozen on every layer with the clock       configuration, and
+                     nothing compares release 1.1's clock        tree, and both releases' arrival files     ``make compare_arrival_rev1`` with
+                     arrivals with release 1.0's.                must be equal.                             ``make compare_arrival_broken``, which
+                                                                                                            must fail on a file 0.1 ps late
+   E-6     minor     A setting in the flow's own file, or a      The start is release 1.0's database from   run E1's record: the start's MD5 beside
+                     resynthesized netlist, reruns release       the unpatched sources, checked by its      release 1.0's, and the release 1.0 stages
+                     1.0's layout, and the frozen check then     final DEF's MD5, and the change's          left unrun
+                     compares against a start integration        settings stand in ``eco/rev1_settings``.
+                     never had.
+   E-7     minor     An OR on the port net makes a spare NAND2   The OAI21 drives the output buffer's       sign-off of both configurations in one
+                     drive ``hrdata[4]``, and release 1.1's      input, and release 1.1's views are         ``make signoff``: electrical (port
+                     models under release 1.0's names break      committed under ``views_rev1/``.           buffers) and rebuilt of each
+                     release 1.0's rebuilt check.
+   ======  ========  ==========================================  =========================================  ==========================================

@@ -13,7 +13,8 @@ layout at commit 357c878, which wrote and read the views that are
 committed. Run R1, the release run, rebuilt that layout and the views from a
 fresh checkout of commit 218d953; its sign-off figures equal run S5's, its
 rebuilt views equal the committed ones, and its views check gave run V1's
-figures.
+figures. Section 9 gives what changes in release 1.1, the metal-only change
+of release 1.0 measured in runs E1 and R2.
 
 1 Views
 =======
@@ -303,3 +304,47 @@ S5.
 - The port budget slacks of the views check take the station's clock at the
   mean arrival, 5% early or late, which sign-off approaches with one
   register's arrival; they differ by a few picoseconds (section 4).
+
+9 Release 1.1
+=============
+
+Release 1.1 is a metal-only change of release 1.0 (section 10 of the
+specification). STATUS gains the read-only field REVISION in bits 7:4,
+which reads 1, where release 1.0 reads 0 in those bits. Software reads
+STATUS and takes REVISION to tell the two apart; no offset, error response
+or wait state changes. The base layers, pins, outline and clock tree are
+release 1.0's, and the change uses two spare cells of cluster spare_00
+(spare_00_inv_0 and spare_00_oai21_0), so the cells that a later fix can
+take there are one fewer inverter and no OAI21.
+
+The following table gives what changes in each view. Release 1.1's views
+come from ``make rev1_views`` into ``build/rev1/views``, and ``make
+update_views_rev1`` commits them under ``views_rev1/``, apart from release
+1.0's under ``views/``.
+
+.. table:: Views of release 1.1
+
+   ===================  ===============================================================
+   View                 Change from release 1.0
+   ===================  ===============================================================
+   gse.lef              none; equal to release 1.0's byte for byte
+   gse.gds              the wiring of seven nets around spare_00 and the read
+                        multiplexer; every other shape unchanged
+   gse.v                the two spares connected, one new net pair, net2866 driven
+                        by the OAI21
+   gse_ss.lib,          the arcs of ``hrdata[4]``, and the bus outputs' shortest
+   gse_ff.lib           clock-to-output (224.9 ps SS and 117.3 ps FF, from 237.8
+                        and 125.2), since the OAI21 offers a faster path to the port
+   gse_*_arrival.txt    none; equal to release 1.0's value for value
+   gse_*.spef           the touched nets and the coupling of their neighbours
+   gse_func.sdc,        none
+   gse_shift.sdc
+   ===================  ===============================================================
+
+The views check on the committed release 1.1 views (``make
+check_views_rev1``) passes with the bus group's smallest budget slack still
+the input hold of 3.7 ps at SS and 4.6 ps at FF, as in release 1.0, and the
+bus outputs' hold slack at 151.9 ps SS and 68.3 ps FF. A top balanced to
+release 1.0's clock arrivals needs no change for release 1.1, since the
+arrivals are equal (core_clk 298.1 ps SS and 179.3 ps FF, hclk 72.6 ps and
+43.9 ps).

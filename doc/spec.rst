@@ -580,3 +580,81 @@ The following table gives the figures of these runs.
    4      34, at most 40               16                   0 / 6 / 6
    8      26, at most 32               8                    6 / 24 / 41
    =====  ===========================  ===================  ==========================
+
+10 Release 1.1
+==============
+
+Release 1.0 (commit 218d953, tag v1.0) is the block that chip integration
+holds, and its base layers are fixed. Release 1.1 adds the read-only field
+REVISION to STATUS (bits 7:4), which reads 0 in release 1.0 and 1 in release
+1.1, so that node software can tell the metal revisions apart. No offset, no
+error decode and no wait state changes (section 4 of the interface
+description). The RTL, testbench, model, constraints and layout scripts of
+release 1.0 build release 1.0 as before. The function of release 1.1 is the
+patch ``eco/rev1.patch`` (package field, read multiplexer and the model's
+revision), which make applies to a copy of the sources.
+
+10.1 Logic
+----------
+
+REVISION = 1 sets STATUS bit 4 alone. STATUS is row 4 of the read
+multiplexer, which decodes the registered data-phase address bits 4 to 2
+(a4, a3, a2). The new read data bit is therefore
+
+   hrdata[4] = m | (a4 & ~a3 & ~a2)
+
+with m the release 1.0 multiplexer output for bit 4. The address flops give
+~a4 on their QN pins, and release 1.0's decode already forms (a3 | a2) for
+the CTRL and STATUS rows, so an OAI21 with A1 = ~a4, A2 = (a3 | a2) and
+B = ~m gives the new bit, and an inverter gives ~m. Both are spare cells of
+cluster spare_00, the cluster nearest the read multiplexer (12.5 um from
+it), and the OAI21 goes ahead of the output buffer of ``hrdata[4]``, which
+keeps driving the port. The following table gives every pin that the change
+connects, by the names of release 1.0's netlist.
+
+.. table:: Connections of the change
+
+   ================  =======  ====  ================  =======================
+   Instance          Cell     Pin   Release 1.0       Release 1.1
+   ================  =======  ====  ================  =======================
+   spare_00_inv_0    INVx2    A     spare_00_low_0    rev1_hrdata4_mux
+   spare_00_inv_0    INVx2    Y     open              rev1_hrdata4_mux_n
+   spare_00_oai21_0  OAI21x1  A1    spare_00_low_0    _006227_ (~a4)
+   spare_00_oai21_0  OAI21x1  A2    spare_00_low_1    _029026_ (a3 | a2)
+   spare_00_oai21_0  OAI21x1  B     spare_00_low_1    rev1_hrdata4_mux_n
+   spare_00_oai21_0  OAI21x1  Y     open              net2866
+   _081407_          AO332x2  Y     net2866           rev1_hrdata4_mux
+   ================  =======  ====  ================  =======================
+
+The net cut is net2866, from the read multiplexer's gate ``_081407_`` to the
+output buffer ``output2866`` of ``hrdata[4]``, at its driver. The change
+script finds every one of these nets by query on release 1.0's database: the
+port's buffer and the gate ahead of it, the QN nets of
+``u_regs.phase_addr[4:2]``, and the inverter after the AND2 of the inverted
+bits 3 and 2. It stops if any query finds none or more than one.
+
+10.2 Layout
+-----------
+
+The change starts from release 1.0's routed database as make rebuilds it from
+the unpatched sources, and stops unless release 1.0's final DEF has the MD5
+6a7033e92c81b9d35808fb07be63e4d0 and the database writes exactly that DEF.
+Its settings are in ``eco/rev1_settings.tcl``, apart from the flow's, so that
+nothing of release 1.0's layout is run again. The spares and their tie nets
+are held against change, so the script releases the two spares and both tie
+nets, reconnects them as above and holds them again.
+
+No cell is added, removed, moved or resized. Only the seven touched nets
+(net2866, rev1_hrdata4_mux, rev1_hrdata4_mux_n, _006227_, _029026_,
+spare_00_low_0 and spare_00_low_1) are routed again, on M2 to M5. The core_clk
+root buffer and its M6 trunk run over spare_00, and the router moves nearby
+wires to make way for new ones, so during the route every other net's wiring
+is set aside and its shapes stand in as special wiring, and the wiring is
+given back unchanged afterwards. Release 1.1's clock arrivals therefore
+equal release 1.0's, and its abstract is release 1.0's byte for byte.
+
+The path through the new gates runs from the address flops on ``hclk``
+through spare_00 to the port, against the output budget of 1.0 ns. The
+detour of about 50 um costs 48 ps of setup at SS on the path to
+``hrdata[4]``, from 605.6 to 557.8 ps of slack in run E1, and hold on the
+touched paths stays above 22 ps at FF.

@@ -18,3 +18,22 @@ gse,synth_cells,49482
 gse,throughput_lane_cycles,64
 gse,timed_endpoints,41142
 gse,wire_length_um,341366
+gse_rev1,bench_interp_latency_cycles,50
+gse_rev1,bench_lanes,2
+gse_rev1,bench_particle_cycles,32
+gse_rev1,cell_area_um2,8961.36
+gse_rev1,core_area_um2,19760.2
+gse_rev1,die_area_um2,21125.4
+gse_rev1,excepted_endpoints,1320
+gse_rev1,exceptions,18
+gse_rev1,hold_slack_ns,0.00653
+gse_rev1,interp_latency_margin_cycles,18
+gse_rev1,interp_latency_spread_cycles,0
+gse_rev1,max_delays_ns,3
+gse_rev1,period_ns,1
+gse_rev1,power_mw,108.413
+gse_rev1,setup_slack_ns,0.034848
+gse_rev1,synth_cells,50193
+gse_rev1,throughput_lane_cycles,64
+gse_rev1,timed_endpoints,41142
+gse_rev1,wire_length_um,341416
