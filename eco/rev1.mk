@@ -108,3 +108,13 @@ update_views_rev1: $(REV1_VIEW_FILES)
 # The committed views of release 1.1, read as integration reads them
 check_views_rev1:
 	$(MAKE) check_views CHECK_VIEWS=views_rev1 CHECK_VIEWS_WORK=$(REV1_DIR)/check_views
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The south-west corner of release 1.1 with only the touched nets wired
+.PHONY: rev1_image
+rev1_image: $(REV1_FINAL)/gse.def
+	LAYOUT_DEF=$(REV1_FINAL)/gse.def LAYOUT_IMAGE=doc/rev1_change.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit eco/rev1_image.tcl

@@ -115,7 +115,9 @@ Arrivals and skews are sign-off's, in ps, from the clock pins. The
 synthesized count is that of the reference netlist for the equivalence
 check, resynthesized from the patched RTL; the synthesizer took 711 more
 cells for it, of which the layout uses none. Equivalence with it and the
-RTL check against the patched RTL passed. The views rebuilt from this
+RTL check against the patched RTL passed, and the gate-level check ran every
+sign-off bench run, with the new STATUS checks, on that netlist and on the
+final netlist of release 1.1. The views rebuilt from this
 layout equal the ones committed under ``views_rev1/``, and the abstract
 equals release 1.0's ``views/gse.lef``. The recording wrote release 1.1's
 figures into ``runs/signoff.csv`` under the name gse_rev1.
