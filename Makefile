@@ -91,10 +91,11 @@ vt_share: $(FINAL_DIR)/gse.v
 
 # Release 1.1: used and tied spares, both releases' clock arrivals, scan
 # shift and SLVT share on its netlist, its committed views, and the bench
-# with the four-state check on its patched sources
+# with the four-state check on its patched sources, also with the field
+# mutated
 .PHONY: own_checks_rev1
 own_checks_rev1: check_floorplan_rev1 check_floorplan_rev1_broken compare_arrival_rev1 compare_arrival_broken \
-                 sim_scan_rev1 sim_scan_rev1_broken vt_share_rev1 check_views_rev1 sim_rev1
+                 sim_scan_rev1 sim_scan_rev1_broken vt_share_rev1 check_views_rev1 sim_rev1 rev1_field_mutant
 
 own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_floorplan sim_xcheck sim_scan sim_scan_broken \
             check_views_built check_views_broken

@@ -57,4 +57,28 @@ rev1_function_checks: $(REV1_DIR)/design.json
 	signoff run signoff/gse_rev1.toml -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/rev1_function
 
-ci_rev1: rev1_function_checks sim_rev1
+ci_rev1: rev1_function_checks sim_rev1 rev1_field_mutant
+
+# ============================================================================
+# Mutant of the field
+# ============================================================================
+
+# A copy of the patched sources with REVISION back at 0 must fail the bench
+# run that reads STATUS, and on STATUS alone
+REV1_MUTANT = $(REV1_DIR)/mutant
+
+.PHONY: rev1_field_mutant
+rev1_field_mutant: $(REV1_SRC)/patched
+	rm -rf $(REV1_MUTANT)
+	mkdir -p $(REV1_MUTANT)
+	cp -r $(REV1_SRC)/rtl $(REV1_SRC)/model $(REV1_SRC)/tb $(REV1_MUTANT)/
+	sed -i "s/REVISION      = 4'd1;/REVISION      = 4'd0;/" $(REV1_MUTANT)/rtl/gse_pkg.sv
+	! cmp -s $(REV1_SRC)/rtl/gse_pkg.sv $(REV1_MUTANT)/rtl/gse_pkg.sv
+	sed -e 's#^#$(REV1_MUTANT)/#' $(REV1_MUTANT)/tb/gse_tb.f > $(REV1_MUTANT)/gse_tb.f
+	@if $(MAKE) --no-print-directory $(REV1_MUTANT)/sim/registers.pass BUILD=$(REV1_MUTANT) \
+	     SIM_LIST=$(REV1_MUTANT)/gse_tb.f > $(REV1_MUTANT)/registers.log 2>&1; then \
+	  echo "the bench passed with REVISION at 0"; exit 1; \
+	fi
+	grep -m 3 'STATUS\|read of 10' $(REV1_MUTANT)/sim/registers.log
+	@grep -q 'expected 000000[1-3]' $(REV1_MUTANT)/sim/registers.log
+	@echo "the bench failed on REVISION at 0, as it must"
