@@ -342,9 +342,11 @@ update_views_rev1`` commits them under ``views_rev1/``, apart from release
    ===================  ===============================================================
 
 The views check on the committed release 1.1 views (``make
-check_views_rev1``) passes with the bus group's smallest budget slack still
+check_views_rev1``, runs E1 and R2) passes with the bus group's smallest budget slack still
 the input hold of 3.7 ps at SS and 4.6 ps at FF, as in release 1.0, and the
 bus outputs' hold slack at 151.9 ps SS and 68.3 ps FF. A top balanced to
 release 1.0's clock arrivals needs no change for release 1.1, since the
 arrivals are equal (core_clk 298.1 ps SS and 179.3 ps FF, hclk 72.6 ps and
-43.9 ps).
+43.9 ps). The clock wiring is release 1.0's; the new wires' coupling to a
+few clock nets moves sign-off's mean core_clk arrival by 0.015 ps at SS, far
+below the files' 0.1 ps (run E1).

@@ -650,8 +650,10 @@ spare_00_low_0 and spare_00_low_1) are routed again, on M2 to M5. The core_clk
 root buffer and its M6 trunk run over spare_00, and the router moves nearby
 wires to make way for new ones, so during the route every other net's wiring
 is set aside and its shapes stand in as special wiring, and the wiring is
-given back unchanged afterwards. Release 1.1's clock arrivals therefore
-equal release 1.0's, and its abstract is release 1.0's byte for byte.
+given back unchanged afterwards. Release 1.1's clock arrival files
+therefore equal release 1.0's, and its abstract is release 1.0's byte for
+byte. Only the coupling of the new wires to nearby clock wires moves the
+mean core_clk arrival, by 0.015 ps at SS in run E1.
 
 The path through the new gates runs from the address flops on ``hclk``
 through spare_00 to the port, against the output budget of 1.0 ns. The

@@ -111,7 +111,13 @@ main figures with release 1.0's (run R1).
    Mutants, control mutants         93.3%, 100%       93.3%, 100%
    ===============================  ================  ================
 
-Arrivals and skews are sign-off's, in ps, from the clock pins. The
+Arrivals and skews are sign-off's, in ps, from the clock pins. To more
+places than the table shows, sign-off's mean core_clk arrival of release
+1.1 is 0.015 ps later at SS (314.189 against 314.175 ps) and 0.006 ps later
+at FF, and hclk's 0.001 ps later at SS. The clock wiring is unchanged (the
+frozen check), and the new wires add up to 0.015 fF of coupling to a few
+clock nets near the register slave and spare_00, which the extraction
+counts; the committed arrival files, at 0.1 ps, are equal. The
 synthesized count is that of the reference netlist for the equivalence
 check, resynthesized from the patched RTL; the synthesizer took 711 more
 cells for it, of which the layout uses none. Equivalence with it and the

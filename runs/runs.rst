@@ -36,13 +36,14 @@ the placed standard cell area with scan flops, in um2.
    R0     d686531   release bars     +34.8     0.0         +6.5    0         0    8,961    trial release, views rebuilt equal
    R1     218d953   release bars     +34.8     0.0         +6.5    0         0    8,961    release 1.0, signed off, nothing open
    E1     f798438   sign-off         +34.8     0.0         +6.5    0         0    8,961    release 1.1 as a metal-only change
+   R2     32b256e   release bars     +34.8     0.0         +6.5    0         0    8,961    release 1.1 and 1.0 rebuilt, signed off
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1 and E1 have a record of their own
-in this folder. Run V1 built and checked the hand-off views of run S5's layout
+Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1 and R2 have a record of their
+own in this folder. Run V1 built and checked the hand-off views of run S5's layout
 and judged no timing of its own. Run R0 is described in run R1's record.
 Runs P2, P6 and S5a are described in the records of the runs that followed
 them. Run S5a stopped in the checks that read the netlist, so its timing

@@ -9,6 +9,68 @@ with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 
 ![Routed layout](doc/layout.png)
 
+## Release 1.1
+
+Release 1.1 is commit 32b256e, tagged `v1.1`. It gives STATUS a
+read-only field REVISION in bits 7:4, which reads 1 (release 1.0 reads 0
+there), so that node software can tell the metal revisions apart. Nothing
+else of the register slave changes. It is a metal-only change of release
+1.0's routed layout: an inverter and an OAI21 of spare cluster spare_00
+take the field into `hrdata[4]` ahead of its output buffer, and only the
+seven nets that they touch are routed again. No cell is added, removed,
+moved or resized, and the base layers, pins, outline and clock tree are
+release 1.0's. Section 10 of the [specification](doc/spec.rst) gives the
+logic, the pins connected and the net cut, and section 9 of the
+[integration notes](doc/integration.rst) what changes for integration.
+
+![Release 1.1 change](doc/rev1_change.png)
+
+The function of release 1.1 is the patch [eco/rev1.patch](eco/rev1.patch),
+which make applies to a copy of the sources; `rtl/` stays release 1.0's, and
+make still builds and signs off release 1.0 from it. The layout change
+(`eco/rev1_layout.tcl`, settings in `eco/rev1_settings.tcl`) starts from
+release 1.0's routed database as make rebuilds it, and stops unless
+release 1.0's final DEF has its MD5 (6a7033e92c81b9d35808fb07be63e4d0).
+Its timing models and clock arrival files are committed under
+[views_rev1/](views_rev1); its abstract equals release 1.0's.
+
+Its release run, run R2, was `.ci/run`, then `make signoff` (both releases),
+then `make release_check_rev1` (`signoff run signoff/gse_rev1.toml
+--release`) and `make release_check` for release 1.0, on a fresh checkout of
+commit 32b256e beside the locked limits:
+
+    make signoff, release 1.0:  SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff, release 1.1:  SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
+    make release_check_rev1:    SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
+    make release_check:         SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of both releases passed between them. Nothing is open:
+[signoff/pending](signoff/pending) is empty. The records are
+[runs/E1.rst](runs/E1.rst), the first sign-off of the change, and
+[runs/R2.rst](runs/R2.rst). The following table gives release 1.1's
+figures, measured in run R2.
+
+| Target | Limit | Measured in run R2 | Status |
+|---|---|---|---|
+| Metal-only change | no cell added, removed, moved or resized; base layers, pins, outline, clock tree kept | 0 added, 0 removed, 0 moved, 0 resized; 7 nets rerouted, every other net's wiring unchanged on M1 to M9 (frozen check against release 1.0's final DEF) | met |
+| Clock arrivals equal release 1.0's | equal, as the committed arrival files give them | core_clk 298.1 ps SS, 179.3 ps FF; hclk 72.6, 43.9 ps (both files equal release 1.0's value for value); sign-off's 314.2/187.0 and 83.7/48.9 ps, 0.015 ps or less later than release 1.0's from the new wires' coupling | met |
+| Abstract equal release 1.0's | equal | byte for byte | met |
+| REVISION | reads 1, OKAY, no wait state, in every case of the review | bench runs on the patched sources, the resynthesized and the final netlist; 0 on release 1.0 | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +34.8 ps (func), +471 ps (shift); the `hrdata[4]` path +557.8 ps, from +605.6 ps in release 1.0 (the change script's timing, run E1) | met |
+| Hold at every corner, both modes | slack >= 0 | +6.5 ps at FF, +10.9 ps at SS | met |
+| Spare cells | used spares connected, every other spare tied | 2 used and connected, 478 tied | met |
+| Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.18%, VSS 1.18% | met |
+| Equivalence | final netlist against the patched RTL's resynthesis, and against the patched RTL | both pass | met |
+
+Open for release 1.1: nothing in sign-off. The reference netlist
+resynthesized from the patched RTL, which the equivalence check takes as
+its reference, has 50,193 cells against release 1.0's 49,482 for RTL that
+differs by one constant; the layout uses none of them. Cluster spare_00 has one inverter and no
+OAI21 left for a later fix. The bus outputs' shortest clock-to-output in
+the models fell from 237.8 to 224.9 ps at SS and from 125.2 to 117.3 ps at
+FF, through the OAI21; their hold slack in the views check is still 151.9
+and 68.3 ps.
+
 ## Release 1.0
 
 Release 1.0 is commit 218d953, tagged `v1.0`. Its release run, run R1, was
@@ -22,8 +84,11 @@ build), on a fresh checkout of that commit beside the locked limits:
 Every own check passed between the two. Nothing is open:
 [signoff/pending](signoff/pending) is empty. The run's record is
 [runs/R1.rst](runs/R1.rst); its figures equal those of run S5, the sign-off
-run of the same layout, and the table below gives them. Later commits change
-only this README and the records under `runs/` and `doc/`.
+run of the same layout, and the table below gives them. The commits of
+release 1.1 add the change and its checks and leave release 1.0's RTL,
+constraints and layout scripts as they are: make still rebuilds release
+1.0's final DEF byte for byte, and run R2 signed release 1.0 off again on
+it.
 
 The hand-off views are built from a clean checkout with
 
@@ -40,9 +105,9 @@ reads them as one instance of a small top, as integration reads them.
 clocks, the resets, the port budgets, power, test, the spare cells and the
 views' limits.
 
-## Targets and results
+## Targets and results of release 1.0
 
-The block is **signed off**. The table gives run R1, the release run on
+Release 1.0 is **signed off**. The table gives run R1, the release run on
 commit 218d953 (the same figures as run S5 on commit 67535c1, the first run
 of this layout). Runs are listed in [runs/runs.rst](runs/runs.rst).
 
@@ -80,6 +145,12 @@ outline, spare cells), the scan shift through every chain of the final
 netlist (and its failure on a cut chain), the four-state reset check, and
 the views check (pins on their sides and layers, arcs at every connected
 port in both models, port budgets met; and its failure on damaged views).
+Release 1.1 is closed too: its bench runs on the patched sources, the
+resynthesized and the final netlist, its sign-off against release 1.0's
+layout with the frozen check and zero-cell goals, and its own checks (used
+and tied spares, clock arrivals equal to release 1.0's, scan shift, SLVT
+share, the views check, the four-state check, and the bench's failure on
+the field set back to 0).
 
 The RTL was frozen at commit 694716e and reopened for the second review's
 cases up to commit be37ecf. It was reopened once more, at commit e501da8,
@@ -132,13 +203,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the bench at four and eight lanes in the simulator, the flow from
+checks of both releases (release 1.1's on its patched sources), every bench
+run and the four-state check of release 1.1 in the simulator with the
+bench's failure on its field set back to 0, the bench at four and eight
+lanes in the simulator, the flow from
 synthesis through detailed placement with its gates (unconstrained
 endpoint, constraint that matches nothing, illegal macro, unconnected
 supply), the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, the floorplan and scan check, and the
 views check on the committed views and on two damaged copies of them. On a
-fresh checkout of commit 218d953 (run R1) it took 7.7 minutes (460 s) at
+fresh checkout of commit 32b256e (run R2) it took 10.7 minutes (640 s) at
 eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
@@ -146,13 +220,14 @@ each release:
 
     make signoff SIGNOFF_FLAGS=--record
 
-It builds the block to GDS and the hand-off views, runs every sign-off
-check in both modes at every corner, compares the main figures with the
+It builds release 1.0 to GDS and the hand-off views, makes release 1.1's
+change on that layout with its views, runs every sign-off check of each
+release in both modes at every corner, compares the main figures with the
 recorded ones in `runs/signoff.csv` within 2% and the committed views with
-the rebuilt ones, and then runs the project's own checks. At a release,
-`make release_check` then runs the sign-off command's release bars on the
-same build. Its figures go into `runs/`. In run S5 it took 31 minutes
-after the CI checks.
+the rebuilt ones, and then runs the project's own checks of both. At a
+release, `make release_check` and `make release_check_rev1` then run the
+sign-off command's release bars on the same build. Its figures go into
+`runs/`. In run R2 it took 55 minutes after the CI checks.
 
 Other targets:
 
@@ -165,8 +240,15 @@ Other targets:
 | `make check_views`, `make check_views_broken` | the views read as one instance in a small top (committed ones, or `CHECK_VIEWS=folder`), and its failure on two damaged copies |
 | `make check_views_built` | the same check on `build/views/` |
 | `make final` | the final layout's files in `build/final/`, from which the views come |
-| `make signoff` | `make views`, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
+| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both; `SIGNOFF_FLAGS=--record` records their figures |
 | `make release_check` | the sign-off command's release bars on the build that `make signoff` judged |
+| `make rev1_src`, `make sim_rev1`, `make synth_rev1` | release 1.1's patched sources in `build/rev1/src/`, their bench runs and four-state check, their resynthesis |
+| `make rev1_layout`, `make rev1_final`, `make rev1_views` | release 1.1's change on release 1.0's routed layout, its final layout in `build/rev1/final/`, its views in `build/rev1/views/` |
+| `make update_views_rev1`, `make check_views_rev1` | copies release 1.1's abstract, models and clock arrivals into `views_rev1/`; the views check on them |
+| `make release_check_rev1` | the release bars of release 1.1 (`signoff/gse_rev1.toml`) |
+| `make ci_rev1`, `make rev1_function_checks` | release 1.1's function checks in CI; the sign-off part alone |
+| `make own_checks_rev1` | release 1.1's own checks: `check_floorplan_rev1` (with `_broken`), `compare_arrival_rev1` (with `compare_arrival_broken`), `sim_scan_rev1` (with `_broken`), `vt_share_rev1`, `check_views_rev1`, `sim_rev1`, `rev1_field_mutant` |
+| `make rev1_image` | the picture of release 1.1's change, `doc/rev1_change.png` |
 | `make function_checks` | the sign-off command's lock, design, bench, coverage and mutant checks alone |
 | `make accumulate_loop` | the loop of every bank on routed timing |
 | `make clock_report_routed` | skew, insertion delay and the SRAM clock lead on the routed tree |
@@ -189,4 +271,6 @@ Other targets:
 - [doc/design_review.rst](doc/design_review.rst): review findings and their coverage.
 - [doc/integration.rst](doc/integration.rst): views, pins, clocks, resets, port budgets, power, test, spare cells and the views' limits, for integration.
 - [runs/cloning.rst](runs/cloning.rst): registers cloned from placed timing, and the transport fan-out.
-- [runs/runs.rst](runs/runs.rst): the table of layout runs and their records.
+- [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
+  among them [runs/E1.rst](runs/E1.rst) and [runs/R2.rst](runs/R2.rst) for
+  release 1.1.
