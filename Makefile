@@ -46,12 +46,14 @@ ci: function_checks ci_rev1 sim_lanes equivalence early_checks
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.
+EQUIV_ROW ?= equiv_placed
+
 .PHONY: equivalence
 equivalence: place
 	@if $(MAKE) --no-print-directory equiv; then \
 	  echo "EQUIVALENCE PASS"; \
-	elif grep -q '^equiv_placed ' signoff/pending; then \
-	  echo "EQUIVALENCE OPEN: $$(grep '^equiv_placed ' signoff/pending)"; \
+	elif grep -q '^$(EQUIV_ROW) ' signoff/pending; then \
+	  echo "EQUIVALENCE OPEN: $$(grep '^$(EQUIV_ROW) ' signoff/pending)"; \
 	else \
 	  echo "EQUIVALENCE FAIL"; exit 1; \
 	fi

@@ -9,9 +9,12 @@ SDC_FILE   ?= constraints/gse_func.sdc
 OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
 
-export PLATFORM PNR_DIR FINAL_DIR NETLIST SDC_FILE
+# The level's outline, RTL package, spare grid and chain plan
+LEVEL_SETTINGS ?= flow/levels/gse.tcl
 
-FLOW_COMMON = flow/settings.tcl $(wildcard tools/pnr_hooks.tcl)
+export PLATFORM PNR_DIR FINAL_DIR NETLIST SDC_FILE LEVEL_SETTINGS
+
+FLOW_COMMON = flow/settings.tcl $(LEVEL_SETTINGS) $(wildcard tools/pnr_hooks.tcl)
 
 # ----------------------------------------------------------------------------
 # Inputs by content
@@ -236,15 +239,17 @@ $(addprefix $(VIEWS_DIR)/,$(LINKED_VIEWS)): $(VIEWS_DIR)/%: $(FINAL_DIR)/%
 .PHONY: views update_views check_views check_views_built check_views_broken
 views: $(VIEW_FILES)
 
+COMMITTED_VIEWS_DIR ?= views
+
 update_views: $(VIEW_FILES)
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEWS_DIR)/
 
 # The abstract and both timing models read as one instance of a small top,
 # as integration reads them: pins against their sides and layers, and each
 # port group's arcs against the port budgets. CHECK_VIEWS names the folder,
 # the committed views by default.
-CHECK_VIEWS ?= views
+CHECK_VIEWS ?= $(COMMITTED_VIEWS_DIR)
 CHECK_VIEWS_WORK ?= $(BUILD)/check_views
 
 check_views:

@@ -42,23 +42,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline frozen with the RTL. The frozen netlist, its flops counted as
-# scan twins, and the eight macros filled 53% of a 5:2 core, rounded to
-# whole row groups and to whole sites in each of the four macro columns.
-set core_width      223.128
-set core_height     88.560
-set utilization     0.53
-set utilization_min 0.52
-set utilization_max 0.54
-set aspect_ratio    2.5
 set banks           8
 
-# The lane count is the RTL's, so the floorplan follows a change of it
-set package_file [open rtl/gse_pkg.sv]
-set package_text [read $package_file]
-close $package_file
+# The level's outline, RTL package, spare grid and chain plan come from a
+# settings file of its own, which make names in LEVEL_SETTINGS
+set level_settings [expr {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne "" ?
+                          $::env(LEVEL_SETTINGS) : "flow/levels/gse.tcl"}]
+source $level_settings
+
+# The lane count is the level's RTL package's, so the floorplan follows it
+set package_channel [open $package_file]
+set package_text [read $package_channel]
+close $package_channel
 if {![regexp {localparam int LANES\s+= (\d+);} $package_text -> lanes]} {
-  error "rtl/gse_pkg.sv sets no LANES"
+  error "$package_file sets no LANES"
+}
+if {[info exists level_lanes] && $lanes != $level_lanes} {
+  error "$package_file sets LANES = $lanes, and level $level_name is built at $level_lanes"
 }
 set site            asap7sc7p5t
 set row_height      0.270
@@ -149,8 +149,6 @@ set scan_twins {
 set scan_enable     scan_en
 set scan_in_port    scan_in
 set scan_out_port   scan_out
-set core_chains     16
-set register_chains 1
 set core_clock      core_clk
 set register_clock  hclk
 set sync_depth      2
@@ -169,11 +167,8 @@ set port_buffer     BUFx2_ASAP7_75t_R
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# A grid of 8 by 4 clusters leaves every point of the core within 18 um of
-# one. Each cluster holds the gates of a small metal-only fix and two flops.
-set spare_columns   8
-set spare_rows      4
-set spare_reach     20.0
+# The level sets the grid of clusters and the reach of the nearest one. Each
+# cluster holds the gates of a small metal-only fix and two flops.
 set spare_span      6.0
 set spare_contents {
   inv   INVx2_ASAP7_75t_R    2
