@@ -20,6 +20,7 @@ include eco/rev1_function.mk
 include tools/equiv.mk
 -include tools/sim.mk
 include eco/rev1_checks.mk
+include gse4/gse4.mk
 
 .PHONY: clean
 clean:
@@ -37,12 +38,14 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # through detailed placement with its gates, the equivalence proof of the
 # placed netlist, the early sign-off of the placed layout, the floorplan and
 # scan check, and the check of the committed hand-off views, also on a
-# damaged copy
+# damaged copy; then level gse4's function checks, synthesis, placement,
+# early sign-off, floorplan check and equivalence proof
 .PHONY: ci function_checks early_checks
 ci: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
 	$(MAKE) check_views
 	$(MAKE) check_views_broken
+	$(MAKE) ci_gse4
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.
@@ -104,10 +107,11 @@ own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_
 
 # The whole sign-off, from synthesis to GDS and the hand-off views, with the
 # project's own checks, on every layout that looks closed and at each
-# release. It signs off release 1.0 and release 1.1, the metal-only change
-# built on release 1.0's routed layout. Its figures are
-# compared with the recorded ones in runs/signoff.csv, and
-# SIGNOFF_FLAGS=--record writes them there.
+# release. It signs off release 1.0, release 1.1, the metal-only change
+# built on release 1.0's routed layout, and level gse4, which
+# 'make signoff_gse4' also signs off alone. Its figures are compared with
+# the recorded ones in runs/signoff.csv, and SIGNOFF_FLAGS=--record writes
+# them there.
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_REV1 = signoff run signoff/gse_rev1.toml -D build=$(BUILD) -j $(THREADS)
@@ -117,6 +121,7 @@ signoff: final views rev1_final rev1_views $(REV1_DIR)/design.json synth_rev1
 	$(SIGNOFF_REV1) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse_rev1
 	$(MAKE) own_checks
 	$(MAKE) own_checks_rev1
+	$(MAKE) signoff_gse4
 
 # The release bars, on the build that 'make signoff' has just judged: nothing
 # may be open

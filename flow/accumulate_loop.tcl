@@ -98,10 +98,18 @@ set loop_registers {sum sum_older read_charge addend_held hit_copy}
 set loop_ends   {}
 set loop_starts {}
 set read_ends   {}
+set select_ends {}
+set decode_starts {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
+  if {![regexp {u_core_reset[./]u_second} $name]} {
+    lappend decode_starts $cell
+  }
   if {![regexp $bank_pattern $name -> bank register]} {
     continue
+  }
+  if {$register eq "hit_copy"} {
+    dict lappend select_ends $bank $cell
   }
   if {$register eq "sum"} {
     dict lappend loop_ends $bank $cell
@@ -182,7 +190,7 @@ say ""
 
 set header [format "%-28s %-22s %-22s %7s %7s %6s %7s" Bank Start End Arrival Slack Cycles Distance]
 set rule   [string repeat - [string length $header]]
-say "Accumulate loop and macro read, worst path into each (ps, um)"
+say "Accumulate loop, macro read and, from four lanes, loop select: worst path into each (ps, um)"
 say $rule
 say $header
 say $rule
@@ -220,7 +228,19 @@ foreach bank [lsort -dictionary [dict keys $loop_ends]] {
 
   set loop [worst_into [dict get $loop_starts $bank] $ends]
   set read [worst_into $macro [dict get $read_ends $bank]]
-  foreach {kind worst} [list loop $loop read $read] {
+  set kinds [list loop $loop read $read]
+
+  # From four lanes on, writes of ages 1 and 2 can meet a read, and the
+  # loop's select among them is decoded a cycle ahead into hit_copy. The
+  # core reset, which clears it, is timed as a reset path elsewhere.
+  if {$lanes >= 4} {
+    if {![dict exists $select_ends $bank]} {
+      lappend failures "$label has no select register"
+    } else {
+      lappend kinds select [worst_into $decode_starts [dict get $select_ends $bank]]
+    }
+  }
+  foreach {kind worst} $kinds {
     if {$worst eq ""} {
       lappend failures "$label has no $kind path"
       continue

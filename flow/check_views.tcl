@@ -1,17 +1,6 @@
 # ============================================================================
 # check_views.tcl  Hand-off views read as chip integration reads them
 # ============================================================================
-#
-# Reads the abstract and the SS and FF timing models of the block as one
-# instance of a small top, in one timer session with both corners, and
-#  - checks each signal pin's side and layer, the order and pitch along each
-#    edge, the supply pins' layers and the obstructions of the abstract;
-#  - prints for each port group the model's setup, hold and clock-to-output
-#    at each corner, and the slack that the specification's port budgets
-#    leave, the station's flops being clocked at the block's mean clock
-#    arrival at its registers (the arrival files that come with the models).
-# Fails on a pin off its side or layer, a port with no arc, a negative budget
-# slack, or a view that is missing.
 
 source flow/settings.tcl
 

@@ -101,6 +101,19 @@ clock_report: flow/clock_report.tcl $(CLOCK_DB)
 	cat $(PNR_DIR)/clock.rpt
 
 # ----------------------------------------------------------------------------
+# Reset tree, loops and transport paths
+# ----------------------------------------------------------------------------
+
+# The worst path of each class that the floorplan budgets name, on global
+# routes of the stage given (the global route stage by default)
+TRANSPORT_DB ?= $(PNR_DIR)/7_global_route.odb
+
+.PHONY: transport_paths
+transport_paths: flow/transport_paths.tcl
+	DESIGN_DB=$(TRANSPORT_DB) TRANSPORT_ROUTE=1 TRANSPORT_REPORT=$(PNR_DIR)/transport.rpt \
+	  $(PNR) -log $(PNR_DIR)/transport.log flow/transport_paths.tcl
+
+# ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
 
@@ -119,10 +132,14 @@ $(FINAL_DIR)/layout.png: flow/layout_image.tcl $(FINAL_DIR)/gse.def
 layout_image: $(PNR_DIR)/layout.png
 final_image:  $(FINAL_DIR)/layout.png
 
-# The README's picture, from the final layout
+# The README's picture, from the final layout, or DOC_IMAGE from the DEF
+# that DOC_IMAGE_DEF names
+DOC_IMAGE     ?= doc/layout.png
+DOC_IMAGE_DEF ?= $(FINAL_DIR)/gse.def
+
 .PHONY: doc_image
-doc_image: $(FINAL_DIR)/gse.def
-	LAYOUT_DEF=$(FINAL_DIR)/gse.def LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+doc_image: $(DOC_IMAGE_DEF)
+	LAYOUT_DEF=$(DOC_IMAGE_DEF) LAYOUT_IMAGE=$(DOC_IMAGE) LAYOUT_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/layout_image.tcl
 
 # Reads the DEF files as they stand and builds nothing, so a missing layout
@@ -282,3 +299,13 @@ check_views_broken:
 	@grep -q '^FAIL  pin sides and layers .*hsel is on M3' $(BROKEN_VIEWS)/layer.log
 	@test "$$(grep -c '^FAIL' $(BROKEN_VIEWS)/layer.log)" = 1
 	@echo "views check failed on each damaged copy, as it must"
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+
+# Cells and area of the lanes, the banks and the rest in the synthesized
+# netlist
+.PHONY: cell_share
+cell_share: flow/cell_share.py $(NETLIST)
+	$(PYTHON_EXE) flow/cell_share.py $(NETLIST) $(dir $(NETLIST))cell_usage.rpt | tee $(dir $(NETLIST))cell_share.rpt
