@@ -38,14 +38,24 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # through detailed placement with its gates, the equivalence proof of the
 # placed netlist, the early sign-off of the placed layout, the floorplan and
 # scan check, and the check of the committed hand-off views, also on a
-# damaged copy; then level gse4's function checks, synthesis, placement,
-# early sign-off, floorplan check and equivalence proof
-.PHONY: ci function_checks early_checks
-ci: function_checks ci_rev1 sim_lanes equivalence early_checks
+# damaged copy; and beside them, in a make of its own, level gse4's
+# function checks, synthesis, placement, early sign-off, floorplan check and
+# equivalence proof. The two share no target or folder, so they run at
+# once, and the level's log follows the rest.
+.PHONY: ci ci_gse function_checks early_checks
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci_gse4 > $(BUILD)/ci_gse4.log 2>&1 & level=$$!; \
+	$(MAKE) --no-print-directory ci_gse; gse=$$?; \
+	wait $$level; gse4=$$?; \
+	echo "---- level gse4 ----"; cat $(BUILD)/ci_gse4.log; \
+	echo "CI exit codes: level gse $$gse, level gse4 $$gse4"; \
+	test $$gse -eq 0 && test $$gse4 -eq 0
+
+ci_gse: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
 	$(MAKE) check_views
 	$(MAKE) check_views_broken
-	$(MAKE) ci_gse4
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.
@@ -138,11 +148,12 @@ release_check_rev1:
 # ============================================================================
 
 # The lane with the change in tests/cases/lane_negate.patch is proved equal
-# to the lane as written by induction in Yosys. The equivalence checker gave
+# to the lane as written by induction in Yosys, at two lanes, and at four
+# on level gse4's copy with 'make gse4-lane_negate_equiv'. The equivalence checker gave
 # no answer on it, because the registers of the changed digit flag hold
 # other values in the two lanes and only the products that they select agree.
 LANE_CASE = $(BUILD)/lane_negate
-LANE_CASE_RTL = rtl/gse_pkg.sv rtl/gse_clock_gate.sv rtl/gse_exp_table.sv rtl/gse_lane.sv
+LANE_CASE_RTL = $(filter %/gse_pkg.sv %/gse_clock_gate.sv %/gse_exp_table.sv %/gse_lane.sv,$(RTL_FILES))
 
 .PHONY: lane_negate_equiv
 lane_negate_equiv: $(LANE_CASE)/pass
