@@ -37,13 +37,21 @@ the placed standard cell area with scan flops, in um2.
    R1     218d953   release bars     +34.8     0.0         +6.5    0         0    8,961    release 1.0, signed off, nothing open
    E1     f798438   sign-off         +34.8     0.0         +6.5    0         0    8,961    release 1.1 as a metal-only change
    R2     32b256e   release bars     +34.8     0.0         +6.5    0         0    8,961    release 1.1 and 1.0 rebuilt, signed off
+   R3     a00b5a1   final layout     n/a       n/a         n/a     n/a       n/a  n/a      level settings file; releases 1.0 and
+                                                                                          1.1 rebuilt with their final DEFs
+   P8     63773fa   global route     +5.4      0.0         +7.0    0         n/a  13,817   level gse4: first synthesis, trial at
+                                                                                          four lanes on its own outline
+   S6     63773fa   sign-off         +27.5     0.0         +5.5    0         0    14,796   level gse4: first full pass, every
+                                                                                          design check and own check passed
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1 and R2 have a record of their
-own in this folder. Run V1 built and checked the hand-off views of run S5's layout
+Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2 and R3 have a record of
+their own in this folder, as do runs P8 and S6 of level gse4 (the block at
+four lanes, whose rows name the level). Runs up to R2 and run R3 are of
+level gse, releases 1.0 and 1.1. Run V1 built and checked the hand-off views of run S5's layout
 and judged no timing of its own. Run R0 is described in run R1's record.
 Runs P2, P6 and S5a are described in the records of the runs that followed
 them. Run S5a stopped in the checks that read the netlist, so its timing

@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. S6.rst  Level gse4: first full pass
+.. ===========================================================================
+
+=====================================
+Run S6, level gse4: first full pass
+=====================================
+
+Run S6 took level gse4 from run P8's placement through scan, the clock
+trees, routing, GDS and the hand-off views, then ran the whole sign-off
+(``signoff run signoff/gse4.toml``) in both modes and every own check on
+the routed layout. It ran in the main build folder on the flow of commit
+63773fa, at eight threads. Nothing in the RTL, the constraints or the flow
+scripts was changed between run P8 and this run, and the outline of run P8
+is frozen with it.
+
+1 Layout
+========
+
+``make gse4-final gse4-views`` routed the layout and wrote its views in
+about 4 minutes after the global route stage.
+
+.. table:: Layout stages (ps, flow timing)
+
+   ===============  ==========  ==========  ==========  =============================================
+   Stage            Setup SS    Hold SS     Hold FF     Note
+   ===============  ==========  ==========  ==========  =============================================
+   global route     +5.4        +12.6       +7.0        57% utilization
+   detailed route   +22.8       +9.1        +5.7        6,023 router violations at the first pass,
+                                                        0 at the end, 0 antenna violations, 79 s
+   ECO stage        +22.8       +9.1        +5.7        nothing left to repair
+   ===============  ==========  ==========  ==========  =============================================
+
+The layout holds 94,582 standard cells (850 of them spare cells in 50
+clusters) and the 8 macros, with 545,010 um of signal wire.
+
+2 Sign-off
+==========
+
+The sign-off run took 43 min 48 s and ended::
+
+    SIGNOFF FAIL gse4 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+Every check that judges the design passed. ``record`` failed because
+``runs/signoff.csv`` had no row of level gse4 yet ("run once with --record,
+and commit it"); run S6a, ``make signoff_gse4 SIGNOFF_FLAGS=--record`` on
+the same layout, wrote them (section 5).
+
+.. table:: Sign-off figures of run S6
+
+   =========================================  =====================================================
+   Figure                                     Run S6
+   =========================================  =====================================================
+   setup, SS, func                            +27.5 ps (slice 3 lane, s1_square_copy to s2_masked)
+   setup, SS, shift                           +456.5 ps
+   hold, FF                                   +5.5 ps (slice 3 lane, a scan shift path into SI)
+   hold, SS                                   +8.6 ps (the same path)
+   output hold, FF                            +53.7 ps
+   port skew, SS, core_clk / hclk             10.0 ps of 50 / 2.9 ps of 100
+   clock slew, TT                             23.6 ps of 60
+   power, TT, workload                        121.7 mW (release 1.0: 108.4 mW)
+   static IR drop, VDD / VSS                  1.10% / 1.22% (at most 3%)
+   cells, buffers and ties aside              85,672 (ceiling 200,000)
+   synthesized cells                          85,819 standard cells
+   cell area, placed                          14,796 um2
+   core / die                                 30,314 um2 / 31,998 um2
+   routing                                    0 opens, 0 shorts, 0 violations, nothing above M7
+   DRC                                        258 rules on 68 of 336 windows, 0 judged markers
+   bench goals                                4 lanes, 16 cycles a particle, 34 cycles latency
+                                              in every run (spread 0)
+   =========================================  =====================================================
+
+Notes of the run: the equivalence of the final netlist to the RTL rests,
+for 3,792 of 45,697 compare points (lane stage 2 registers), on 20,000
+random cycles rather than a proof, and the placed netlist's own
+equivalence proof (``make gse4-equivalence``) stands beside it; the DRC
+deck ran on 68 of the die's 336 windows; power and IR drop are estimates,
+since the SRAM has only a typical view.
+
+Mutants: the run caught enough of them to pass, and five survived:
+
+* 9, the grid port's busy term without ``grid_write``: release 1.0's
+  survivor 9, in the window that the bench asserts.
+* 32, the lane's recoding flag (``factor_window[5]`` stuck at 0 in
+  ``negate``): release 1.0's survivor 25, in slice 1's lane. ``make
+  gse4-lane_negate_equiv`` proves it changes no output at four lanes too.
+* 16, bit 24 of ``sum_older[0]`` stuck at 0 in slice 1's bank 0. The value
+  reaches the sum only when a read takes the write of age 1 or 2, which
+  happens only from four lanes on; no such forwarded sum in the bench's
+  sign-off runs has bit 24 set in that bank.
+* 30, bit 0 of one row's scale negate flag inverted in slice 2's lane.
+  A negate flag changes nothing while its digit's magnitude is 0, which is
+  the likely cause; it was not analysed further.
+* 91 (control), the core reset held off in the reset branch of
+  ``read_out`` in slice 2's bank 0. By reasoning, not by a proof: its next
+  value, ``point_request & cfg_interp | grid_read``, is 0 while the core
+  is in reset if both requests are low then, so the reset branch would
+  change nothing that the ports see.
+
+The bench is locked, so none of these gets a test in ``tb/``. Survivors 16,
+30 and 91 are listed in ``signoff/pending`` with their cause.
+
+3 Own checks
+============
+
+``make gse4-own_checks`` ran every own check on the routed layout, and
+each passed:
+
+* lane stage use: the worst path of every lane stage between 804.0 and
+  894.7 ps (at least 700 ps); stage 2 of three lanes and stages 4 and 6 of
+  one are above the plan's ceiling of 880 ps, as at two lanes;
+* accumulate loop with the select: every bank's loop in one cycle beside
+  its macro, and each select (``hit_copy``) in one cycle;
+* clock report: SRAM clock lead 40.3 to 46.7 ps at SS and 16.6 to 19.5 ps
+  at FF; worst slack into the SRAMs 149.1 ps setup at SS and 11.9 ps hold
+  at FF, out of them 642.8 and 119.4 ps at SS;
+* SLVT share 8.2% of 94,582 cells (at most 28%);
+* floorplan check: start utilization 52.99%, 2.498 to 1, the frozen
+  outline, 8 macros MY west and R0 east in each slice, flush north, pins
+  in order on M5/M7 (792 south) and M4/M6 (121 west), supply pins on M8 and
+  M9, 850 spare cells in 50 clusters, every core point within 19.7 um of
+  one, 13,817 scan flops on 17 chains of 854 or 855 flops and one of 147;
+* scan shift through all 17 chains of the final netlist, and chain 5 alone
+  failing when cut;
+* four-state reset check;
+* views check on ``views_gse4/``: pins, arcs at every connected port
+  (456 inputs, 455 outputs), port budgets at both corners; the bus group's
+  smallest budget slack is the input hold, 15.2 ps at SS and 7.4 ps at FF;
+  it failed on both damaged copies, as it must.
+
+The mean clock arrivals at the registers are core_clk 301.8 ps at SS and
+180.9 ps at FF, hclk 71.8 and 43.6 ps (the committed arrival files).
+
+4 Views and pictures
+====================
+
+``make gse4-update_views`` committed the abstract, both timing models and
+the arrival files under ``views_gse4/``, which the [[rebuilt]] entries of
+``signoff/gse4.toml`` compare. ``make gse4_images`` drew
+``doc/gse4_layout.png``.
+
+5 Recorded figures
+==================
+
+Run S6a is recorded in section 2's table's source, ``runs/signoff.csv``,
+under the name gse4.
