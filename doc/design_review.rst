@@ -210,3 +210,39 @@ it. Runs E1 and R2 are recorded under ``runs/``.
                      models under release 1.0's names break      committed under ``views_rev1/``.           buffers) and rebuilt of each
                      release 1.0's rebuilt check.
    ======  ========  ==========================================  =========================================  ==========================================
+
+6 Review of level gse4
+======================
+
+The plan of level ``gse4``, release 1.0's RTL at four lanes on an outline
+of its own (section 11 of the specification), was reviewed in five cases.
+The following table gives each case, its fix and the test or run that
+covers it. Runs R3, P8 and S6 are recorded under ``runs/``.
+
+.. table:: Review of level gse4
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   D-1     serious   Under the define ``GSE_LANES`` the locked   The level reads a copy of the sources      the level's bench and gate-level runs in
+                     bench probes each bank's select by RTL      whose package default is LANES = 4,        sign-off (run S6): ``FIGURE lanes 4``, 16
+                     names that no flat netlist has, so no       written by make with the patch             cycles a particle, latency 34 cycles
+                     gate-level run builds; without it the       ``gse4/lanes.patch``; the define stays     every run; the probed runs at four lanes
+                     bench gives two lanes.                      for the simulator's probed runs.           stay in ``make sim_lanes``
+   D-2     serious   The flow takes the lane count, outline,     A settings file per level, named by        run R3: a clean checkout rebuilt both
+                     spare grid and chains from release 1.0's    ``LEVEL_SETTINGS``, with release 1.0's     releases' final DEFs with their MD5s
+                     settings, and an edit of them reruns        values unchanged in                        before any ``gse4`` layout; ``make
+                     release 1.0's layout.                       ``flow/levels/gse.tcl``; it landed first.  signoff`` compares both again
+   D-3     serious   Four-lane timing rests on a placement of    A trial of the four-lane netlist through   run P8's record (reset tree, loops with
+                     an earlier RTL with ideal clocks: the       clock tree and global route records the    their select, transport paths, SLVT,
+                     reset tree's last miss, the loop with its   reset tree, the loop with its select, the  overflow, picture); ``make
+                     live select and the SLVT share were never   transport paths and SLVT first; a          gse4-accumulate_loop`` on the routed
+                     measured.                                   registered reset copy per slice stood      layout with the select (run S6)
+                                                                 ready and was not needed.
+   D-4     serious   CI runs only the level's function checks,   CI synthesizes the level from its copy,    CI's log on landing, with its time in run
+                     so a broken synthesis, constraint or        places it, and runs the early sign-off,    S6's record
+                     setting of the level would land.            the floorplan check and the equivalence
+                                                                 proof on it.
+   D-5     minor     The budget table named the wrong grid       The table names bank 0's read data to      run P8's transport figures
+                     path.                                       the unload FIFO.
+   ======  ========  ==========================================  =========================================  ==========================================

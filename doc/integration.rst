@@ -350,3 +350,38 @@ arrivals are equal (core_clk 298.1 ps SS and 179.3 ps FF, hclk 72.6 ps and
 43.9 ps). The clock wiring is release 1.0's; the new wires' coupling to a
 few clock nets moves sign-off's mean core_clk arrival by 0.015 ps at SS, far
 below the files' 0.1 ps (run E1).
+
+10 Level gse4 (release 2.0)
+===========================
+
+Level ``gse4`` is the block built at four lanes (section 11 of the
+specification): one particle each 16 cycles and an interpolate latency of
+34 cycles, against 32 and 50 at two lanes. Both levels carry the module
+name ``gse`` and the same port list, the 17 scan chains included, so a chip
+takes one level's library or the other's, never both. The views differ in
+everything that follows from the layout.
+
+.. table:: Views of level gse4
+
+   ===================  ===============================================================
+   View                 Change from release 1.0
+   ===================  ===============================================================
+   gse.lef              a 279.504 x 114.480 um outline; the same pins on the same
+                        edges, layers and order, spread along the longer edges
+   gse.gds, gse.v,      the four-lane layout
+   gse_*.spef
+   gse_ss.lib,          the four-lane layout's arcs
+   gse_ff.lib
+   gse_*_arrival.txt    core_clk 301.8 ps SS and 180.9 ps FF, hclk 71.8 ps and
+                        43.6 ps (run S6)
+   gse_func.sdc,        none
+   gse_shift.sdc
+   ===================  ===============================================================
+
+``make gse4-views`` builds them into ``build/gse4/views``, and ``make
+gse4-update_views`` commits the abstract, both models and the arrival
+files under ``views_gse4/``. ``make gse4-check_views`` reads them as one
+instance of a small top. In run S6 the bus group's smallest budget slack
+is the input hold of 15.2 ps at SS and 7.4 ps at FF, more than release
+1.0's 3.7 and 4.6 ps. A scan load takes 855 shifts, about 8.6 us at
+100 MHz.

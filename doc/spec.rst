@@ -35,7 +35,8 @@ grid ports load potentials and unload charges, eight points per beat.
 set for simulation. Only 2, 4 and 8 are legal, because 64/``LANES`` must be
 a whole number of cycles and each lane must serve the same number of banks.
 The block is built with ``LANES`` = 2 (section 9), and the figures in this
-document are for that value unless a table names another.
+document are for that value unless a table or section 11 names another.
+Level ``gse4`` builds the same RTL with ``LANES`` = 4 (section 11).
 
 The RTL was frozen at commit 694716e and reopened twice. The second review
 of the plan changed the RTL up to commit be37ecf. The RTL was then reopened
@@ -660,3 +661,114 @@ through spare_00 to the port, against the output budget of 1.0 ns. The
 detour of about 50 um costs 48 ps of setup at SS on the path to
 ``hrdata[4]``, from 605.6 to 557.8 ps of slack in run E1, and hold on the
 touched paths stays above 22 ps at FF.
+
+11 Level gse4 (release 2.0)
+===========================
+
+Level ``gse4`` is release 1.0's RTL built at four lanes, for twice the rate
+per engine: one particle each 16 cycles, with the interpolate latency fixed
+at no more than 40 cycles. Every other target of the requirements holds for
+it unchanged, and its limits stand in ``signoff/gse4.limits.toml``. The top
+module is still ``gse`` with release 1.0's ports, the 17 scan chains
+included, so a chip takes one level's library or the other's. Releases 1.0
+and 1.1 stay as they are, and make still builds and signs them off with
+the same final DEFs.
+
+11.1 Sources and settings
+-------------------------
+
+Make writes the level's sources as a copy of ``rtl/`` with the one-line
+patch ``gse4/lanes.patch``, which sets the package default to LANES = 4, as
+it writes release 1.1's. The level's design description, synthesis,
+equivalence proof, layout and bench read that copy. The define
+``GSE_LANES`` is not used for the level: under it the bench builds a probe
+of each bank's select from the RTL's hierarchy, which no flat netlist has,
+and without the define the bench reads LANES from the package like the
+design. The simulator's runs at four lanes under the define stay, for the
+probed count of forwarded adds.
+
+The flow takes a level's outline, RTL package, spare grid and chain plan
+from a settings file of its own, named by the make variable
+``LEVEL_SETTINGS``: ``flow/levels/gse.tcl`` (the default) for releases 1.0
+and 1.1, ``flow/levels/gse4.tcl`` for ``gse4``. The floorplan, the slice
+and bank regions and the macro columns follow the lane count that the
+named package gives. ``make gse4-TARGET`` runs release 1.0's rule TARGET on
+the copy in ``build/gse4/`` with the level's settings (``gse4-synth``,
+``gse4-place``, ``gse4-final``, ``gse4-views`` and so on). Run R3 rebuilt
+releases 1.0 and 1.1 from a clean checkout after this change, with both
+final DEFs unchanged.
+
+11.2 Sizing
+-----------
+
+The level's first synthesis (run P8) gave 85,827 cells, 13,816.7 um2 of
+cell area with every flop as its scan twin, and 13,821 registers, against
+49,490 cells and 8,224.5 um2 at two lanes, and 86,667 cells and 13,952 um2
+in run P4 on an earlier RTL. The lanes are about 80% of its cells and 65%
+of its area, the banks with their macros 7% and 22%, the rest 12% and 13%
+(``make gse4-cell_share``, which puts each gate with the nearest register
+that it feeds). The layout (run S6) has 94,582 standard cells and 8
+macros, under the ceiling of 200,000.
+
+11.3 Outline
+------------
+
+The outline comes from the first synthesis, as release 1.0's did: cell area
+with scan plus 2,248 um2 of macros, at a starting utilization of 53%, is
+30,311 um2. A 5:2 rectangle of that area, rounded to whole groups of eight
+rows (2.16 um) and to whole sites in each of the four slices, is a core of
+275.184 x 110.160 um (408 rows, 1,274 sites of 0.054 um a slice, 2.50 to
+1). With the 2.16 um margin the die is 279.504 x 114.480 um (31,998 um2).
+The first netlist fills 52.99% of that core, and the floorplan check holds
+the level to the same band of 52% to 54%. The outline is frozen with this
+pass, and the die goal goes into the level's locked limits.
+
+11.4 Floorplan
+--------------
+
+The core is cut west to east into four slices of 68.796 um. Slice k holds
+lane k and banks 2k and 2k + 1: the macro of bank 2k at the slice's west
+side, mirrored (MY), and that of bank 2k + 1 at its east side (R0), so
+that neighbouring slices put their macros back to back, all eight flush
+with the north core edge. Each bank's loop logic has its strip beside its
+macro's pin edge, as in section 7. The port strip along the south edge
+holds the port registers, the control, the reduction unit, the result FIFO
+and the grid port.
+
+The 792 south pins keep the station's order from the west end on M5 and M7,
+spread along the edge at a least pitch of 0.292 um; the west edge holds the
+121 pins of the register slave, clocks, resets and scan on M4 and M6.
+Power is release 1.0's grid over the wider core. Spare clusters stand on a
+grid of ten by five (27.5 x 22.0 um), at release 1.0's density (one to
+about 610 um2 of core), with every point of the core within 19.7 um of a
+cluster; 50 clusters hold 850 cells.
+
+The chain plan is release 1.0's: the core flops in 16 chains of 854 or 855
+flops and the register slave's 147 in one, so the scan ports and the
+locked scan bench serve the level. A load takes about 8.6 us at 100 MHz.
+
+11.5 Budgets at four lanes
+--------------------------
+
+.. table:: Budgets at four lanes, and run P8's worst path at global route (SS)
+
+   ===========================================  ==========================================  =============
+   Path                                         Budget                                      P8 slack, ps
+   ===========================================  ==========================================  =============
+   core reset to the bank registers and gates   one cycle over the core                     +213.3
+   particle register to slice 3's copy          one cycle, about 200 um east                +317.1
+   lane 3 to the reduction unit                 one cycle, about 120 um                     +322.6
+   bank 0 read data to the unload FIFO          one cycle                                   +498.4
+   accumulate loop, with the select among the   one cycle beside each macro                 +67.6
+   writes of ages 1 and 2 and the read
+   interpolate latency                          a + 16 + b = 34 cycles, at most 40          n/a
+   ===========================================  ==========================================  =============
+
+At two banks a slice, a bank can be reached every second cycle, so the
+writes of ages 1 and 2 can meet a read and the select among them is live;
+the newest write (age 0) cannot and stays tied off. The select is decoded
+a cycle ahead into ``hit_copy``, which left it over 500 ps at global route.
+The core reset closes with the buffers that placement repair gives it, so
+no slice needed a registered copy of the reset, and the RTL is release
+1.0's. The logic power rises with the two extra lanes; the IR budget is the
+same 3% per rail with each SRAM at 6 mW.

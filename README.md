@@ -9,7 +9,56 @@ with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 
 ![Routed layout](doc/layout.png)
 
-## Release 1.1
+## Release 2.0: level gse4, first full pass
+
+Level `gse4` is release 1.0's RTL built at four lanes on an outline of its
+own: one particle each 16 cycles and an interpolate latency of 34 cycles
+(at most 40), for twice the rate per engine. The top module is still
+`gse` with release 1.0's ports and 17 scan chains. Make writes its sources
+as a copy of `rtl/` with the one-line patch [gse4/lanes.patch](gse4/lanes.patch)
+(package default LANES = 4), and `make gse4-TARGET` runs release 1.0's
+rules on that copy in `build/gse4/` with the level's settings file
+[flow/levels/gse4.tcl](flow/levels/gse4.tcl). Its sign-off configuration
+is [signoff/gse4.toml](signoff/gse4.toml) with the locked
+`signoff/gse4.limits.toml`; its views are committed under
+[views_gse4/](views_gse4). Section 11 of the
+[specification](doc/spec.rst) gives its sizing, outline, floorplan and
+budgets, and section 10 of the [integration notes](doc/integration.rst)
+its views.
+
+![Level gse4, routed](doc/gse4_layout.png)
+
+The figures below are from commit 63773fa: run P8 (first synthesis and
+the trial through global route, [runs/P8.rst](runs/P8.rst)) and run S6
+(the first full pass, [runs/S6.rst](runs/S6.rst)). Before any layout of
+the level, run R3 ([runs/R3.rst](runs/R3.rst)) rebuilt releases 1.0 and
+1.1 from a clean checkout of commit a00b5a1, which added the level
+settings file, with their final DEFs unchanged. In run S6 every check of
+the sign-off command that judges the design passed in both modes and the
+run ended `SIGNOFF FAIL gse4: 29 passed; failed: record`, because the
+level had no recorded figures yet; run S6a then recorded them
+(`runs/signoff.csv`). Every own check passed on the routed layout.
+
+| Target | Limit | Measured in run S6 | Status |
+|---|---|---|---|
+| Lanes, throughput | 4 lanes, one particle each 16 cycles | 4 lanes, 16 cycles (sign-off goals) | met |
+| Interpolate latency, fixed | at most 40 cycles | 34 cycles for every particle (spread 0) | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, both modes | slack >= 0 | +27.5 ps (func), +456.5 ps (shift) | met |
+| Hold at every corner, both modes | slack >= 0 | +5.5 ps at FF, +8.6 ps at SS | met |
+| Accumulate loop with its select, one cycle beside each macro | one cycle | every bank, +72.4 ps or more; selects +516.7 ps or more; sum registers 6.8 to 9.2 um from the macro | met |
+| Lane stages | at least 700 ps each | 804.0 to 894.7 ps on routed wires | met |
+| SLVT share | at most 28% of cells | 8.2% of 94,582 cells | met |
+| Outline and start utilization | about 5:2, 53% | 275.184 x 110.160 um core (2.50 to 1), 279.504 x 114.480 um die (31,998 um2), 52.99%; frozen with this pass | met |
+| Signal routing | M1 to M7, power on M8 and M9 | signals M2 to M7, supply pins on M8 and M9, router and DRC clean | met |
+| Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.10%, VSS 1.22% | met |
+| Placed cells | at most 200,000 | 94,582 placed standard cells (850 spare cells among them), 85,819 synthesized | met |
+
+Open for level gse4: the die goal is not yet in its locked limits (the
+outline above is frozen for it); three sign-off mutants survive at four
+lanes that the locked bench cannot be given a run for, listed in
+[signoff/pending](signoff/pending) (16: a forwarded sum's bit 24 in one
+bank; 30: one scale negate flag; 91: a redundant reset branch); closure
+work and release 2.0 follow. The level has no release run yet.
 
 Release 1.1 is commit 32b256e, tagged `v1.1`. It gives STATUS a
 read-only field REVISION in bits 7:4, which reads 1 (release 1.0 reads 0
@@ -32,7 +81,11 @@ make still builds and signs off release 1.0 from it. The layout change
 release 1.0's routed database as make rebuilds it, and stops unless
 release 1.0's final DEF has its MD5 (6a7033e92c81b9d35808fb07be63e4d0).
 Its timing models and clock arrival files are committed under
-[views_rev1/](views_rev1); its abstract equals release 1.0's.
+[views_rev1/](views_rev1); its abstract equals release 1.0's. The commits
+of release 1.1 add the change and its checks and leave release 1.0's RTL,
+constraints and layout scripts as they are: make still rebuilds release
+1.0's final DEF byte for byte, and run R2 signed release 1.0 off again on
+it.
 
 Its release run, run R2, was `.ci/run`, then `make signoff` (both releases),
 then `make release_check_rev1` (`signoff run signoff/gse_rev1.toml
@@ -44,8 +97,9 @@ commit 32b256e beside the locked limits:
     make release_check_rev1:    SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
     make release_check:         SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Every own check of both releases passed between them. Nothing is open:
-[signoff/pending](signoff/pending) is empty. The records are
+Every own check of both releases passed between them. Nothing of release
+1.1 is open: [signoff/pending](signoff/pending) was empty in run R2 and now
+holds only rows of level gse4. The records are
 [runs/E1.rst](runs/E1.rst), the first sign-off of the change, and
 [runs/R2.rst](runs/R2.rst). The following table gives release 1.1's
 figures, measured in run R2.
@@ -81,14 +135,11 @@ build), on a fresh checkout of that commit beside the locked limits:
     make signoff:        SIGNOFF PASS gse: 29 passed; not applicable: frozen, antenna, levels, faults, record
     make release_check:  SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Every own check passed between the two. Nothing is open:
-[signoff/pending](signoff/pending) is empty. The run's record is
+Every own check passed between the two. Nothing of release 1.0 is open:
+[signoff/pending](signoff/pending) was empty in run R1 and now holds only
+rows of level gse4. The run's record is
 [runs/R1.rst](runs/R1.rst); its figures equal those of run S5, the sign-off
-run of the same layout, and the table below gives them. The commits of
-release 1.1 add the change and its checks and leave release 1.0's RTL,
-constraints and layout scripts as they are: make still rebuilds release
-1.0's final DEF byte for byte, and run R2 signed release 1.0 off again on
-it.
+run of the same layout, and the table below gives them.
 
 The hand-off views are built from a clean checkout with
 
@@ -150,7 +201,10 @@ resynthesized and the final netlist, its sign-off against release 1.0's
 layout with the frozen check and zero-cell goals, and its own checks (used
 and tied spares, clock arrivals equal to release 1.0's, scan shift, SLVT
 share, the views check, the four-state check, and the bench's failure on
-the field set back to 0).
+the field set back to 0). Level gse4 has had its first full pass (run S6):
+every design check of sign-off and every own check passed on its routed
+layout, its views are committed, and CI synthesizes and places it with the
+early sign-off, the floorplan check and the equivalence proof.
 
 The RTL was frozen at commit 694716e and reopened for the second review's
 cases up to commit be37ecf. It was reopened once more, at commit e501da8,
@@ -159,8 +213,9 @@ lanes. That change leaves the two-lane netlist identical, and the RTL is
 frozen at commit e501da8. The outline was frozen with it. A change to
 `rtl/` after it reopens the whole sign-off.
 
-Nothing stands in [signoff/pending](signoff/pending). Known and left as
-they are:
+For releases 1.0 and 1.1 nothing stands in
+[signoff/pending](signoff/pending); its three rows are level gse4's
+surviving mutants (section Release 2.0). Known and left as they are:
 
 - Two mutants survive in sign-off. The grid port's busy term without its
   write term only moves the cycle in which a particle waiting behind a load
@@ -224,10 +279,13 @@ It builds release 1.0 to GDS and the hand-off views, makes release 1.1's
 change on that layout with its views, runs every sign-off check of each
 release in both modes at every corner, compares the main figures with the
 recorded ones in `runs/signoff.csv` within 2% and the committed views with
-the rebuilt ones, and then runs the project's own checks of both. At a
-release, `make release_check` and `make release_check_rev1` then run the
-sign-off command's release bars on the same build. Its figures go into
-`runs/`. In run R2 it took 55 minutes after the CI checks.
+the rebuilt ones, and then runs the project's own checks of both; then it
+does the same for level gse4 (`make signoff_gse4`, which also runs alone).
+At a release, `make release_check` and `make release_check_rev1` then run
+the sign-off command's release bars on the same build. Its figures go into
+`runs/`. In run R2 it took 55 minutes after the CI checks for the two
+releases; level gse4's sign-off run took 44 minutes in run S6, and its own
+checks about 10 more.
 
 Other targets:
 
@@ -240,7 +298,7 @@ Other targets:
 | `make check_views`, `make check_views_broken` | the views read as one instance in a small top (committed ones, or `CHECK_VIEWS=folder`), and its failure on two damaged copies |
 | `make check_views_built` | the same check on `build/views/` |
 | `make final` | the final layout's files in `build/final/`, from which the views come |
-| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both; `SIGNOFF_FLAGS=--record` records their figures |
+| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both, then `make signoff_gse4`; `SIGNOFF_FLAGS=--record` records their figures |
 | `make release_check` | the sign-off command's release bars on the build that `make signoff` judged |
 | `make rev1_src`, `make sim_rev1`, `make synth_rev1` | release 1.1's patched sources in `build/rev1/src/`, their bench runs and four-state check, their resynthesis |
 | `make rev1_layout`, `make rev1_final`, `make rev1_views` | release 1.1's change on release 1.0's routed layout, its final layout in `build/rev1/final/`, its views in `build/rev1/views/` |
@@ -260,6 +318,11 @@ Other targets:
 | `make sim`, `make sim_xcheck` | bench runs and the four-state reset check in the simulator |
 | `make sim_lanes` | every bench run and the four-state check at four and at eight lanes |
 | `make lane_negate_equiv` | the proof that the lane's recoding mutant changes no output |
+| `make gse4-TARGET` | release 1.0's rule TARGET on level gse4: its sources' copy in `build/gse4/src/`, its settings and its build folder `build/gse4/` (`gse4-synth`, `gse4-place`, `gse4-global_route`, `gse4-final`, `gse4-views`, `gse4-update_views`, `gse4-check_views`, `gse4-own_checks`, `gse4-transport_paths`, `gse4-cell_share`, ...) |
+| `make signoff_gse4`, `make release_check_gse4` | level gse4's layout, views, whole sign-off and own checks; its release bars |
+| `make ci_gse4`, `make gse4_function_checks`, `make gse4_early_checks` | level gse4's checks in CI; the sign-off command's function checks of the level; its placement and early sign-off |
+| `make gse4_images` | the pictures of level gse4, `doc/gse4_layout.png` and the trial placement in `runs/` |
+| `make transport_paths`, `make cell_share` | the worst path of each budgeted class on global routes; cells and area by lanes, banks and the rest |
 
 `build/` is meant to be a link to a folder outside the checkout.
 
