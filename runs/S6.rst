@@ -140,7 +140,47 @@ the arrival files under ``views_gse4/``, which the [[rebuilt]] entries of
 ``doc/gse4_layout.png``.
 
 5 Recorded figures
-==================
+=================
 
-Run S6a is recorded in section 2's table's source, ``runs/signoff.csv``,
-under the name gse4.
+Run S6a is ``make signoff_gse4 SIGNOFF_FLAGS=--record`` on the same build:
+the whole sign-off run again, which writes the level's figures into
+``runs/signoff.csv`` under the name gse4, and the own checks.
+
+6 CI
+====
+
+CI adds the level's function checks (lock, design, bench, coverage and
+mutants at four lanes), its synthesis from the copy, the flow through
+detailed placement, the early sign-off of that placement, the floorplan
+check and the equivalence proof of the placed netlist. Each run below was
+``.ci/run`` on a fresh checkout with an empty home folder, at eight
+threads.
+
+.. table:: CI on fresh checkouts
+
+   ========  =========  ===================================================================
+   Commit    Time       Parts
+   ========  =========  ===================================================================
+   4f9f020   1,430 s    one make after the other: releases 1.0 and 1.1 in 11.9 min (with
+                        run S6's sign-off still on the machine for most of it), then level
+                        gse4 in 12.0 min: function checks 4.9 (mutants 4.2), synthesis
+                        0.4, placement 1.0, early sign-off 4.2, floorplan check and
+                        equivalence 1.5
+   8b5864b   733 s      the level's checks in a make of their own beside the rest; both
+                        passed
+   ========  =========  ===================================================================
+
+The first layout of CI was over the aim of 20 minutes. The two parts share
+no target or folder, so they now run at once: 12.2 minutes in all. The
+simulator's four-lane runs that the level's bench repeats stay in CI,
+since all of them take about 15 s.
+
+7 Rebuild from a fresh checkout
+===============================
+
+On the fresh checkout of commit 8b5864b that CI had just placed, ``make
+gse4-final gse4-views THREADS=8`` built the level's final layout and views
+again. The final DEF has run S6's MD5, b5b0d94a55b3f98a9ce95bf2b677e9f7,
+the synthesized netlist and the placed DEF are equal as well, and the abstract,
+both timing models and both arrival files equal the committed ones under
+``views_gse4/`` byte for byte.

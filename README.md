@@ -6,6 +6,8 @@ charges onto a local 8 x 8 x 16 grid held in eight `fakeregfile_128x64`
 SRAMs, and interpolates grid potentials back to particles as energy and
 gradient records. It is hardened as one flat block in ASAP7 at 1.0 GHz,
 with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
+Level `gse4` builds the same RTL with four lanes on an outline of its own
+(release 2.0, first full pass done).
 
 ![Routed layout](doc/layout.png)
 
@@ -266,9 +268,13 @@ synthesis through detailed placement with its gates (unconstrained
 endpoint, constraint that matches nothing, illegal macro, unconnected
 supply), the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, the floorplan and scan check, and the
-views check on the committed views and on two damaged copies of them. On a
-fresh checkout of commit 32b256e (run R2) it took 10.7 minutes (640 s) at
-eight threads.
+views check on the committed views and on two damaged copies of them.
+Beside these, in a make of its own, it runs level gse4's function checks
+(lock, design, bench, coverage and mutants at four lanes), its synthesis
+from the copy, its flow through detailed placement, the early sign-off of
+that placement, the floorplan check and the equivalence proof of the placed
+netlist. On a fresh checkout of commit 8b5864b it took 12.2 minutes
+(733 s) at eight threads (run S6's record).
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
