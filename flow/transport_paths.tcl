@@ -55,7 +55,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 
 proc clean {name} {

@@ -142,9 +142,15 @@ the arrival files under ``views_gse4/``, which the [[rebuilt]] entries of
 5 Recorded figures
 =================
 
-Run S6a is ``make signoff_gse4 SIGNOFF_FLAGS=--record`` on the same build:
-the whole sign-off run again, which writes the level's figures into
-``runs/signoff.csv`` under the name gse4, and the own checks.
+Run S6a is ``make signoff_gse4 SIGNOFF_FLAGS=--record`` on the same build,
+on commit 2cd5cbb: the whole sign-off run again, which wrote the level's 17
+figures into ``runs/signoff.csv`` under the name gse4, then the own checks.
+It took 53.9 minutes and ended::
+
+    SIGNOFF PASS gse4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal run S6's, and every own check passed again. Later
+sign-off runs compare their figures with the recorded ones.
 
 6 CI
 ====

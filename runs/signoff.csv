@@ -18,6 +18,23 @@ gse,synth_cells,49482
 gse,throughput_lane_cycles,64
 gse,timed_endpoints,41142
 gse,wire_length_um,341366
+gse4,bench_interp_latency_cycles,34
+gse4,bench_lanes,4
+gse4,bench_particle_cycles,16
+gse4,cell_area_um2,14796.5
+gse4,core_area_um2,30314.3
+gse4,die_area_um2,31997.6
+gse4,excepted_endpoints,1320
+gse4,exceptions,18
+gse4,hold_slack_ns,0.005549
+gse4,interp_latency_spread_cycles,0
+gse4,max_delays_ns,3
+gse4,period_ns,1
+gse4,power_mw,121.701
+gse4,setup_slack_ns,0.027518
+gse4,synth_cells,85819
+gse4,timed_endpoints,59318
+gse4,wire_length_um,545010
 gse_rev1,bench_interp_latency_cycles,50
 gse_rev1,bench_lanes,2
 gse_rev1,bench_particle_cycles,32

@@ -38,8 +38,14 @@ the level, run R3 ([runs/R3.rst](runs/R3.rst)) rebuilt releases 1.0 and
 settings file, with their final DEFs unchanged. In run S6 every check of
 the sign-off command that judges the design passed in both modes and the
 run ended `SIGNOFF FAIL gse4: 29 passed; failed: record`, because the
-level had no recorded figures yet; run S6a then recorded them
-(`runs/signoff.csv`). Every own check passed on the routed layout.
+level had no recorded figures yet. Run S6a, `make signoff_gse4
+SIGNOFF_FLAGS=--record` on commit 2cd5cbb, recorded them in
+`runs/signoff.csv` and ended
+
+    SIGNOFF PASS gse4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with the same figures, and every own check passed on the routed layout in
+both runs. The first full pass therefore closes.
 
 | Target | Limit | Measured in run S6 | Status |
 |---|---|---|---|
