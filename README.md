@@ -65,8 +65,10 @@ Open for level gse4: the die goal is not yet in its locked limits (the
 outline above is frozen for it); three sign-off mutants survive at four
 lanes that the locked bench cannot be given a run for, listed in
 [signoff/pending](signoff/pending) (16: a forwarded sum's bit 24 in one
-bank; 30: one scale negate flag; 91: a redundant reset branch); closure
+bank; 30: one scale negate flag; 91: a reset branch that by reasoning changes no output); closure
 work and release 2.0 follow. The level has no release run yet.
+
+## Release 1.1
 
 Release 1.1 is commit 32b256e, tagged `v1.1`. It gives STATUS a
 read-only field REVISION in bits 7:4, which reads 1 (release 1.0 reads 0
@@ -252,6 +254,14 @@ surviving mutants (section Release 2.0). Known and left as they are:
   station's clock at that mean, which sign-off approaches with one
   register's arrival, so its port slacks differ from sign-off's by a few
   picoseconds.
+- Level gse4: besides the three open mutants, two survive as at two lanes
+  (the grid port's busy term, and the lane's recoding flag, which `make
+  gse4-lane_negate_equiv` proves changes no output at four lanes too).
+  Stage 2 of three lanes and stages 4 and 6 of one take 881 to 894.7 ps,
+  above the plan's ceiling of 880 ps and over the floor of 700 ps. Its
+  121.7 mW is an estimate in the same way as release 1.0's. The bus group's
+  smallest budget slack in its views check is the input hold, 7.4 ps at FF
+  and 15.2 ps at SS, more than release 1.0's.
 
 ## Use
 
@@ -348,4 +358,5 @@ Other targets:
 - [runs/cloning.rst](runs/cloning.rst): registers cloned from placed timing, and the transport fan-out.
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
   among them [runs/E1.rst](runs/E1.rst) and [runs/R2.rst](runs/R2.rst) for
-  release 1.1.
+  release 1.1, [runs/R3.rst](runs/R3.rst) for the level settings file, and
+  [runs/P8.rst](runs/P8.rst) and [runs/S6.rst](runs/S6.rst) for level gse4.
