@@ -750,19 +750,19 @@ locked scan bench serve the level. A load takes about 8.6 us at 100 MHz.
 11.5 Budgets at four lanes
 --------------------------
 
-.. table:: Budgets at four lanes, and run P8's worst path at global route (SS)
+.. table:: Budgets at four lanes, and run P8's worst path at global route (SS), with the span from its start to its end
 
-   ===========================================  ==========================================  =============
-   Path                                         Budget                                      P8 slack, ps
-   ===========================================  ==========================================  =============
-   core reset to the bank registers and gates   one cycle over the core                     +213.3
-   particle register to slice 3's copy          one cycle, about 200 um east                +317.1
-   lane 3 to the reduction unit                 one cycle, about 120 um                     +322.6
-   bank 0 read data to the unload FIFO          one cycle                                   +498.4
-   accumulate loop, with the select among the   one cycle beside each macro                 +67.6
+   ===========================================  ==========================================  =============  ===============
+   Path                                         Budget                                      P8 slack, ps   P8 span, um
+   ===========================================  ==========================================  =============  ===============
+   core reset to the bank registers and gates   one cycle over the core                     +213.3         up to 162 x 82
+   particle register to slice 3's copy          one cycle                                   +317.1         197 x 55
+   lane 3 to the reduction unit                 one cycle                                   +322.6         119 x 15
+   bank 0 read data to the unload FIFO          one cycle                                   +498.4         61 x 62
+   accumulate loop, with the select among the   one cycle beside each macro                 +67.6          2 x 19
    writes of ages 1 and 2 and the read
-   interpolate latency                          a + 16 + b = 34 cycles, at most 40          n/a
-   ===========================================  ==========================================  =============
+   interpolate latency                          a + 16 + b = 34 cycles, at most 40          n/a            n/a
+   ===========================================  ==========================================  =============  ===============
 
 At two banks a slice, a bank can be reached every second cycle, so the
 writes of ages 1 and 2 can meet a read and the select among them is live;

@@ -140,7 +140,7 @@ the arrival files under ``views_gse4/``, which the [[rebuilt]] entries of
 ``doc/gse4_layout.png``.
 
 5 Recorded figures
-=================
+==================
 
 Run S6a is ``make signoff_gse4 SIGNOFF_FLAGS=--record`` on the same build,
 on commit 2cd5cbb: the whole sign-off run again, which wrote the level's 17

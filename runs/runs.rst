@@ -38,11 +38,11 @@ the placed standard cell area with scan flops, in um2.
    E1     f798438   sign-off         +34.8     0.0         +6.5    0         0    8,961    release 1.1 as a metal-only change
    R2     32b256e   release bars     +34.8     0.0         +6.5    0         0    8,961    release 1.1 and 1.0 rebuilt, signed off
    R3     a00b5a1   final layout     n/a       n/a         n/a     n/a       n/a  n/a      level settings file; releases 1.0 and
-                                                                                          1.1 rebuilt with their final DEFs
+                                                                                           1.1 rebuilt with their final DEFs
    P8     63773fa   global route     +5.4      0.0         +7.0    0         n/a  13,817   level gse4: first synthesis, trial at
-                                                                                          four lanes on its own outline
+                                                                                           four lanes on its own outline
    S6     63773fa   sign-off         +27.5     0.0         +5.5    0         0    14,796   level gse4: first full pass, every
-                                                                                          design check and own check passed
+                                                                                           design check and own check passed
    S6a    2cd5cbb   sign-off         +27.5     0.0         +5.5    0         0    14,796   level gse4: figures recorded, signed off
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
