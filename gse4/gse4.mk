@@ -95,6 +95,7 @@ signoff_gse4: $(GSE4_DIR)/design.json
 	$(MAKE) --no-print-directory gse4-final gse4-views
 	$(SIGNOFF_GSE4) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse4
 	$(MAKE) --no-print-directory gse4-own_checks
+	$(MAKE) --no-print-directory gse4_accumulate_loop_broken
 
 release_check_gse4:
 	$(SIGNOFF_GSE4) --release --out $(SIGNOFF_OUT)/release_gse4
@@ -111,3 +112,29 @@ gse4_images:
 	$(MAKE) --no-print-directory gse4-doc_image DOC_IMAGE=doc/gse4_layout.png
 	$(MAKE) --no-print-directory gse4-doc_image DOC_IMAGE=runs/P8_placement.png \
 	  DOC_IMAGE_DEF=$(GSE4_DIR)/pnr/5_detail_place.def
+
+# ============================================================================
+# Loop check on a bad input
+# ============================================================================
+
+# The accumulate loop check, with its select item, is seen to fail: with the
+# core clock at 400 ps every bank's loop and select must miss. The routed
+# layout is read as it stands, and its own report is left alone.
+GSE4_LOOP_BROKEN = $(GSE4_DIR)/accumulate_loop_broken
+
+.PHONY: gse4_accumulate_loop_broken
+gse4_accumulate_loop_broken: $(GSE4_SRC)/patched
+	mkdir -p $(GSE4_LOOP_BROKEN)
+	sed 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period 400 /' \
+	  constraints/gse_func.sdc > $(GSE4_LOOP_BROKEN)/func_400.sdc
+	! cmp -s constraints/gse_func.sdc $(GSE4_LOOP_BROKEN)/func_400.sdc
+	@if LEVEL_SETTINGS=$(GSE4_SETTINGS) LEVEL_SOURCES=$(GSE4_SRC)/rtl SDC_FILE=$(GSE4_LOOP_BROKEN)/func_400.sdc \
+	     DESIGN_FILE=$(GSE4_DIR)/final/gse.def SPEF_FILE=$(GSE4_DIR)/final/gse_ss.spef \
+	     LOOP_REPORT=$(GSE4_LOOP_BROKEN)/accumulate_loop.rpt THREADS=$(THREADS) \
+	     $(OPENROAD) -no_splash -exit flow/accumulate_loop.tcl > $(GSE4_LOOP_BROKEN)/run.log 2>&1; then \
+	  echo "the loop check passed with the core clock at 400 ps"; exit 1; \
+	fi
+	grep '^FAIL' $(GSE4_LOOP_BROKEN)/accumulate_loop.rpt | head -n 4
+	test "$$(grep -c '^FAIL  slice [0-3] bank [01] select path misses' $(GSE4_LOOP_BROKEN)/accumulate_loop.rpt)" -eq 8
+	test "$$(grep -c '^FAIL  slice [0-3] bank [01] loop path misses' $(GSE4_LOOP_BROKEN)/accumulate_loop.rpt)" -eq 8
+	@echo "the loop check failed on every loop and select at 400 ps, as it must"

@@ -110,7 +110,10 @@ each passed:
   894.7 ps (at least 700 ps); stage 2 of three lanes and stages 4 and 6 of
   one are above the plan's ceiling of 880 ps, as at two lanes;
 * accumulate loop with the select: every bank's loop in one cycle beside
-  its macro, and each select (``hit_copy``) in one cycle;
+  its macro, and each select (``hit_copy``) in one cycle; and, after run
+  S6a, the check's failure on every loop (-468.9 to -527.6 ps) and every
+  select (-67.5 to -83.3 ps) with the core clock at 400 ps (``make
+  gse4_accumulate_loop_broken``, 7.7 minutes);
 * clock report: SRAM clock lead 40.3 to 46.7 ps at SS and 16.6 to 19.5 ps
   at FF; worst slack into the SRAMs 149.1 ps setup at SS and 11.9 ps hold
   at FF, out of them 642.8 and 119.4 ps at SS;

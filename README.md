@@ -343,6 +343,7 @@ Other targets:
 | `make gse4-TARGET` | release 1.0's rule TARGET on level gse4: its sources' copy in `build/gse4/src/`, its settings and its build folder `build/gse4/` (`gse4-synth`, `gse4-place`, `gse4-global_route`, `gse4-final`, `gse4-views`, `gse4-update_views`, `gse4-check_views`, `gse4-own_checks`, `gse4-transport_paths`, `gse4-cell_share`, ...) |
 | `make signoff_gse4`, `make release_check_gse4` | level gse4's layout, views, whole sign-off and own checks; its release bars |
 | `make ci_gse4`, `make gse4_function_checks`, `make gse4_early_checks` | level gse4's checks in CI; the sign-off command's function checks of the level; its placement and early sign-off |
+| `make gse4_accumulate_loop_broken` | the accumulate loop check on level gse4 with the core clock at 400 ps, which must fail on every loop and select |
 | `make gse4_images` | the pictures of level gse4, `doc/gse4_layout.png` and the trial placement in `runs/` |
 | `make transport_paths`, `make cell_share` | the worst path of each budgeted class on global routes; cells and area by lanes, banks and the rest |
 
