@@ -193,3 +193,34 @@ again. The final DEF has run S6's MD5, b5b0d94a55b3f98a9ce95bf2b677e9f7,
 the synthesized netlist and the placed DEF are equal as well, and the abstract,
 both timing models and both arrival files equal the committed ones under
 ``views_gse4/`` byte for byte.
+
+8 Whole sign-off from a fresh checkout (run S6b)
+================================================
+
+Run S6b is ``.ci/run`` and then ``make signoff``, which now signs off
+release 1.0, release 1.1 and level gse4 in one run with the own checks of
+each, on a fresh checkout of commit a65bcd0 beside the locked limits, with
+an empty home folder and at eight threads. Every sign-off run compared its
+figures with ``runs/signoff.csv`` (the record check), and the checkout
+stayed clean.
+
+.. table:: Run S6b
+
+   ==================  ========  ==============================================================
+   Step                Time      Result
+   ==================  ========  ==============================================================
+   ``.ci/run``         704 s     every CI check of both levels passed
+   ``make signoff``    7,215 s   SIGNOFF PASS for each of the three, every own check passed
+   ==================  ========  ==============================================================
+
+The verdicts::
+
+    SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS gse4: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The final DEFs are release 1.0's 6a7033e92c81b9d35808fb07be63e4d0, release
+1.1's 30d2c3a15ca427aef27460f20e51ff92 and level gse4's
+b5b0d94a55b3f98a9ce95bf2b677e9f7, each as before. The loop check's failure
+at 400 ps was added to ``make signoff_gse4`` after this run's commit and
+ran on its own (section 3).

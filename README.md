@@ -45,7 +45,12 @@ SIGNOFF_FLAGS=--record` on commit 2cd5cbb, recorded them in
     SIGNOFF PASS gse4: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with the same figures, and every own check passed on the routed layout in
-both runs. The first full pass therefore closes.
+both runs. The first full pass therefore closes. Run S6b then ran `.ci/run`
+(704 s) and the whole `make signoff` (7,215 s) on a fresh checkout of
+commit a65bcd0: SIGNOFF PASS for release 1.0 (30 passed), release 1.1
+(31) and level gse4 (30, its figures compared with the recorded ones),
+every own check of the three passed, and all three final DEFs came out
+with their recorded MD5s.
 
 | Target | Limit | Measured in run S6 | Status |
 |---|---|---|---|
@@ -305,9 +310,8 @@ the rebuilt ones, and then runs the project's own checks of both; then it
 does the same for level gse4 (`make signoff_gse4`, which also runs alone).
 At a release, `make release_check` and `make release_check_rev1` then run
 the sign-off command's release bars on the same build. Its figures go into
-`runs/`. In run R2 it took 55 minutes after the CI checks for the two
-releases; level gse4's sign-off run took 44 minutes in run S6, and its own
-checks about 10 more.
+`runs/`. On a fresh checkout (run S6b) it took 120 minutes after the CI
+checks, for the two releases and level gse4.
 
 Other targets:
 
