@@ -107,8 +107,9 @@ The bench is locked, so none of these gets a test in ``tb/``. Survivors 16,
 each passed:
 
 * lane stage use: the worst path of every lane stage between 804.0 and
-  894.7 ps (at least 700 ps); stage 2 of three lanes and stages 4 and 6 of
-  one are above the plan's ceiling of 880 ps, as at two lanes;
+  894.7 ps (at least 700 ps); stage 2 of lanes 0, 2 and 3, stage 4 of lane
+  0 and stage 6 of lane 1 are above the plan's ceiling of 880 ps, as at two
+  lanes;
 * accumulate loop with the select: every bank's loop in one cycle beside
   its macro, and each select (``hit_copy``) in one cycle; and, after run
   S6a, the check's failure on every loop (-468.9 to -527.6 ps) and every

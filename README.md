@@ -262,7 +262,7 @@ surviving mutants (section Release 2.0). Known and left as they are:
 - Level gse4: besides the three open mutants, two survive as at two lanes
   (the grid port's busy term, and the lane's recoding flag, which `make
   gse4-lane_negate_equiv` proves changes no output at four lanes too).
-  Stage 2 of three lanes and stages 4 and 6 of one take 881 to 894.7 ps,
+  Stage 2 of lanes 0, 2 and 3, stage 4 of lane 0 and stage 6 of lane 1 take 881 to 894.7 ps,
   above the plan's ceiling of 880 ps and over the floor of 700 ps. Its
   121.7 mW is an estimate in the same way as release 1.0's. The bus group's
   smallest budget slack in its views check is the input hold, 7.4 ps at FF
