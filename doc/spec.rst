@@ -720,8 +720,8 @@ rows (2.16 um) and to whole sites in each of the four slices, is a core of
 275.184 x 110.160 um (408 rows, 1,274 sites of 0.054 um a slice, 2.50 to
 1). With the 2.16 um margin the die is 279.504 x 114.480 um (31,998 um2).
 The first netlist fills 52.99% of that core, and the floorplan check holds
-the level to the same band of 52% to 54%. The outline is frozen with this
-pass, and the die goal goes into the level's locked limits.
+the level to the same band of 52% to 54%. The outline is frozen, and the
+level's locked limits hold its die to at most 32,000 um2.
 
 11.4 Floorplan
 --------------

@@ -93,3 +93,10 @@ max = 40
 figure = "interp_latency_spread_cycles"
 value = "bench_max_interp_latency_cycles - bench_min_interp_latency_cycles"
 max = 0
+
+# outline frozen after the first full pass: a 275.18 x 110.16 um core at
+# 53% starting utilization, 5:2, with a 2.16 um margin, gives a
+# 279.50 x 114.48 um die
+[[goal]]
+figure = "die_area_um2"
+max = 32000
