@@ -14,7 +14,8 @@ committed. Run R1, the release run, rebuilt that layout and the views from a
 fresh checkout of commit 218d953; its sign-off figures equal run S5's, its
 rebuilt views equal the committed ones, and its views check gave run V1's
 figures. Section 9 gives what changes in release 1.1, the metal-only change
-of release 1.0 measured in runs E1 and R2.
+of release 1.0 measured in runs E1 and R2, and section 10 gives every
+hand-off item again for level gse4, release 2.0, measured in run S6.
 
 1 Views
 =======
@@ -358,10 +359,23 @@ Level ``gse4`` is the block built at four lanes (section 11 of the
 specification): one particle each 16 cycles and an interpolate latency of
 34 cycles, against 32 and 50 at two lanes. Both levels carry the module
 name ``gse`` and the same port list, the 17 scan chains included, so a chip
-takes one level's library or the other's, never both. The views differ in
-everything that follows from the layout.
+takes one level's library or the other's, never both. The sections below
+give each hand-off item of sections 1 to 8 for the level. Its figures come
+from run S6, the sign-off run of the frozen four-lane layout, and from the
+own checks and the views check of that run.
 
-.. table:: Views of level gse4
+10.1 Views
+----------
+
+``make gse4-views`` builds the same set of views as section 1 lists into
+``build/gse4/views``, and ``make gse4-update_views`` commits the abstract,
+both models and the arrival files under ``views_gse4/``. Each sign-off run
+of the level rebuilds them and compares them with the committed copies.
+``make gse4-check_views`` reads them as one instance of a small top, as
+``make check_views`` does for release 1.0, and ``make
+gse4-check_views_broken`` shows it failing on the two damaged copies.
+
+.. table:: Views of level gse4 against release 1.0
 
    ===================  ===============================================================
    View                 Change from release 1.0
@@ -370,18 +384,185 @@ everything that follows from the layout.
                         edges, layers and order, spread along the longer edges
    gse.gds, gse.v,      the four-lane layout
    gse_*.spef
-   gse_ss.lib,          the four-lane layout's arcs
+   gse_ss.lib,          the four-lane layout's arcs (section 10.4)
    gse_ff.lib
-   gse_*_arrival.txt    core_clk 301.8 ps SS and 180.9 ps FF, hclk 71.8 ps and
-                        43.6 ps (run S6)
+   gse_*_arrival.txt    the four-lane clock trees' arrivals (section 10.3)
    gse_func.sdc,        none
    gse_shift.sdc
    ===================  ===============================================================
 
-``make gse4-views`` builds them into ``build/gse4/views``, and ``make
-gse4-update_views`` commits the abstract, both models and the arrival
-files under ``views_gse4/``. ``make gse4-check_views`` reads them as one
-instance of a small top. In run S6 the bus group's smallest budget slack
-is the input hold of 15.2 ps at SS and 7.4 ps at FF, more than release
-1.0's 3.7 and 4.6 ps. A scan load takes 855 shifts, about 8.6 us at
-100 MHz.
+10.2 Pins
+---------
+
+The abstract is 279.504 by 114.480 um. The views check of run S6 found all
+913 signal pins on their side and layer, each a single rectangle of the
+sizes that section 2 gives, neighbours alternating between the two layers of
+their edge.
+
+.. table:: Signal pins of level gse4
+
+   ======  =====  ===========  ==============  ======================================
+   Edge    Pins   Layers       Least pitch     Span from the south-west corner
+   ======  =====  ===========  ==============  ======================================
+   south   792    M5 and M7    0.292 um        x = 5.148 to 274.320 um
+   west    121    M4 and M6    0.524 um        y = 5.148 to 73.740 um
+   ======  =====  ===========  ==============  ======================================
+
+The south edge holds the station's ports in release 1.0's order from the
+west, each bus least significant bit first (at the west), at these spans:
+
+.. table:: South edge of level gse4
+
+   ======================================================  =================
+   Ports                                                   x (um)
+   ======================================================  =================
+   ``particle_valid``, ``particle_ready``                  5.1 and 5.5
+   ``particle_data``                                       5.8 to 49.0
+   ``result_valid``, ``result_ready``                      49.4 and 49.7
+   ``result_data``                                         50.1 to 98.8
+   ``grid_load_valid``, ``grid_load_ready``                99.1 and 99.4
+   ``grid_load_data``                                      99.8 to 186.6
+   ``grid_unload_valid``, ``grid_unload_ready``            186.9 and 187.2
+   ``grid_unload_data``                                    187.5 to 274.3
+   ======================================================  =================
+
+The west edge holds, from the north down and each bus least significant bit
+first (at the north), ``hsel`` (y = 73.7 um), ``haddr``, ``htrans``,
+``hwrite``, ``hsize``, ``hwdata`` (65.2 to 47.4 um), ``hready``,
+``hreadyout``, ``hresp``, ``hrdata`` (45.1 to 27.5 um), ``hclk``,
+``core_clk``, ``hresetn``, ``core_rst_n``, ``scan_en`` (26.9 to 24.6 um),
+``scan_in`` (24.0 to 14.9 um) and ``scan_out`` (14.3 to 5.1 um).
+
+The supply pins are the block's straps, 1.6 um wide at a 10.8 um pitch from
+9.76 um: 25 VDD and 26 VSS straps on M9, running north to south, and 10 of
+each on M8, running east to west. As in release 1.0 the abstract obstructs
+M1 to M7 over the whole block and holds only supply pins on M8 and M9.
+
+10.3 Clocks and resets
+----------------------
+
+The clocks and resets are release 1.0's (section 3): the same frequencies,
+no phase relation, a tree of each clock inside the block, and both resets
+asynchronous into a two-flop synchronizer in their own domain. The clock
+figures of the four-lane trees follow.
+
+.. table:: Clock insertion delay and skew of level gse4 (ps)
+
+   ==========================================================  ======  ======
+   Figure                                                      SS      FF
+   ==========================================================  ======  ======
+   core_clk mean arrival, from a BUFx4 driving the pin (S6)    314.6   187.5
+   core_clk mean arrival, from the pin (S6, arrival files)     301.8   180.9
+   core_clk spread of all 13,680 registers, latest less         45.8    28.0
+   earliest (S6, arrival files)
+   hclk mean arrival, from a BUFx4 driving the pin (S6)          85.7    49.7
+   hclk mean arrival, from the pin (S6, arrival files)           71.8    43.6
+   hclk spread of all 149 registers (S6, arrival files)           3.8     2.7
+   ==========================================================  ======  ======
+
+Sign-off's clock skew figure for run S6 was 19.2 ps, its port skew 10.0 ps
+and its clock slew at most 23.6 ps at TT. The SRAM clock pins lead their
+bank flops by 40.3 to 46.7 ps at SS and 16.6 to 19.5 ps at FF (the clock
+report of run S6), and are left out of the figures above. A top balanced to
+release 1.0's arrivals must be balanced again for ``gse4``: its core_clk
+arrival is 3.7 ps later at SS and 1.6 ps later at FF, and hclk's 0.8 ps and
+0.3 ps earlier.
+
+10.4 Port budgets
+-----------------
+
+The port budgets are the specification's, as section 4 gives them, counted
+from the mean arrival of section 10.3. In run S6 the views check read both
+models of ``views_gse4/`` and gave the following arcs and budget slacks,
+taken as section 4 describes.
+
+.. table:: Model arcs and port budget slack of level gse4, run S6 (ps)
+
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
+                                          longest    shortest   setup      hold       setup      hold
+                                                                slack      slack      slack      slack
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   particle    SS       156.9    207.2    659.1      433.3      49.7       64.4       135.1      119.0
+   particle    FF       71.9     139.7    378.4      243.7      260.0      20.8       307.8      50.7
+   grid        SS       84.4     211.7    639.2      424.1      73.7       59.0       105.0      110.3
+   grid        FF       37.4     136.5    385.3      242.7      245.1      24.2       250.9      49.6
+   bus         SS       369.4    35.3     492.0      270.4      503.0      15.2       501.3      200.6
+   bus         FF       183.7    21.6     251.1      139.4      714.1      7.4        723.6      91.7
+   scan 0-15   SS       -79.8    221.2    573.7      420.2      636.9      50.4       570.6      106.3
+   scan 0-15   FF       -76.2    148.4    309.9      244.9      758.3      12.2       726.3      51.9
+   scan 16     SS       21.1     29.5     230.3      215.1      1749.9     20.9       1662.6     145.3
+   scan 16     FF       2.3      27.3     113.1      107.8      1794.9     1.8        1761.5     60.1
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+
+Among the functional ports the register slave's input hold slack is again
+the smallest, 15.2 ps at SS and 7.4 ps at FF, more than release 1.0's 3.7 and
+4.6 ps. The smallest of all is chain 16's ``scan_in`` hold in functional
+mode, 1.8 ps at FF, against the block's own 100 ps budget for an idle scan
+port (5.2 ps in release 1.0). ``scan_en`` has arcs against both clocks
+(setup 813.6 ps and hold 73.5 ps against ``core_clk`` at SS), and is held
+static in each mode. The unconnected inputs and the tied outputs are
+release 1.0's (section 4).
+
+10.5 Power
+----------
+
+Run S6 estimated 121.7 mW on the sign-off workload, the bench's ``workload``
+run (4,798.5 ns, 584.0 nJ), at 1.0 GHz and TT with extracted parasitics.
+As for release 1.0, the sign-off command counts each SRAM at the
+specification's 6 mW plus its own Liberty power, which gives 92.2 mW for
+the eight SRAMs. The block's cells draw 29.5 mW, of which the clock trees
+take 7.0 mW and leakage 1.2 mW. With each SRAM at the specification's
+6 mW, the total is 29.5 + 8 x 6 = 77.5 mW.
+
+The static drop in run S6 was 1.10% on VDD and 1.22% on VSS (7.7 mV and
+8.6 mV), with ideal supplies on the block's 25 VDD and 26 VSS M9 pins and the
+SRAMs at the sign-off figure above, so it errs high. The top's own grid
+must keep its drop to those pins within the rest of the specification's
+3%, 1.78%. Power and drop rest on the SRAM's typical-only view and are
+estimates.
+
+10.6 Test
+---------
+
+Scan has release 1.0's 17 chains and ports: chains 0 to 15 on
+``core_clk``, chain 16 on ``hclk``, ``scan_in[n]`` feeding chain n and
+``scan_out[n]`` ending it, every stage inverting. At four lanes chains 0
+to 15 hold 854 or 855 flops (chains 2, 5, 7, 10, 13 and 15 hold 855) and
+chain 16 holds 147, 13,817 scan flops in all (run S6). A load therefore
+takes 855 shifts, 8.55 us at the 100 MHz of shift mode, against 5.75 us at
+two lanes. ``scan_en`` and shift mode are release 1.0's. In run S6 a scan
+shift simulation of the final netlist pushed 1,774 random bits through all
+17 chains at once and compared every bit that left them (919 or 920 on each
+core chain, 1,627 on chain 16), with no mismatch.
+
+10.7 Spare cells
+----------------
+
+The level carries 850 spare cells in 50 clusters, on a grid of ten by five
+across the core, so that every point of the core outside the SRAMs lies
+within 20 um of a cluster (19.7 um at most in run S6). The clusters stand
+about 27.5 um apart from east to west and 22 um from south to north, the
+first at (13.0, 13.2) um and the last at (260.4, 101.3) um, and move
+sideways clear of an SRAM's halo where their grid point meets one. Each
+holds release 1.0's 17 cells: two INVx2, two BUFx2, two NAND2x1, two
+NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1 and XOR2x1, two
+DFFHQNx1 flops and two TIELOx1 cells, all RVT, every input tied low and
+every output open. Instances are named ``spare_NN_KIND_N``, where NN is the
+cluster (00 to 49, west to east and then south to north), and their tie
+nets ``spare_NN_low_N``. As in release 1.0, the spare flops are off the
+scan chains with their clocks tied low. The floorplan check of run S6 found
+all 850 in place, none used.
+
+10.8 Limits of the views
+------------------------
+
+Every limit of section 8 holds for ``gse4`` as written there: the SRAM's
+typical-only view under a 10% derate, the empty SRAM cells in the GDS, the
+equal SPEF files, models of functional mode only, the model writer's
+omission of the clock-to-clock bounds, the reset arcs as recovery and
+removal, no power, noise or antenna figures, and the few picoseconds
+between the views check's budget slacks and sign-off's. In addition, no
+metal-only change has yet been made on ``gse4``, so its spare list above
+is the level's start, and its sign-off figures come from one full pass of
+the layout.
