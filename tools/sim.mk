@@ -170,3 +170,73 @@ $(SIM_DIR)/scan_broken.pass: $(SCAN_INPUTS) $(SIM_DIR)/gse_broken.v
 	test "$$(grep -c '^chain .* PASS$$' $(SIM_DIR)/scan_broken.log)" -eq \
 	  "$$(( $$(grep -c '^Chain ' $(SCAN_LOG)) - 1 ))"
 	touch $@
+
+# ============================================================================
+# Stuck forwarding bit
+# ============================================================================
+
+# A copy of the sources with tests/cases/forward_bit24.patch holds bit 24 of
+# one forwarded sum at 0 where it enters the accumulate loop, in one bank and
+# age chosen by defines. The directed bench's forward_sums run, which takes a
+# forward with bit 24 high in every bank at both ages, must pass on the copy
+# as it stands and fail in every case. The cases are those of four lanes,
+# where each bank forwards the writes of ages 1 and 2, so the copy must be
+# at four lanes.
+STUCK_DIR   = $(BUILD)/forward_bit24
+STUCK_PATCH = tests/cases/forward_bit24.patch
+STUCK_RTL   = $(foreach file,$(SIM_SOURCES),$(if $(filter rtl/ %/rtl/,$(dir $(file))),$(file)))
+STUCK_BENCH = tb/fakeregfile_128x64.sv model/gse_model.sv tests/gse_directed_tb.sv
+STUCK_LIST  = $(addprefix $(STUCK_DIR)/rtl/,$(notdir $(STUCK_RTL))) $(STUCK_BENCH)
+STUCK_CASES = $(foreach slice,0 1 2 3,$(foreach bank,0 1,$(foreach age,1 2,$(slice)_$(bank)_$(age))))
+STUCK_RUN   = $(SIM) sim --threads 1 -f $(STUCK_DIR)/gse_directed_tb.f $(CELL_MODELS) --top gse_directed_tb \
+                +test=forward_sums +period_ns=$(BENCH_PERIOD)
+
+# Case 1_0_2 is slice 1, bank 0, age 2
+stuck_defines = $(join -DSTUCK_SLICE= -DSTUCK_BANK= -DSTUCK_AGE=,$(subst _, ,$(1)))
+
+.PHONY: forward_bit24
+forward_bit24: $(STUCK_DIR)/pass
+
+$(STUCK_DIR)/patched: $(STUCK_RTL) $(SIM_LIST) $(STUCK_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(STUCK_RTL) $(@D)/rtl/
+	patch --no-backup-if-mismatch -d $(@D)/rtl -p2 < $(STUCK_PATCH)
+	grep -q '^  localparam int LANES           = 4;$$' $(@D)/rtl/gse_pkg.sv \
+	  || { echo "the stuck-bit cases are those of four lanes"; exit 1; }
+	touch $@
+
+$(STUCK_DIR)/gse_directed_tb.f: $(STUCK_DIR)/patched
+	printf '%s\n' $(STUCK_LIST) > $@
+
+# Every run is kept with its exit status, and judged below
+$(STUCK_DIR)/clean.log: $(STUCK_DIR)/gse_directed_tb.f $(STUCK_BENCH)
+	$(STUCK_RUN) > $@.run 2>&1; echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+$(STUCK_DIR)/stuck_%.log: $(STUCK_DIR)/gse_directed_tb.f $(STUCK_BENCH)
+	$(STUCK_RUN) $(call stuck_defines,$*) > $@.run 2>&1; echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+# One line a case with the first error. A case that passes, or that ends
+# without a BENCH FAIL line, fails the target.
+$(STUCK_DIR)/pass: $(STUCK_DIR)/clean.log $(STUCK_CASES:%=$(STUCK_DIR)/stuck_%.log)
+	@grep -qx 'BENCH PASS' $< && tail -n 1 $< | grep -qx 'exit status 0' \
+	  || { tail -n 20 $<; echo "forward_sums failed without a stuck bit"; exit 1; }
+	@echo "no stuck bit            PASS"
+	@missed=; \
+	for case in $(STUCK_CASES); do \
+	  log=$(@D)/stuck_$$case.log; \
+	  set -- $$(echo $$case | tr _ ' '); \
+	  if grep -q '^BENCH FAIL' $$log; then \
+	    verdict=FAIL; first=$$(grep -m 1 '^ERROR' $$log); \
+	  elif grep -qx 'BENCH PASS' $$log; then \
+	    verdict=PASS; first=; \
+	  else \
+	    verdict=NONE; first=$$(grep -v '^exit status' $$log | tail -n 1); \
+	  fi; \
+	  test $$verdict = FAIL || missed="$$missed, slice $$1 bank $$2 age $$3"; \
+	  printf 'slice %s  bank %s  age %s  %s%s\n' $$1 $$2 $$3 $$verdict "$${first:+  $$first}"; \
+	done; \
+	test -z "$$missed" || { echo "forward_sums did not fail with bit 24 stuck in$${missed#,}"; exit 1; }
+	touch $@
