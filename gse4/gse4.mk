@@ -77,11 +77,12 @@ gse4_early_checks: $(GSE4_DIR)/design.json
 	$(SIGNOFF_GSE4) --early $(GSE4_DIR)/pnr/5_detail_place.def --out $(SIGNOFF_OUT)/gse4_early
 
 # The level's function checks, its synthesis and placement with the early
-# sign-off, the floorplan check and the equivalence proof of the placed
-# netlist
+# sign-off, the floorplan check, the equivalence proof of the placed
+# netlist, and the directed forwarding run against a stuck bit in each bank
 ci_gse4: gse4_function_checks gse4_early_checks
 	$(MAKE) --no-print-directory gse4-check_floorplan
 	$(MAKE) --no-print-directory gse4-equivalence
+	$(MAKE) --no-print-directory gse4-forward_bit24
 
 # ============================================================================
 # Sign-off
@@ -96,6 +97,7 @@ signoff_gse4: $(GSE4_DIR)/design.json
 	$(SIGNOFF_GSE4) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse4
 	$(MAKE) --no-print-directory gse4-own_checks
 	$(MAKE) --no-print-directory gse4_accumulate_loop_broken
+	$(MAKE) --no-print-directory gse4-forward_bit24
 
 release_check_gse4:
 	$(SIGNOFF_GSE4) --release --out $(SIGNOFF_OUT)/release_gse4

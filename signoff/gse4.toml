@@ -21,6 +21,22 @@ gds   = "$build/gse4/final/gse.gds"
 name  = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# More runs for the mutant and coverage checks. At four lanes a read can
+# take a forwarded write of age 1 or 2, which the locked bench's own list
+# never runs, so its forward_ages run is added here.
+[[extra_bench]]
+top      = "gse_tb"
+files    = ["tb/fakeregfile_128x64.sv", "model/gse_model.sv", "tb/gse_tb.sv"]
+plusargs = ["+test=forward_ages"]
+
+# Directed runs: forwarded sums with bit 24 set in every bank at both
+# ages, scales whose lowest digit is negative on particles at grid points,
+# and core resets while the banks read
+[[extra_bench]]
+top      = "gse_directed_tb"
+files    = ["tb/fakeregfile_128x64.sv", "model/gse_model.sv", "tests/gse_directed_tb.sv"]
+plusargs = ["+test=forward_sums", "+test=scale_digit", "+test=reset_read"]
+
 # Hand-off views committed under views_gse4/ by 'make gse4-update_views',
 # each equal to the one that 'make gse4-views' has just rebuilt from the
 # layout
