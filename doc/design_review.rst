@@ -246,3 +246,38 @@ covers it. Runs R3, P8 and S6 are recorded under ``runs/``.
    D-5     minor     The budget table named the wrong grid       The table names bank 0's read data to      run P8's transport figures
                      path.                                       the unload FIFO.
    ======  ========  ==========================================  =========================================  ==========================================
+
+7 Review of level gse4's first full pass
+========================================
+
+The first full pass of level ``gse4`` (runs P8, S6, S6a and S6b, the
+sign-off configuration, the pending list, the specification's and the
+integration notes' sections on the level and the README) was reviewed in
+three cases, none of which concerns the layout. The following table gives
+each case, its fix and the test or run that covers it. Runs M1 and R4 are
+recorded under ``runs/``.
+
+.. table:: Review of level gse4's first full pass
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   G-1     serious   Sign-off mutants 16, 30 and 91 survive at   Each survivor analysed to its cause; an    run M1: the level's mutant check with the
+                     four lanes, and the pending list said the   extra bench in ``signoff/gse4.toml``       extra bench catches 16 (``forward_ages``,
+                     locked bench could get no run for them.     only: the locked bench's ``forward_ages``  ``forward_sums``) and 30
+                                                                 run and the directed runs                  (``scale_digit``); 91 stays in the
+                                                                 ``forward_sums``, ``scale_digit`` and      pending list with its analysis; ``make
+                                                                 ``reset_read``; the draw unchanged.        gse4-forward_bit24`` fails on bit 24
+                                                                                                            stuck in each of the 16 bank and age
+                                                                                                            cases, in CI and sign-off
+   G-2     minor     The integration notes gave ``gse4`` its     Section 10 of the integration notes        the integration notes at release 2.0,
+                     views and bus budget only, not its power,   gives the level each of release 1.0's      with run S6's figures, which release run
+                     spares, chains or the limits of its         hand-off sections: pins, clocks and        R4 reproduced on the same layout
+                     views.                                      resets, port budgets, power, test, the
+                                                                 850 spare cells by name and place, and
+                                                                 the limits of the views.
+   G-3     minor     The README's status was release 1.0's       The Status section gives, for each of      the README at the release commit, compared
+                     with the new level appended, so a reader    ``gse``, ``gse_rev1`` and ``gse4``, what   with release run R4
+                     could not tell per level what is closed.    is closed and open and the run and
+                                                                 commit of its figures.
+   ======  ========  ==========================================  =========================================  ==========================================

@@ -45,13 +45,15 @@ the placed standard cell area with scan flops, in um2.
                                                                                            design check and own check passed
    S6a    2cd5cbb   sign-off         +27.5     0.0         +5.5    0         0    14,796   level gse4: figures recorded, signed off
    S6b    a65bcd0   sign-off         +27.5     0.0         +5.5    0         0    14,796   all three signed off from a fresh checkout
+   M1     3a8c650   function checks  n/a       n/a         n/a     n/a       n/a  n/a      level gse4: extra bench, mutants 16 and
+                                                                                           30 caught, 91 stands
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
 Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2 and R3 have a record of
-their own in this folder, as do runs P8 and S6 of level gse4, the block at
+their own in this folder, as do runs P8, S6 and M1 of level gse4, the block at
 four lanes, whose rows name the level; runs S6a and S6b are in run S6's
 record, and run S6b signed off all three. Runs up to R2 and run R3 are of
 level gse, releases 1.0 and 1.1. Run V1 built and checked the hand-off views of run S5's layout

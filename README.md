@@ -7,11 +7,133 @@ SRAMs, and interpolates grid potentials back to particles as energy and
 gradient records. It is hardened as one flat block in ASAP7 at 1.0 GHz,
 with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 Level `gse4` builds the same RTL with four lanes on an outline of its own
-(release 2.0, first full pass done).
+(release 2.0).
 
 ![Routed layout](doc/layout.png)
 
-## Release 2.0: level gse4, first full pass
+## Status
+
+The block has three configurations, each with its own sign-off
+configuration under `signoff/`. Runs are listed in
+[runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
+holds the one open item, a surviving mutant of level gse4.
+
+### Release 1.0: `gse`, two lanes
+
+Closed and signed off. The figures in the section Targets and results of
+release 1.0 are run R1's, the release run on commit 218d953 (tag `v1.0`),
+equal to those of run S5 on commit 67535c1; runs R2, R3 and S6b rebuilt
+the same final DEF (MD5 6a7033e92c81b9d35808fb07be63e4d0) and S6b signed
+it off again. Closed with it: the specification and interface
+description, the reference model, the RTL at two lanes, the self-checking
+testbench (17 runs in the simulator, 12 in sign-off, 99.7% line and 99.3%
+branch coverage, 93.3% of all mutants and 100% of control mutants caught),
+the bench at four and eight lanes with the banks' forwarding at every age,
+constraints for both modes, the flow from synthesis to GDS on the frozen
+outline with 544 spare cells, sign-off in both modes at every corner, the
+hand-off views under [views/](views) (rebuilt and compared by every
+sign-off run, and read back by the views check), the equivalence proof of
+the placed netlist against the RTL, and the own checks: lane stage use,
+the accumulate loop beside each macro, the clock report with the SRAM
+clock lead and the slack at the SRAM pins, the SLVT share, the floorplan
+and scan check, the scan shift through every chain of the final netlist
+(and its failure on a cut chain), the four-state reset check, and the
+views check (and its failure on damaged views).
+
+Open in sign-off: nothing. Known and left as they are:
+
+- Two mutants survive in sign-off. The grid port's busy term without its
+  write term only moves the cycle in which a particle waiting behind a load
+  is taken, within the three to six cycles that the interface description
+  leaves free, and the bench asserts that window. The recoding flag of the
+  lane is proved not to change the lane's outputs by an induction outside
+  sign-off (`make lane_negate_equiv`), with the clock gates taken as open.
+- Two branches are not reached: the check of a held CTRL write while a
+  commit is pending, which the bus reset rules out, and the hold branch of
+  the control's applied configuration, which only scan shift reaches.
+- Stages 2, 5 and 6 of both lanes take 881 to 900 ps, above the plan's
+  ceiling of 880 ps. The limit of the specification is the floor of
+  700 ps, which holds.
+- The SRAM clock pins lead their bank flops by 15 to 27 ps at FF, as
+  balanced, and by 39 to 65 ps at SS. The specification's clocking section
+  gives the cause and the slack it leaves at the SRAM pins.
+- Power and IR drop are estimates, because the SRAM has only a typical view
+  and no power model beyond its Liberty. Sign-off adds the 6 mW that the
+  specification gives to each SRAM's Liberty power, so its 108.4 mW is
+  44 mW above the total with each SRAM at 6 mW.
+- The held AHB access relies on the master driving IDLE while `hresetn` is
+  low, as the interface description requires.
+- The views check's smallest port budget slack is the register slave's
+  input hold, 3.7 ps at SS (run V1): the fabric must not launch its bus
+  inputs before the block's mean `hclk` arrival. The check takes the
+  station's clock at that mean, which sign-off approaches with one
+  register's arrival, so its port slacks differ from sign-off's by a few
+  picoseconds.
+
+The RTL was frozen at commit 694716e and reopened for the second review's
+cases up to commit be37ecf. It was reopened once more, at commit e501da8,
+only so that a define can set the lane count for the runs at four and eight
+lanes. That change leaves the two-lane netlist identical, and the RTL is
+frozen at commit e501da8. The outline was frozen with it. A change to
+`rtl/` after it reopens the whole sign-off of every configuration.
+
+### Release 1.1: `gse_rev1`, metal-only change of release 1.0
+
+Closed and signed off. The figures in the section Release 1.1 are run R2's,
+the release run on commit 32b256e (tag `v1.1`); run E1 on commit f798438
+was its first sign-off, and run S6b signed it off again with the same
+final DEF (MD5 30d2c3a15ca427aef27460f20e51ff92). Closed: the patched
+sources and their bench runs, the resynthesized and the final netlist in
+the bench, the sign-off against release 1.0's layout with the frozen check
+and the zero-cell goals, and the own checks (used and tied spares, clock
+arrivals equal to release 1.0's, scan shift, SLVT share, the views check,
+the four-state check, and the bench's failure on the field set back to 0).
+
+Open in sign-off: nothing. Known: the resynthesized reference netlist has
+50,193 cells against 49,482 (the layout uses none of them); cluster
+spare_00 has one inverter and no OAI21 left; the bus outputs' shortest
+clock-to-output fell to 224.9 ps at SS and 117.3 ps at FF through the
+OAI21, with their hold slack still 151.9 and 68.3 ps.
+
+### Release 2.0: `gse4`, four lanes
+
+Level gse4 has signed off its first full pass and is ready for its release
+run. Its layout figures are run S6's, on commit 63773fa (final DEF MD5
+b5b0d94a55b3f98a9ce95bf2b677e9f7), recorded in run S6a and signed off
+again from a fresh checkout in run S6b; its mutant and coverage figures
+are run M1's, on commit 3a8c650. Closed: the level settings file (run R3
+rebuilt both earlier releases with it), the sources' copy at four lanes,
+the first synthesis and trial (run P8), the layout on the frozen outline
+with 850 spare cells, sign-off in both modes at every corner with the die
+goal of 32,000 um2 in the level's locked limits (31,998 um2), the own
+checks on the routed layout, the hand-off views under
+[views_gse4/](views_gse4) with the integration notes' section 10, the
+extra bench of its mutant and coverage checks, which catches survivors 16
+and 30 of run S6 (run M1), the stuck-bit sweep of every bank and age, and
+the level's part of CI.
+
+Open: mutant 91 (the core reset held off in one bank's `read_out`), which
+by analysis changes no output but has no proof; its row in
+[signoff/pending](signoff/pending) gives the analysis. Known and left as
+they are:
+
+- Survivors 9 and 32 are release 1.0's two, and `make
+  gse4-lane_negate_equiv` proves the recoding flag changes no output at
+  four lanes too. At `--release` the extra bench does not count, and the
+  mutant check judges the locked bench alone: 26 of 30 and 19 of 20.
+- Stage 2 of lanes 0, 2 and 3, stage 4 of lane 0 and stage 6 of lane 1
+  take 881.0 to 894.7 ps, above the plan's ceiling of 880 ps and over the
+  specification's floor of 700 ps.
+- Power, 121.7 mW at sign-off (77.5 mW with each SRAM at 6 mW), is an
+  estimate in the same way as release 1.0's.
+- The smallest hold slack is +5.5 ps at FF. The smallest port budget slack
+  of a functional port in the views check is the bus input hold, 7.4 ps at
+  FF and 15.2 ps at SS; chain 16's idle `scan_in` has 1.8 ps at FF in
+  functional mode.
+- The rtl check of sign-off rests 3,792 of 45,697 compare points on random
+  cycles (lane stage 2); the placed netlist's own equivalence proof passes.
+
+## Release 2.0: level gse4
 
 Level `gse4` is release 1.0's RTL built at four lanes on an outline of its
 own: one particle each 16 cycles and an interpolate latency of 34 cycles
@@ -26,7 +148,8 @@ is [signoff/gse4.toml](signoff/gse4.toml) with the locked
 [views_gse4/](views_gse4). Section 11 of the
 [specification](doc/spec.rst) gives its sizing, outline, floorplan and
 budgets, and section 10 of the [integration notes](doc/integration.rst)
-its views.
+its hand-off items: views, pins, clocks, port budgets, power, test, spare
+cells and the views' limits.
 
 ![Level gse4, routed](doc/gse4_layout.png)
 
@@ -61,17 +184,26 @@ with their recorded MD5s.
 | Accumulate loop with its select, one cycle beside each macro | one cycle | every bank, +72.4 ps or more; selects +516.7 ps or more; sum registers 6.8 to 9.2 um from the macro | met |
 | Lane stages | at least 700 ps each | 804.0 to 894.7 ps on routed wires | met |
 | SLVT share | at most 28% of cells | 8.2% of 94,582 cells | met |
-| Outline and start utilization | about 5:2, 53% | 275.184 x 110.160 um core (2.50 to 1), 279.504 x 114.480 um die (31,998 um2), 52.99%; frozen with this pass | met |
+| Outline and start utilization | about 5:2, 53%; die at most 32,000 um2 | 275.184 x 110.160 um core (2.50 to 1), 279.504 x 114.480 um die (31,998 um2), 52.99%; frozen | met |
 | Signal routing | M1 to M7, power on M8 and M9 | signals M2 to M7, supply pins on M8 and M9, router and DRC clean | met |
 | Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.10%, VSS 1.22% | met |
 | Placed cells | at most 200,000 | 94,582 placed standard cells (850 spare cells among them), 85,819 synthesized | met |
 
-Open for level gse4: the die goal is not yet in its locked limits (the
-outline above is frozen for it); three sign-off mutants survive at four
-lanes that the locked bench cannot be given a run for, listed in
-[signoff/pending](signoff/pending) (16: a forwarded sum's bit 24 in one
-bank; 30: one scale negate flag; 91: a reset branch that by reasoning changes no output); closure
-work and release 2.0 follow. The level has no release run yet.
+The level's die goal, at most 32,000 um2, now stands in its locked limits,
+and sign-off judges it (31,998 um2). Run M1 ([runs/M1.rst](runs/M1.rst))
+answered the three mutants that survived run S6. An extra bench in
+`signoff/gse4.toml` adds the locked bench's `forward_ages` run and the
+directed runs of [tests/gse_directed_tb.sv](tests/gse_directed_tb.sv)
+(`forward_sums`, `scale_digit` and `reset_read`) to the level's mutant and
+coverage checks: 28 of 30 mutants and 19 of 20 control mutants are caught,
+16 and 30 among them, while 91 stands on analysis in
+[signoff/pending](signoff/pending). `make gse4-forward_bit24` shows the
+forwarding run failing with bit 24 of a forwarded sum stuck in each of the
+eight banks at both ages. Extra benches do not count at `--release`, where
+the mutant check judges the locked bench alone (26 of 30 and 19 of 20,
+over the bars of 26 and 14). The release run of release 2.0 is made on a
+fresh clone of the release commit, and its record and figures are given
+here once it has run.
 
 ## Release 1.1
 
@@ -191,83 +323,6 @@ of this layout). Runs are listed in [runs/runs.rst](runs/runs.rst).
 | Static IR drop, SRAMs at 6 mW | at most 3% per rail | VDD 1.18%, VSS 1.18% | met |
 | Placed cells | about 50,000 | 56,204 placed (544 spare cells among them), 49,482 synthesized, at two lanes | met |
 
-## Status
-
-Closed: the specification and interface description, the reference model,
-the RTL at two lanes, the self-checking testbench (17 runs in the
-simulator, 12 in sign-off, 99.7% line and 99.3% branch coverage, 93.3% of
-all mutants and 100% of control mutants caught), the bench at four and eight
-lanes with the banks' forwarding at every age, constraints for both modes,
-the flow from synthesis to GDS on the frozen outline with 544 spare cells
-and sign-off in both modes at every corner. The hand-off views (abstract,
-SS and FF timing models, clock arrivals) are committed under
-[views/](views) and compared by every sign-off run with the ones it
-rebuilds, and a check reads them as one instance in a small top. The
-equivalence proof of the placed netlist against the RTL passes. The own
-checks pass: lane stage use, the accumulate loop beside each macro, the
-clock report with the SRAM clock lead and the slack at the SRAM pins, the
-SLVT share, the floorplan and scan check (starting utilization, frozen
-outline, spare cells), the scan shift through every chain of the final
-netlist (and its failure on a cut chain), the four-state reset check, and
-the views check (pins on their sides and layers, arcs at every connected
-port in both models, port budgets met; and its failure on damaged views).
-Release 1.1 is closed too: its bench runs on the patched sources, the
-resynthesized and the final netlist, its sign-off against release 1.0's
-layout with the frozen check and zero-cell goals, and its own checks (used
-and tied spares, clock arrivals equal to release 1.0's, scan shift, SLVT
-share, the views check, the four-state check, and the bench's failure on
-the field set back to 0). Level gse4 has had its first full pass (run S6):
-every design check of sign-off and every own check passed on its routed
-layout, its views are committed, and CI synthesizes and places it with the
-early sign-off, the floorplan check and the equivalence proof.
-
-The RTL was frozen at commit 694716e and reopened for the second review's
-cases up to commit be37ecf. It was reopened once more, at commit e501da8,
-only so that a define can set the lane count for the runs at four and eight
-lanes. That change leaves the two-lane netlist identical, and the RTL is
-frozen at commit e501da8. The outline was frozen with it. A change to
-`rtl/` after it reopens the whole sign-off.
-
-For releases 1.0 and 1.1 nothing stands in
-[signoff/pending](signoff/pending); its three rows are level gse4's
-surviving mutants (section Release 2.0). Known and left as they are:
-
-- Two mutants survive in sign-off. The grid port's busy term without its
-  write term only moves the cycle in which a particle waiting behind a load
-  is taken, within the three to six cycles that the interface description
-  leaves free, and the bench asserts that window. The recoding flag of the
-  lane is proved not to change the lane's outputs by an induction outside
-  sign-off (`make lane_negate_equiv`), with the clock gates taken as open.
-- Two branches are not reached: the check of a held CTRL write while a
-  commit is pending, which the bus reset rules out, and the hold branch of
-  the control's applied configuration, which only scan shift reaches.
-- Stages 2, 5 and 6 of both lanes take 881 to 900 ps, above the plan's
-  ceiling of 880 ps. The limit of the specification is the floor of
-  700 ps, which holds.
-- The SRAM clock pins lead their bank flops by 15 to 27 ps at FF, as
-  balanced, and by 39 to 65 ps at SS. The specification's clocking section
-  gives the cause and the slack it leaves at the SRAM pins.
-- Power and IR drop are estimates, because the SRAM has only a typical view
-  and no power model beyond its Liberty. Sign-off adds the 6 mW that the
-  specification gives to each SRAM's Liberty power, so its 108.4 mW is
-  44 mW above the total with each SRAM at 6 mW.
-- The held AHB access relies on the master driving IDLE while `hresetn` is
-  low, as the interface description requires.
-- The views check's smallest port budget slack is the register slave's
-  input hold, 3.7 ps at SS (run V1): the fabric must not launch its bus
-  inputs before the block's mean `hclk` arrival. The check takes the
-  station's clock at that mean, which sign-off approaches with one
-  register's arrival, so its port slacks differ from sign-off's by a few
-  picoseconds.
-- Level gse4: besides the three open mutants, two survive as at two lanes
-  (the grid port's busy term, and the lane's recoding flag, which `make
-  gse4-lane_negate_equiv` proves changes no output at four lanes too).
-  Stage 2 of lanes 0, 2 and 3, stage 4 of lane 0 and stage 6 of lane 1 take 881 to 894.7 ps,
-  above the plan's ceiling of 880 ps and over the floor of 700 ps. Its
-  121.7 mW is an estimate in the same way as release 1.0's. The bus group's
-  smallest budget slack in its views check is the input hold, 7.4 ps at FF
-  and 15.2 ps at SS, more than release 1.0's.
-
 ## Use
 
 The project needs the installed `signoff` command, the ASAP7 platform of
@@ -293,8 +348,10 @@ views check on the committed views and on two damaged copies of them.
 Beside these, in a make of its own, it runs level gse4's function checks
 (lock, design, bench, coverage and mutants at four lanes), its synthesis
 from the copy, its flow through detailed placement, the early sign-off of
-that placement, the floorplan check and the equivalence proof of the placed
-netlist. On a fresh checkout of commit 8b5864b it took 12.2 minutes
+that placement, the floorplan check, the equivalence proof of the placed
+netlist, and the directed forwarding run against bit 24 stuck in each bank
+(`make gse4-forward_bit24`); the function checks include the level's extra
+bench. On a fresh checkout of commit 8b5864b it took 12.2 minutes
 (733 s) at eight threads (run S6's record).
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
@@ -347,6 +404,7 @@ Other targets:
 | `make gse4-TARGET` | release 1.0's rule TARGET on level gse4: its sources' copy in `build/gse4/src/`, its settings and its build folder `build/gse4/` (`gse4-synth`, `gse4-place`, `gse4-global_route`, `gse4-final`, `gse4-views`, `gse4-update_views`, `gse4-check_views`, `gse4-own_checks`, `gse4-transport_paths`, `gse4-cell_share`, ...) |
 | `make signoff_gse4`, `make release_check_gse4` | level gse4's layout, views, whole sign-off and own checks; its release bars |
 | `make ci_gse4`, `make gse4_function_checks`, `make gse4_early_checks` | level gse4's checks in CI; the sign-off command's function checks of the level; its placement and early sign-off |
+| `make gse4-forward_bit24` | the directed forwarding run on copies of level gse4's sources with bit 24 of a forwarded sum stuck at 0, in each bank at ages 1 and 2; every case must fail |
 | `make gse4_accumulate_loop_broken` | the accumulate loop check on level gse4 with the core clock at 400 ps, which must fail on every loop and select |
 | `make gse4_images` | the pictures of level gse4, `doc/gse4_layout.png` and the trial placement in `runs/` |
 | `make transport_paths`, `make cell_share` | the worst path of each budgeted class on global routes; cells and area by lanes, banks and the rest |
@@ -364,4 +422,5 @@ Other targets:
 - [runs/runs.rst](runs/runs.rst): the table of layout runs and their records,
   among them [runs/E1.rst](runs/E1.rst) and [runs/R2.rst](runs/R2.rst) for
   release 1.1, [runs/R3.rst](runs/R3.rst) for the level settings file, and
-  [runs/P8.rst](runs/P8.rst) and [runs/S6.rst](runs/S6.rst) for level gse4.
+  [runs/P8.rst](runs/P8.rst), [runs/S6.rst](runs/S6.rst) and
+  [runs/M1.rst](runs/M1.rst) for level gse4.
