@@ -254,8 +254,8 @@ The first full pass of level ``gse4`` (runs P8, S6, S6a and S6b, the
 sign-off configuration, the pending list, the specification's and the
 integration notes' sections on the level and the README) was reviewed in
 three cases, none of which concerns the layout. The following table gives
-each case, its fix and the test or run that covers it. Run M1 is recorded
-under ``runs/``.
+each case, its fix and the test or run that covers it. Runs M1 and R4 are
+recorded under ``runs/``.
 
 .. table:: Review of level gse4's first full pass
 
@@ -271,13 +271,13 @@ under ``runs/``.
                                                                                                             stuck in each of the 16 bank and age
                                                                                                             cases, in CI and sign-off
    G-2     minor     The integration notes gave ``gse4`` its     Section 10 of the integration notes        the integration notes at release 2.0,
-                     views and bus budget only, not its power,   gives the level each of release 1.0's      with the figures of run S6, whose layout
-                     spares, chains or the limits of its         hand-off sections: pins, clocks and        the release run rebuilds
+                     views and bus budget only, not its power,   gives the level each of release 1.0's      with the figures of run S6, which release
+                     spares, chains or the limits of its         hand-off sections: pins, clocks and        run R4 gave again on the same layout
                      views.                                      resets, port budgets, power, test, the
                                                                  850 spare cells by name and place, and
                                                                  the limits of the views.
    G-3     minor     The README's status was release 1.0's       The Status section gives, for each of      the README at the release commit, compared
-                     with the new level appended, so a reader    ``gse``, ``gse_rev1`` and ``gse4``, what   with the release run
+                     with the new level appended, so a reader    ``gse``, ``gse_rev1`` and ``gse4``, what   with release run R4
                      could not tell per level what is closed.    is closed and open and the run and
                                                                  commit of its figures.
    ======  ========  ==========================================  =========================================  ==========================================

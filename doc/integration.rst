@@ -15,7 +15,11 @@ fresh checkout of commit 218d953; its sign-off figures equal run S5's, its
 rebuilt views equal the committed ones, and its views check gave run V1's
 figures. Section 9 gives what changes in release 1.1, the metal-only change
 of release 1.0 measured in runs E1 and R2, and section 10 gives every
-hand-off item again for level gse4, release 2.0, measured in run S6.
+hand-off item again for level gse4, release 2.0 (commit c9b9fcd), measured
+in run S6. Run R4, the release run of release 2.0, rebuilt all three
+layouts and their views from a fresh clone of that commit, with the same
+final DEFs and views byte for byte, and its own checks gave the figures of
+section 10 again.
 
 1 Views
 =======

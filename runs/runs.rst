@@ -47,15 +47,19 @@ the placed standard cell area with scan flops, in um2.
    S6b    a65bcd0   sign-off         +27.5     0.0         +5.5    0         0    14,796   all three signed off from a fresh checkout
    M1     3a8c650   function checks  n/a       n/a         n/a     n/a       n/a  n/a      level gse4: extra bench, mutants 16 and
                                                                                            30 caught, 91 stands
+   R4     c9b9fcd   release bars     +27.5     0.0         +5.5    0         0    14,796   release 2.0: all three signed off with
+                                                                                           release bars from a fresh clone
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2 and R3 have a record of
+Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2, R3 and R4 have a record of
 their own in this folder, as do runs P8, S6 and M1 of level gse4, the block at
 four lanes, whose rows name the level; runs S6a and S6b are in run S6's
-record, and run S6b signed off all three. Runs up to R2 and run R3 are of
+record, and run S6b signed off all three. Run R4, the release run of
+release 2.0, signed off all three with their release bars; its row gives
+level gse4's figures. Runs up to R2 and run R3 are of
 level gse, releases 1.0 and 1.1. Run V1 built and checked the hand-off views of run S5's layout
 and judged no timing of its own. Run R0 is described in run R1's record.
 Runs P2, P6 and S5a are described in the records of the runs that followed

@@ -7,7 +7,7 @@ SRAMs, and interpolates grid potentials back to particles as energy and
 gradient records. It is hardened as one flat block in ASAP7 at 1.0 GHz,
 with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 Level `gse4` builds the same RTL with four lanes on an outline of its own
-(release 2.0).
+(release 2.0, commit c9b9fcd).
 
 ![Routed layout](doc/layout.png)
 
@@ -22,9 +22,10 @@ holds the one open item, a surviving mutant of level gse4.
 
 Closed and signed off. The figures in the section Targets and results of
 release 1.0 are run R1's, the release run on commit 218d953 (tag `v1.0`),
-equal to those of run S5 on commit 67535c1; runs R2, R3 and S6b rebuilt
-the same final DEF (MD5 6a7033e92c81b9d35808fb07be63e4d0) and S6b signed
-it off again. Closed with it: the specification and interface
+equal to those of run S5 on commit 67535c1; runs R2, R3, S6b and R4
+rebuilt the same final DEF (MD5 6a7033e92c81b9d35808fb07be63e4d0), and
+run R4, the release run of release 2.0 on commit c9b9fcd, signed it off
+again with its release bars. Closed with it: the specification and interface
 description, the reference model, the RTL at two lanes, the self-checking
 testbench (17 runs in the simulator, 12 in sign-off, 99.7% line and 99.3%
 branch coverage, 93.3% of all mutants and 100% of control mutants caught),
@@ -81,8 +82,9 @@ frozen at commit e501da8. The outline was frozen with it. A change to
 
 Closed and signed off. The figures in the section Release 1.1 are run R2's,
 the release run on commit 32b256e (tag `v1.1`); run E1 on commit f798438
-was its first sign-off, and run S6b signed it off again with the same
-final DEF (MD5 30d2c3a15ca427aef27460f20e51ff92). Closed: the patched
+was its first sign-off, and runs S6b and R4 signed it off again with the
+same final DEF (MD5 30d2c3a15ca427aef27460f20e51ff92), R4 with its
+release bars. Closed: the patched
 sources and their bench runs, the resynthesized and the final netlist in
 the bench, the sign-off against release 1.0's layout with the frozen check
 and the zero-cell goals, and the own checks (used and tied spares, clock
@@ -97,11 +99,12 @@ OAI21, with their hold slack still 151.9 and 68.3 ps.
 
 ### Release 2.0: `gse4`, four lanes
 
-Level gse4 has signed off its first full pass and is ready for its release
-run. Its layout figures are run S6's, on commit 63773fa (final DEF MD5
-b5b0d94a55b3f98a9ce95bf2b677e9f7), recorded in run S6a and signed off
-again from a fresh checkout in run S6b; its mutant and coverage figures
-are run M1's, on commit 3a8c650. Closed: the level settings file (run R3
+Signed off. Release 2.0 is commit c9b9fcd, tagged `v2.0`. Its release
+run, run R4 on a fresh clone of that commit, signed it off with the
+release bars; its figures equal run S6's on commit 63773fa (final DEF MD5
+b5b0d94a55b3f98a9ce95bf2b677e9f7), recorded in run S6a, and its mutant
+and coverage figures with the extra bench are run M1's, on commit
+3a8c650. Closed: the level settings file (run R3
 rebuilt both earlier releases with it), the sources' copy at four lanes,
 the first synthesis and trial (run P8), the layout on the frozen outline
 with 850 spare cells, sign-off in both modes at every corner with the die
@@ -201,9 +204,37 @@ coverage checks: 28 of 30 mutants and 19 of 20 control mutants are caught,
 forwarding run failing with bit 24 of a forwarded sum stuck in each of the
 eight banks at both ages. Extra benches do not count at `--release`, where
 the mutant check judges the locked bench alone (26 of 30 and 19 of 20,
-over the bars of 26 and 14). The release run of release 2.0 is made on a
-fresh clone of the release commit, and its record and figures are given
-here once it has run.
+over the bars of 26 and 14).
+
+Release 2.0 is commit c9b9fcd, tagged `v2.0`. Its release run, run R4
+([runs/R4.rst](runs/R4.rst)), was `.ci/run`, then `make signoff` (all
+three configurations with their own checks), then `make release_check`,
+`make release_check_rev1` and `make release_check_gse4`, on a fresh
+clone of that commit beside the locked limits, with an empty build folder:
+
+    .ci/run (630 s):                  every CI check passed
+    make signoff (8,844 s), gse:      SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff, gse_rev1:           SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
+    make signoff, gse4:               SIGNOFF PASS gse4: 30 passed; not applicable: frozen, antenna, levels, faults
+    make release_check (1,268 s):     SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+    make release_check_rev1 (1,441 s): SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
+    make release_check_gse4 (2,557 s): SIGNOFF PASS gse4: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check of the three passed, the three final DEFs came out with
+their recorded MD5s (6a7033e9..., 30d2c3a1..., b5b0d94a...), every
+rebuilt view equalled its committed copy, and the clone stayed clean. Of
+level gse4's 98 sign-off figures, all but the mutant share (93.3% with
+the extra bench) and the simulation time equal run S6a's, so the table
+above holds for the release. At the release bars the extra bench does not
+count: there the mutant check judged the locked bench alone, 26 of 30 and
+19 of 20, with survivors 9, 16, 30, 32 and 91, and passed.
+
+Known items of release 2.0: mutant 91 stands on analysis (above); lane
+stages of 881.0 to 894.7 ps lie above the plan's 880 ps ceiling; power is
+an estimate; the smallest hold slack is +5.5 ps at FF, and the smallest
+port budget slack of a functional port is the bus input hold, 7.4 ps at FF
+(1.8 ps on chain 16's idle `scan_in` in functional mode). The section
+Status gives each in full.
 
 ## Release 1.1
 
@@ -351,8 +382,8 @@ from the copy, its flow through detailed placement, the early sign-off of
 that placement, the floorplan check, the equivalence proof of the placed
 netlist, and the directed forwarding run against bit 24 stuck in each bank
 (`make gse4-forward_bit24`); the function checks include the level's extra
-bench. On a fresh checkout of commit 8b5864b it took 12.2 minutes
-(733 s) at eight threads (run S6's record).
+bench. On the fresh clone of run R4 (commit c9b9fcd) it took 630 s at
+eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
@@ -365,10 +396,11 @@ release in both modes at every corner, compares the main figures with the
 recorded ones in `runs/signoff.csv` within 2% and the committed views with
 the rebuilt ones, and then runs the project's own checks of both; then it
 does the same for level gse4 (`make signoff_gse4`, which also runs alone).
-At a release, `make release_check` and `make release_check_rev1` then run
-the sign-off command's release bars on the same build. Its figures go into
-`runs/`. On a fresh checkout (run S6b) it took 120 minutes after the CI
-checks, for the two releases and level gse4.
+At a release, `make release_check`, `make release_check_rev1` and `make
+release_check_gse4` then run the sign-off command's release bars on the
+same build. Its figures go into `runs/`. In run R4, on a fresh clone, it
+took 147 minutes (8,844 s) after the CI checks for the three
+configurations, and the three release bars 88 minutes more.
 
 Other targets:
 
@@ -423,4 +455,5 @@ Other targets:
   among them [runs/E1.rst](runs/E1.rst) and [runs/R2.rst](runs/R2.rst) for
   release 1.1, [runs/R3.rst](runs/R3.rst) for the level settings file, and
   [runs/P8.rst](runs/P8.rst), [runs/S6.rst](runs/S6.rst) and
-  [runs/M1.rst](runs/M1.rst) for level gse4.
+  [runs/M1.rst](runs/M1.rst) for level gse4, and [runs/R4.rst](runs/R4.rst),
+  the release run of release 2.0.
