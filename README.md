@@ -277,7 +277,7 @@ commit 32b256e beside the locked limits:
 
 Every own check of both releases passed between them. Nothing of release
 1.1 is open: [signoff/pending](signoff/pending) was empty in run R2 and now
-holds only rows of level gse4. The records are
+holds only a row of level gse4. The records are
 [runs/E1.rst](runs/E1.rst), the first sign-off of the change, and
 [runs/R2.rst](runs/R2.rst). The following table gives release 1.1's
 figures, measured in run R2.
@@ -315,7 +315,7 @@ build), on a fresh checkout of that commit beside the locked limits:
 
 Every own check passed between the two. Nothing of release 1.0 is open:
 [signoff/pending](signoff/pending) was empty in run R1 and now holds only
-rows of level gse4. The run's record is
+a row of level gse4. The run's record is
 [runs/R1.rst](runs/R1.rst); its figures equal those of run S5, the sign-off
 run of the same layout, and the table below gives them.
 
