@@ -144,3 +144,73 @@ foreach corner {slow fast} {
     puts [format "  worst %-10s %8.1f  %s -> %s" $check {*}$path]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Gated SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Where the level gates each SRAM clock pin, each pin's own lead, and the
+# enable of its gate timed as a clock gating check at both corners
+if {[info exists sram_clock_gates] && $sram_clock_gates} {
+  source flow/sram_gates.tcl
+
+  puts ""
+  puts "Gated SRAM clock pins against the bank flops, late at SS and early at FF (ps)"
+  puts [format "%-58s %-28s %8s %8s %8s %8s" pin gate sram_ss lead_ss sram_ff lead_ff]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    regsub {\.u_sram\.u_macro$} $name "" bank
+    set bank_clocks [bank_register_clocks $bank]
+    set bank_late  {}
+    set bank_early {}
+    foreach pin $bank_clocks {
+      lappend bank_late  [get_property $pin arrival_max_rise]
+      lappend bank_early [get_property $pin arrival_min_rise]
+    }
+    foreach pin_name $sram_clock_pins {
+      set gate [string map {\\ {}} [[sram_pin_gate [$inst findITerm $pin_name]] getName]]
+      set pin [get_pins "$name/$pin_name"]
+      set late  [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {$late eq "" || $early eq "" || [llength $bank_late] == 0} {
+        error "$name/$pin_name: no clock at the pin or no bank flops"
+      }
+      regsub {^.*\.u_sram\.} $gate "" gate_short
+      puts [format "%-58s %-28s %8.1f %8.1f %8.1f %8.1f" "$name/$pin_name" $gate_short \
+        $late [expr {[mean $bank_late] - $late}] $early [expr {[mean $bank_early] - $early}]]
+      lappend gates $gate
+    }
+  }
+
+  foreach corner {slow fast} {
+    puts ""
+    puts "Clock gating checks at the SRAM gates' enables at corner $corner (ps)"
+    puts [format "%-58s %10s %10s" gate setup hold]
+    set worst_setup ""
+    set worst_hold  ""
+    foreach gate $gates {
+      set enable [get_pins "$gate/ENA"]
+      set slacks {}
+      foreach delay {max min} {
+        set path [worst_path $corner $delay -to $enable]
+        if {$path eq ""} {
+          error "$gate/ENA: no timed $delay path at corner $corner"
+        }
+        lappend slacks [lindex $path 0]
+      }
+      lassign $slacks setup hold
+      puts [format "%-58s %10.1f %10.1f" $gate $setup $hold]
+      if {$worst_setup eq "" || $setup < $worst_setup} {
+        set worst_setup $setup
+      }
+      if {$worst_hold eq "" || $hold < $worst_hold} {
+        set worst_hold $hold
+      }
+    }
+    puts [format "  worst gating setup %.1f  hold %.1f over %d gates" $worst_setup $worst_hold [llength $gates]]
+  }
+}

@@ -16,16 +16,23 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The tree builder would put the macros on a tree of their own, clocked well
-# before their bank flops.
+# before their bank flops. Where the level gates each pin, its gate leaves
+# the tree instead, and the pin stays on the gate's output.
+set sram_gated [expr {[info exists sram_clock_gates] && $sram_clock_gates}]
 set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} {
-    continue
-  }
-  foreach pin $sram_clock_pins {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clocks [list $inst $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+if {$sram_gated} {
+  source flow/sram_gates.tcl
+  set sram_gates [sram_gates_leave_tree $block]
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+      continue
+    }
+    foreach pin $sram_clock_pins {
+      set iterm [$inst findITerm $pin]
+      lappend sram_clocks [list $inst $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
   }
 }
 
@@ -94,6 +101,9 @@ proc add_sram_buffer {master pins x y} {
 }
 
 set sram_buffers {}
+if {$sram_gated} {
+  build_sram_gated_branches $block $sram_gates
+}
 set macros [dict create]
 foreach entry $sram_clocks {
   lassign $entry inst iterm net_name

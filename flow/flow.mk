@@ -31,6 +31,7 @@ $(PNR_DIR)/inputs.sum: $(NETLIST) $(SDC_FILE) FORCE
 # Each script's stamp likewise follows its content, the settings' and that
 # of the scripts it sources
 STAGE_PARTS_detail_place = flow/spare_cells.tcl
+STAGE_PARTS_cts          = flow/sram_gates.tcl
 
 $(PNR_DIR)/script_%.sum: FORCE
 	@mkdir -p $(@D)
