@@ -240,3 +240,151 @@ $(STUCK_DIR)/pass: $(STUCK_DIR)/clean.log $(STUCK_CASES:%=$(STUCK_DIR)/stuck_%.l
 	done; \
 	test -z "$$missed" || { echo "forward_sums did not fail with bit 24 stuck in$${missed#,}"; exit 1; }
 	touch $@
+
+# ============================================================================
+# Mistimed SRAM clock gates
+# ============================================================================
+
+# A copy of level gse4_lp's sources with tests/cases/sram_gate_timing.patch
+# moves the enable of every read or every write SRAM clock gate one cycle
+# early or late, as a define chooses. The bench's runs below must pass on
+# the copy as it stands, and every case must fail at least one of them.
+GATE_DIR   = $(BUILD)/sram_gate_timing
+GATE_PATCH = tests/cases/sram_gate_timing.patch
+GATE_RTL   = $(foreach file,$(SIM_SOURCES),$(if $(filter rtl/ %/rtl/,$(dir $(file))),$(file)))
+GATE_BENCH = $(filter-out $(GATE_RTL),$(SIM_SOURCES))
+GATE_LIST  = $(foreach file,$(SIM_SOURCES),$(if $(filter $(file),$(GATE_RTL)),$(GATE_DIR)/rtl/$(notdir $(file)),$(file)))
+GATE_RUNS  = workload load_unload
+GATE_CASES = read_early read_late write_early write_late
+GATE_RUN   = $(SIM) sim --threads 1 -f $(GATE_DIR)/gse_tb.f $(CELL_MODELS) --top gse_tb +period_ns=$(BENCH_PERIOD)
+
+# Case read_early is -DREAD_GATE_SHIFT=-1, and on_time takes no define
+gate_defines = $(if $(filter on_time,$(1)),,-D$(if $(filter read_%,$(1)),READ,WRITE)_GATE_SHIFT=$(if $(filter %_early,$(1)),-1,1))
+
+.PHONY: sram_gate_timing
+sram_gate_timing: $(GATE_DIR)/pass
+
+$(GATE_DIR)/patched: $(GATE_RTL) $(SIM_LIST) $(GATE_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(GATE_RTL) $(@D)/rtl/
+	test "$$(grep -c '^  gse_clock_gate u_\(read\|write\)_gate ($$' $(@D)/rtl/gse_sram.sv)" -eq 2 \
+	  || { echo "the mistimed gate cases need the gated SRAM clocks of level gse4_lp"; exit 1; }
+	patch --no-backup-if-mismatch -d $(@D)/rtl -p2 < $(GATE_PATCH)
+	touch $@
+
+$(GATE_DIR)/gse_tb.f: $(GATE_DIR)/patched
+	printf '%s\n' $(GATE_LIST) > $@
+
+# CASE/RUN.log, kept with its exit status and judged below
+$(GATE_DIR)/%.log: $(GATE_DIR)/gse_tb.f $(GATE_BENCH)
+	mkdir -p $(@D)
+	$(GATE_RUN) +test=$(*F) $(call gate_defines,$(*D)) > $@.run 2>&1; echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+# One line a case and run with the first error. The target fails where the
+# copy as it stands fails a run, where a case passes every run, or where a
+# run ends without a BENCH line.
+$(GATE_DIR)/pass: $(foreach case,on_time $(GATE_CASES),$(GATE_RUNS:%=$(GATE_DIR)/$(case)/%.log))
+	@missed=; \
+	for case in on_time $(GATE_CASES); do \
+	  caught=no; \
+	  for run in $(GATE_RUNS); do \
+	    log=$(@D)/$$case/$$run.log; \
+	    if grep -q '^BENCH FAIL' $$log; then \
+	      verdict=FAIL; first=$$(grep -m 1 '^ERROR' $$log); caught=yes; \
+	    elif grep -qx 'BENCH PASS' $$log && tail -n 1 $$log | grep -qx 'exit status 0'; then \
+	      verdict=PASS; first=; \
+	    else \
+	      verdict=NONE; first=$$(grep -v '^exit status' $$log | tail -n 1); \
+	      missed="$$missed, $$case $$run ended without a verdict"; \
+	    fi; \
+	    printf '%-12s %-12s %s%s\n' $$case $$run $$verdict "$${first:+  $$first}"; \
+	    if [ $$case = on_time ] && [ $$verdict = FAIL ]; then \
+	      missed="$$missed, $$run failed with the gates on time"; \
+	    fi; \
+	  done; \
+	  if [ $$case != on_time ] && [ $$caught = no ]; then \
+	    missed="$$missed, $$case failed no run"; \
+	  fi; \
+	done; \
+	test -z "$$missed" || { echo "mistimed SRAM clock gates:$${missed#,}"; exit 1; }
+	touch $@
+
+# ============================================================================
+# SRAM access counts
+# ============================================================================
+
+# The workload run with a macro model that counts each pin's rising edges,
+# the reads and writes on them, and the core clock edges with an enable
+# high. Where the SRAM wrapper holds the clock gates, every gated edge must
+# come with its enable and every enable with its edge, so edges, accesses
+# and requests are equal. Steps of a gated pin to x before reset are
+# counted apart.
+COUNT_DIR   = $(BUILD)/sram_counts
+COUNT_MODEL = tests/sram_counts/fakeregfile_128x64.sv
+COUNT_LIST  = $(patsubst tb/fakeregfile_128x64.sv,$(COUNT_MODEL),$(SIM_SOURCES))
+COUNT_SRAM  = $(filter %/gse_sram.sv,$(SIM_SOURCES))
+COUNT_BANKS = 8
+
+.PHONY: sram_access_counts
+sram_access_counts: $(COUNT_DIR)/pass
+
+$(COUNT_DIR)/workload.log: $(COUNT_LIST) $(SIM_LIST)
+	@test -n "$(filter tb/fakeregfile_128x64.sv,$(SIM_SOURCES))" \
+	  || { echo "$(SIM_LIST) names no tb/fakeregfile_128x64.sv to count with"; exit 1; }
+	mkdir -p $(@D)
+	$(SIM) sim --threads 1 $(COUNT_LIST) $(CELL_MODELS) --top gse_tb +test=workload +period_ns=$(BENCH_PERIOD) \
+	  > $@.run 2>&1; echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+# The table is written and printed before it is judged
+$(COUNT_DIR)/pass: $(COUNT_DIR)/workload.log $(COUNT_SRAM)
+	@rm -f $@
+	@test -n "$(COUNT_SRAM)" || { echo "$(SIM_LIST) names no gse_sram.sv"; exit 1; }
+	@gates=$$(grep -c '^  gse_clock_gate u_\(read\|write\)_gate ($$' $(COUNT_SRAM)); \
+	case $$gates in \
+	  0) gated=0 ;; \
+	  2) gated=1 ;; \
+	  *) echo "$(COUNT_SRAM) holds $$gates SRAM clock gates, expected 0 or 2"; exit 1 ;; \
+	esac; \
+	problems=$$(awk -v gated=$$gated -v banks=$(COUNT_BANKS) -v table=$(@D)/counts.txt ' \
+	  /^BENCH PASS$$/ { passed = 1 } \
+	  /^BENCH FAIL/   { failed = 1 } \
+	  /^exit status / { status = $$3 } \
+	  /^SRAM COUNTS / { \
+	    name = $$3; sub(/^gse_tb\.dut\./, "", name); \
+	    if (name in seen) { problem = problem "\n" name " reported twice" } \
+	    seen[name] = 1; order[++count] = name; \
+	    for (field = 4; field < NF; field += 2) value[name, $$field] = $$(field + 1) } \
+	  END { \
+	    format = "%-50s %7s %7s %7s %11s %11s\n"; \
+	    printf "Workload run, SRAM clocks %s\n\n", gated ? "gated" : "ungated" > table; \
+	    printf format, "instance", "cycles", "reads", "writes", "rclk edges", "wclk edges" > table; \
+	    for (row = 1; row <= count; row++) { \
+	      name = order[row]; \
+	      printf format, name, value[name, "cycles"], value[name, "reads"], value[name, "writes"], \
+	        value[name, "rclk_edges"], value[name, "wclk_edges"] > table; \
+	      total["reads"] += value[name, "reads"]; \
+	      total["writes"] += value[name, "writes"]; \
+	      total["rclk_edges"] += value[name, "rclk_edges"]; \
+	      total["wclk_edges"] += value[name, "wclk_edges"]; \
+	      for (port = 1; port <= 2; port++) { \
+	        pin = (port == 1) ? "rclk" : "wclk"; \
+	        access = (port == 1) ? "reads" : "writes"; \
+	        request = (port == 1) ? "read_requests" : "write_requests"; \
+	        if (value[name, access] != value[name, request]) \
+	          problem = problem sprintf("\n%s: %d %s of %d requests", name, value[name, access], access, value[name, request]); \
+	        if (gated && value[name, pin "_edges"] != value[name, access]) \
+	          problem = problem sprintf("\n%s: %d %s edges for %d %s, %d without the enable", name, \
+	            value[name, pin "_edges"], pin, value[name, access], access, value[name, "idle_" pin "_edges"]); \
+	      } \
+	    } \
+	    printf format, "total", "", total["reads"], total["writes"], total["rclk_edges"], total["wclk_edges"] > table; \
+	    close(table); \
+	    if (!passed || failed || status != "0") problem = problem "\nthe workload run did not end BENCH PASS"; \
+	    if (count != banks) problem = problem sprintf("\n%d count lines, expected %d", count, banks); \
+	    printf "%s", problem }' $<) || exit 1; \
+	cat $(@D)/counts.txt; \
+	test -z "$$problems" || { echo "SRAM access counts:$$problems"; exit 1; }
+	touch $@
