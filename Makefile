@@ -21,6 +21,7 @@ include tools/equiv.mk
 -include tools/sim.mk
 include eco/rev1_checks.mk
 include gse4/gse4.mk
+include gse4_lp/gse4_lp.mk
 
 .PHONY: clean
 clean:
@@ -38,19 +39,23 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # through detailed placement with its gates, the equivalence proof of the
 # placed netlist, the early sign-off of the placed layout, the floorplan and
 # scan check, and the check of the committed hand-off views, also on a
-# damaged copy; and beside them, in a make of its own, level gse4's
-# function checks, synthesis, placement, early sign-off, floorplan check and
-# equivalence proof. The two share no target or folder, so they run at
-# once, and the level's log follows the rest.
+# damaged copy; and beside them, each in a make of its own, the function
+# checks, synthesis, placement, early sign-off, floorplan check and
+# equivalence proof of levels gse4 and gse4_lp, with gse4_lp's mistimed
+# gate runs. The three share no target or folder, so they run at once, and
+# the levels' logs follow the rest.
 .PHONY: ci ci_gse function_checks early_checks
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci_gse4 > $(BUILD)/ci_gse4.log 2>&1 & level=$$!; \
+	$(MAKE) --no-print-directory ci_gse4_lp > $(BUILD)/ci_gse4_lp.log 2>&1 & level_lp=$$!; \
 	$(MAKE) --no-print-directory ci_gse; gse=$$?; \
 	wait $$level; gse4=$$?; \
+	wait $$level_lp; gse4_lp=$$?; \
 	echo "---- level gse4 ----"; cat $(BUILD)/ci_gse4.log; \
-	echo "CI exit codes: level gse $$gse, level gse4 $$gse4"; \
-	test $$gse -eq 0 && test $$gse4 -eq 0
+	echo "---- level gse4_lp ----"; cat $(BUILD)/ci_gse4_lp.log; \
+	echo "CI exit codes: level gse $$gse, level gse4 $$gse4, level gse4_lp $$gse4_lp"; \
+	test $$gse -eq 0 && test $$gse4 -eq 0 && test $$gse4_lp -eq 0
 
 ci_gse: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
@@ -118,8 +123,10 @@ own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_
 # The whole sign-off, from synthesis to GDS and the hand-off views, with the
 # project's own checks, on every layout that looks closed and at each
 # release. It signs off release 1.0, release 1.1, the metal-only change
-# built on release 1.0's routed layout, and level gse4, which
-# 'make signoff_gse4' also signs off alone. Its figures are compared with
+# built on release 1.0's routed layout, level gse4 and level gse4_lp, which
+# 'make signoff_gse4' and 'make signoff_gse4_lp' also sign off alone. The
+# sign-off runs go one after another, since one of a four-lane level takes
+# most of the machine's memory. Its figures are compared with
 # the recorded ones in runs/signoff.csv, and SIGNOFF_FLAGS=--record writes
 # them there.
 SIGNOFF_FLAGS ?=
@@ -132,6 +139,7 @@ signoff: final views rev1_final rev1_views $(REV1_DIR)/design.json synth_rev1
 	$(MAKE) own_checks
 	$(MAKE) own_checks_rev1
 	$(MAKE) signoff_gse4
+	$(MAKE) signoff_gse4_lp
 
 # The release bars, on the build that 'make signoff' has just judged: nothing
 # may be open
