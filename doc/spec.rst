@@ -35,8 +35,9 @@ grid ports load potentials and unload charges, eight points per beat.
 set for simulation. Only 2, 4 and 8 are legal, because 64/``LANES`` must be
 a whole number of cycles and each lane must serve the same number of banks.
 The block is built with ``LANES`` = 2 (section 9), and the figures in this
-document are for that value unless a table or section 11 names another.
-Level ``gse4`` builds the same RTL with ``LANES`` = 4 (section 11).
+document are for that value unless a table or section 11 or 12 names another.
+Level ``gse4`` builds the same RTL with ``LANES`` = 4 (section 11), and level
+``gse4_lp`` gates its SRAM clock pins as well (section 12).
 
 The RTL was frozen at commit 694716e and reopened twice. The second review
 of the plan changed the RTL up to commit be37ecf. The RTL was then reopened
@@ -772,3 +773,101 @@ The core reset closes with the buffers that placement repair gives it, so
 no slice needed a registered copy of the reset, and the RTL is release
 1.0's. The logic power rises with the two extra lanes; the IR budget is the
 same 3% per rail with each SRAM at 6 mW.
+
+12 Level gse4_lp (release 2.1)
+==============================
+
+Level ``gse4_lp`` is release 2.0 with each SRAM clock pin behind a clock
+gate of its own, on release 2.0's outline and pins, so that a chip can take
+it in place of release 2.0. Its function, ports, scan ports, latency (34
+cycles), throughput and every target of ``gse4`` are unchanged. Its limits
+stand in ``signoff/gse4_lp.limits.toml``: those of ``gse4``, the die goal
+of 32,000 um2 included, and power of at most 92 mW on the bench's
+``workload`` run at TT, the run that gave release 2.0's 121.7 mW.
+
+12.1 SRAM clock gates
+---------------------
+
+In release 2.0 both clock pins of every macro hang on the ungated core clock
+branch. The macro's Liberty view charges 1.345 pJ on each rising and each
+falling edge of ``rclk`` and of ``wclk``, whatever its enables, so each
+macro draws 5.4 mW in every cycle, 44.2 mW for the eight, against the
+29.5 mW of all the block's cells.
+
+In ``gse4_lp`` the macro's ``rclk`` and ``wclk`` each come from a
+``gse_clock_gate`` (an ICGx1 with ``scan_en`` as its test enable) inside
+``gse_sram``. The read gate is enabled by the bank's ``read_enable``
+register, which drives ``ren_in``, and the write gate by ``write_enable``,
+which drives ``wen_in``. Both registers stay as they are and still drive the
+macro's enables.
+
+Each gated edge is exactly an edge on which the macro acts. The enable
+registers are loaded at the rising edge that starts a cycle, and the gate's
+latch takes the enable while the clock is low, so the gate passes the
+rising edge that ends the cycle exactly when ``ren_in`` (or ``wen_in``) is
+high during that cycle, which is the edge at which the macro reads (or
+writes). An edge that the gate stops is one at which the enable is low and
+the macro does nothing. The registers sit on the bank's gated clock, whose
+enable includes ``busy``, and ``busy`` includes ``read_enable`` and
+``write_enable``, so the bank's clock cannot stop while either enable is
+high, and every enable is cleared on time. Both gates pass the same core
+clock edge, so the write of age 2 still lands at the edge that samples the
+read, and the select of section 6.3 covers it as before. In shift mode
+``scan_en`` opens both gates, so the macros see every shift edge, as in
+release 2.0.
+
+Interpolate still reads a point's potential in stage 1, before its cutoff
+flag exists. The potential is used in stage 4 with no cycle to spare, and
+the flag ends the block's worst path, so a read held back until the flag is
+known would cost a cycle of the fixed latency. Reads of points outside the
+cutoff therefore stay in the counts below.
+
+The level's sources are those of ``gse4`` (``gse4/lanes.patch`` on a copy
+of ``rtl/``) with the patch ``gse4_lp/sram_gates.patch``, which make
+applies in ``build/gse4_lp/src``. Release 1.0's RTL is unchanged, and
+releases 1.0, 1.1 and 2.0 build with their final DEFs unchanged.
+
+12.2 Clock branches
+-------------------
+
+Each SRAM clock pin gets a branch of tap, gate, driver and pin, one for
+``rclk`` and one for ``wclk``, beside the macro. An ICGx1 driving the 25 fF
+pin directly would be past the clock slew limit at every corner, so the
+gate drives only a BUFx12f driver, which drives the pin. The gate adds
+delay to the branch, so its tap is taken further up the ungated tree than
+release 2.0's: the closest ungated branch among those that reach the pin at
+least 45 ps (``sram_gate_allowance``) before its target. BUFx2 buffers
+ahead of the gate then bring the pin to the target, the mean early arrival
+of the bank's flops at FF less 20 ps, as in section 8.1. The script that
+builds the branches (``flow/sram_gates.tcl``) takes each gate off the tree
+while the tree is built and counts it as a branch cell, and runs only under
+``gse4_lp``'s level settings.
+
+The gate enables are timed as clock gating checks at both corners, and the
+routed clock report prints them beside each pin's lead and the slack at the
+SRAM pins.
+
+12.3 Power
+----------
+
+On the workload run (4,798 cycles) each bank reads in 1,229 to 1,279
+cycles and writes in 629 to 690 (``make gse4_lp-sram_access_counts``),
+which includes the 128 unload beats, the reads of spread and interpolate,
+and the 128 clear and 128 load writes with the spread adds. With the clock
+pins charged only on those edges each macro draws about 1.2 mW of its own
+instead of 5.5 mW. The power goal of 92 mW is judged by sign-off on the same
+run, corner and extraction as release 2.0's 121.7 mW, and, as there, each
+SRAM counts the specification's 6 mW on top of its own Liberty power.
+
+12.4 Checks of the gates
+------------------------
+
+A gate whose enable comes one cycle early or one cycle late stops the edge
+at which the macro should act and passes one at which it does nothing.
+``make gse4_lp-sram_gate_timing`` runs the locked bench's ``workload`` and
+``load_unload`` runs on copies with the read or the write gate's enable moved
+a cycle early or late (``tests/cases/sram_gate_timing.patch``), and
+requires each case to fail and the unchanged copy to pass. A gate stuck
+open changes no output of the block, so no bench can show it. Only the power
+figure and the access count rule, which requires each gated edge to equal a
+read or a write, show it.
