@@ -81,10 +81,11 @@ gse4_lp_early_checks: $(GSE4LP_DIR)/design.json
 	$(MAKE) --no-print-directory gse4_lp-place
 	$(SIGNOFF_GSE4LP) --early $(GSE4LP_DIR)/pnr/5_detail_place.def --out $(SIGNOFF_OUT)/gse4_lp_early
 
-# The level's function checks, the runs with mistimed SRAM clock gates, its
-# synthesis and placement with the early sign-off, the floorplan check and
-# the equivalence proof of the placed netlist
-ci_gse4_lp: gse4_lp_function_checks gse4_lp-sram_gate_timing gse4_lp_early_checks
+# The level's function checks, the runs with mistimed SRAM clock gates, the
+# SRAM access counts of the workload run, its synthesis and placement with
+# the early sign-off, the floorplan check and the equivalence proof of the
+# placed netlist
+ci_gse4_lp: gse4_lp_function_checks gse4_lp-sram_gate_timing gse4_lp-sram_access_counts gse4_lp_early_checks
 	$(MAKE) --no-print-directory gse4_lp-check_floorplan
 	$(MAKE) --no-print-directory gse4_lp-equivalence
 
@@ -95,14 +96,15 @@ ci_gse4_lp: gse4_lp_function_checks gse4_lp-sram_gate_timing gse4_lp_early_check
 .PHONY: signoff_gse4_lp release_check_gse4_lp
 
 # The level's layout, GDS and views, the whole sign-off of both modes and
-# the project's own checks on the routed layout, with the abstract's pins
-# compared with release 2.0's
+# the project's own checks on the routed layout, with the SRAM access counts
+# and the abstract's pins compared with release 2.0's
 signoff_gse4_lp: $(GSE4LP_DIR)/design.json
 	$(MAKE) --no-print-directory gse4_lp-final gse4_lp-views
 	$(SIGNOFF_GSE4LP) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gse4_lp
 	$(MAKE) --no-print-directory gse4_lp-own_checks
 	$(MAKE) --no-print-directory gse4_lp-forward_bit24
 	$(MAKE) --no-print-directory gse4_lp-sram_gate_timing
+	$(MAKE) --no-print-directory gse4_lp-sram_access_counts
 	$(MAKE) --no-print-directory gse4_lp_lef_pins gse4_lp_lef_pins_broken
 
 release_check_gse4_lp:

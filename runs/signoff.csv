@@ -35,6 +35,23 @@ gse4,setup_slack_ns,0.027518
 gse4,synth_cells,85819
 gse4,timed_endpoints,59318
 gse4,wire_length_um,545010
+gse4_lp,bench_interp_latency_cycles,34
+gse4_lp,bench_lanes,4
+gse4_lp,bench_particle_cycles,16
+gse4_lp,cell_area_um2,14792.9
+gse4_lp,core_area_um2,30314.3
+gse4_lp,die_area_um2,31997.6
+gse4_lp,excepted_endpoints,1320
+gse4_lp,exceptions,18
+gse4_lp,hold_slack_ns,0.005688
+gse4_lp,interp_latency_spread_cycles,0
+gse4_lp,max_delays_ns,3
+gse4_lp,period_ns,1
+gse4_lp,power_mw,86.8259
+gse4_lp,setup_slack_ns,0.033811
+gse4_lp,synth_cells,85964
+gse4_lp,timed_endpoints,59378
+gse4_lp,wire_length_um,543113
 gse_rev1,bench_interp_latency_cycles,50
 gse_rev1,bench_lanes,2
 gse_rev1,bench_particle_cycles,32
