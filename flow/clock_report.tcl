@@ -155,8 +155,9 @@ if {[info exists sram_clock_gates] && $sram_clock_gates} {
   source flow/sram_gates.tcl
 
   puts ""
-  puts "Gated SRAM clock pins against the bank flops, late at SS and early at FF (ps)"
-  puts [format "%-58s %-28s %8s %8s %8s %8s" pin gate sram_ss lead_ss sram_ff lead_ff]
+  puts "Gated SRAM clock pins against the bank flops, late at SS and early at FF, and the"
+  puts "pin's slowest rising edge (ps)"
+  puts [format "%-58s %-20s %8s %8s %8s %8s %8s" pin gate sram_ss lead_ss sram_ff lead_ff slew]
   set gates {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} {
@@ -179,9 +180,10 @@ if {[info exists sram_clock_gates] && $sram_clock_gates} {
       if {$late eq "" || $early eq "" || [llength $bank_late] == 0} {
         error "$name/$pin_name: no clock at the pin or no bank flops"
       }
+      set slew [get_property $pin slew_max_rise]
       regsub {^.*\.u_sram\.} $gate "" gate_short
-      puts [format "%-58s %-28s %8.1f %8.1f %8.1f %8.1f" "$name/$pin_name" $gate_short \
-        $late [expr {[mean $bank_late] - $late}] $early [expr {[mean $bank_early] - $early}]]
+      puts [format "%-58s %-20s %8.1f %8.1f %8.1f %8.1f %8.1f" "$name/$pin_name" $gate_short \
+        $late [expr {[mean $bank_late] - $late}] $early [expr {[mean $bank_early] - $early}] $slew]
       lappend gates $gate
     }
   }
