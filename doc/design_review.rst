@@ -281,3 +281,41 @@ recorded under ``runs/``.
                      could not tell per level what is closed.    is closed and open and the run and
                                                                  commit of its figures.
    ======  ========  ==========================================  =========================================  ==========================================
+
+8 Review of release 2.1
+=======================
+
+The plan for level ``gse4_lp`` (release 2.0 with its SRAM clocks gated) was
+reviewed against the requirements, the level's locked limits, the RTL of
+the bank, the SRAM wrapper and the lane, the clock tree script, the SRAM's
+Liberty view and the bench's workload run, before any flow was run. The
+following table gives each case, its fix and the test or run that covers
+it. Runs P9 and S7 are recorded under ``runs/``.
+
+.. table:: Review of release 2.1
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   H-1     serious   A one-strength clock gate driving the       Each pin's branch is tap, gate, driver,    run S7: sign-off's clock slew and hold at
+                     25 fF SRAM clock pin breaks the clock       pin, with a BUFx12f driver beside the      FF pass on the routed layout; the clock
+                     slew limit, and its delay turns the         macro; the tap is taken 45 ps further up   report gives each pin's lead and the
+                     pins' lead over the bank flops into a       the ungated tree and BUFx2 buffers ahead   slack at the SRAM pins at SS and FF (run
+                     lag, so hold into the macros fails.         of the gate make up the rest, under        P9 at global route, S7 routed)
+                                                                 ``gse4_lp``'s settings only.
+   H-2     serious   Two four-lane sign-offs side by side run    ``make signoff`` runs the four sign-offs   the Makefile's ``signoff`` target; run S7
+                     out of memory, and a release run of every   one after another, and only layout         ran the level's sign-off alone; the
+                     configuration would take nearly six hours.  builds overlap. The release run of         release run of release 2.1 has not been
+                                                                 release 2.1 is CI, the four layouts and    made yet
+                                                                 ``gse4_lp``'s sign-off with its release
+                                                                 bars.
+   H-3     minor     The access counts behind the power          Counted on the workload run by ``make      run S7: the counts of ``make
+                     estimate left out the clear writes and      gse4_lp-sram_access_counts``, which also   gse4_lp-sram_access_counts`` against each
+                     counted interpolate points outside the      requires each gated edge to be a read or   macro's Liberty power, beside release
+                     grid.                                       a write.                                   2.0's on the same run
+   H-4     minor     Moving the interpolate read after the       Interpolate keeps reading in stage 1, and  the specification's section on level
+                     cutoff flag would cost a cycle of the       the specification says why.                ``gse4_lp``; sign-off's latency goals
+                     fixed latency.                                                                         (34 cycles, spread 0) in run S7
+   H-5     minor     CI's time with a fourth configuration was   CI runs the new level's make beside the    run C8: ``.ci/run`` on a fresh clone
+                     not measured.                               other two, and is measured.
+   ======  ========  ==========================================  =========================================  ==========================================

@@ -19,7 +19,8 @@ hand-off item again for level gse4, release 2.0 (commit c9b9fcd), measured
 in run S6. Run R4, the release run of release 2.0, rebuilt all three
 layouts and their views from a fresh clone of that commit, with the same
 final DEFs and views byte for byte, and its own checks gave the figures of
-section 10 again.
+section 10 again. Section 11 gives what differs in level gse4_lp, release
+2.1, release 2.0 with its SRAM clocks gated, measured in run S7.
 
 1 Views
 =======
@@ -570,3 +571,132 @@ between the views check's budget slacks and sign-off's. In addition, no
 metal-only change has yet been made on ``gse4``, so its spare list above
 is the level's start, and its sign-off figures come from one full pass of
 the layout.
+
+11 Level gse4_lp (release 2.1)
+==============================
+
+Level ``gse4_lp`` is release 2.0 with each SRAM clock pin behind a clock
+gate of its own (section 12 of the specification). Its ports, pins,
+outline, function, latency and throughput are release 2.0's, so a chip
+takes it in place of release 2.0 with the views below. Its figures come
+from run S7, its first full pass and sign-off, and from the own checks and
+the views check of that run.
+
+11.1 What differs from release 2.0
+----------------------------------
+
+The following table gives each hand-off item that changes.
+
+.. table:: Level gse4_lp against release 2.0
+
+   ========================  ==================================================================
+   Item                      Change from release 2.0
+   ========================  ==================================================================
+   SRAM clocks               ``rclk`` and ``wclk`` of each macro come from an ICGx1 clock gate
+                             enabled by the bank's registered read or write enable, with
+                             ``scan_en`` as test enable, through a BUFx12f driver beside the
+                             macro (16 gates, 16 drivers, 18 BUFx2 ahead of the gates)
+   layout                    placed and routed afresh on release 2.0's floorplan: 94,399
+                             standard cells against 94,582
+   gse.gds, gse.v,           the new layout
+   gse_*.spef
+   gse_ss.lib, gse_ff.lib    the new layout's arcs, committed under ``views_gse4_lp/``
+   gse_*_arrival.txt         the new trees' arrivals (table below)
+   power                     86.8 mW on the workload run against 121.7 mW (section 11.3)
+   ========================  ==================================================================
+
+The clock trees are built anew, so a top balanced to release 2.0 must be
+balanced again. The following table gives the arrival files' figures of
+both levels.
+
+.. table:: Clock arrival at the registers from the pin, arrival files (ps)
+
+   =================================================  =======  =======  =========  =========
+   Figure                                             2.0 SS   2.0 FF   2.1 SS     2.1 FF
+   =================================================  =======  =======  =========  =========
+   core_clk mean arrival                              301.8    180.9    305.4      182.7
+   core_clk spread of all 13,680 registers            45.8     28.0     56.0       41.2
+   hclk mean arrival                                  71.8     43.6     72.1       43.9
+   hclk spread of all 149 registers                   3.8      2.7      4.5        2.7
+   =================================================  =======  =======  =========  =========
+
+Sign-off's clock skew figure for run S7 was 23.0 ps, its port skew
+15.1 ps and its clock slew at most 27.3 ps at TT. The SRAM clock pins lead
+their bank flops by 16.2 to 26.4 ps at FF and 33.8 to 52.8 ps at SS, and
+their rising edges take at most 27.1 ps at SS. They are left out of the
+figures above.
+
+11.2 What stays
+---------------
+
+The abstract's pins are release 2.0's: ``make gse4_lp_lef_pins`` compares
+name, direction, use, layer and shape of every pin of the two abstracts,
+and found all 915 pins and 984 shapes equal, with the same size of
+279.504 x 114.480 um. The supply straps and the obstructions are release
+2.0's, as section 10.2 gives them.
+
+The port budgets are the specification's, as section 4 gives them. In run
+S7 the views check read both models of ``views_gse4_lp/`` and gave the
+following arcs and budget slacks, taken as section 4 describes.
+
+.. table:: Model arcs and port budget slack of level gse4_lp, run S7 (ps)
+
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
+                                          longest    shortest   setup      hold       setup      hold
+                                                                slack      slack      slack      slack
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   particle    SS       132.1    223.7    662.3      445.7      74.7       47.4       131.4      132.0
+   particle    FF       61.7     138.0    397.2      249.3      270.0      22.6       289.2      56.1
+   grid        SS       92.4     223.8    661.7      423.6      64.2       47.2       82.0       109.9
+   grid        FF       22.0     140.1    393.7      238.9      259.2      20.6       242.6      45.7
+   bus         SS       356.6    31.4     467.7      262.6      514.5      19.0       525.3      192.7
+   bus         FF       167.8    20.5     232.4      134.0      729.2      8.7        742.4      86.1
+   scan 0-15   SS       -73.1    242.7    576.2      393.8      630.3      28.6       567.5      80.1
+   scan 0-15   FF       -68.9    151.8    312.1      228.2      750.7      9.1        724.3      35.0
+   scan 16     SS       29.7     19.1     217.6      202.8      1741.2     31.4       1675.3     132.9
+   scan 16     FF       6.2      23.4     107.2      102.4      1790.9     5.9        1767.6     54.5
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+
+Among the functional ports the register slave's input hold slack is the
+smallest, 19.0 ps at SS and 8.7 ps at FF (release 2.0: 15.2 and 7.4 ps).
+The smallest of all is chain 16's ``scan_in`` hold in functional mode,
+5.9 ps at FF (release 2.0: 1.8 ps).
+
+The test items are release 2.0's (section 10.6): 17 chains, chains 0 to
+15 of 854 or 855 flops (chains 2, 5, 7, 10, 13 and 15 hold 855) and chain
+16 of 147, 13,817 scan flops in all, so a load takes 8.55 us at 100 MHz.
+In shift mode ``scan_en`` opens the SRAM gates, and the scan shift
+simulation of run S7 compared every bit that left the 17 chains of the
+final netlist with no mismatch.
+
+The spare list is release 2.0's (section 10.7): the same 850 cells of the
+same kinds in the same 50 clusters on the same grid, with the same names
+``spare_NN_KIND_N`` and tie nets ``spare_NN_low_N``, none used. Placement
+legalized each cell afresh, within 3.2 um of its place in release 2.0,
+and every core point lies within 19.6 um of a cluster. The limits of
+section 10.8 hold as written there.
+
+11.3 Power
+----------
+
+Run S7 estimated 86.8 mW on the sign-off workload, the bench's
+``workload`` run (4,798.5 ns, 416.6 nJ), at 1.0 GHz and TT with extracted
+parasitics, the same run, corner and extraction as release 2.0's
+121.7 mW. As for the earlier releases, the sign-off command counts each
+SRAM at the specification's 6 mW plus its own Liberty power, which gives
+57.8 mW for the eight: 48 mW added and 9.8 mW of their own, against
+44.2 mW in release 2.0. The cells draw 29.1 mW, of which the clock trees
+take 6.6 mW and leakage 1.2 mW. With each SRAM at the specification's
+6 mW, the total is 29.1 + 8 x 6 = 77.1 mW.
+
+Each macro's own power follows its clock edges, which the gates pass only
+when it reads or writes: 1,229 to 1,279 read edges and 629 to 690 write
+edges on the workload run, against 4,798 of each in release 2.0. A
+workload that reads or writes more often draws more, up to release 2.0's
+figure for a macro that acts in every cycle.
+
+The static drop in run S7 was 0.65% on VDD and 0.55% on VSS (4.6 mV and
+3.8 mV), with ideal supplies on the block's M9 pins, so the top's own grid
+must keep its drop to those pins within 2.35% of the specification's 3%.
+Power and drop rest on the SRAM's typical-only view and are estimates.
