@@ -7,16 +7,19 @@ SRAMs, and interpolates grid potentials back to particles as energy and
 gradient records. It is hardened as one flat block in ASAP7 at 1.0 GHz,
 with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 Level `gse4` builds the same RTL with four lanes on an outline of its own
-(release 2.0, commit c9b9fcd).
+(release 2.0, commit c9b9fcd), and level `gse4_lp` is release 2.0 with
+each SRAM clock pin behind a clock gate of its own (release 2.1, in work).
 
 ![Routed layout](doc/layout.png)
 
 ## Status
 
-The block has three configurations, each with its own sign-off
+The block has four configurations, each with its own sign-off
 configuration under `signoff/`. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
-holds the one open item, a surviving mutant of level gse4.
+holds the open items, one surviving mutant that levels gse4 and gse4_lp
+share. The figures of this README are from commit c57d84b and the runs
+that it names.
 
 ### Release 1.0: `gse`, two lanes
 
@@ -135,6 +138,100 @@ they are:
   functional mode.
 - The rtl check of sign-off rests 3,792 of 45,697 compare points on random
   cycles (lane stage 2); the placed netlist's own equivalence proof passes.
+
+### Release 2.1: `gse4_lp`, release 2.0 with its SRAM clocks gated
+
+Signed off in its first full pass, release not yet made. Run S7 (layout
+on the content of commit 0cc331b, figures recorded in commit c57d84b)
+ended `SIGNOFF PASS gse4_lp` with 86.8 mW on the workload run, under the
+goal of 92 mW in its locked limits, and every own check passed. Closed:
+the sources' patch, the gated SRAM clock branches under the level's
+settings, the trial (run P9), the layout on release 2.0's outline, pins,
+macro places, grid, spare grid and chain plan, sign-off in both modes at
+every corner with gse4's extra benches, the own checks, the bench's
+failure on each of the four mistimed gates, the SRAM access counts, the
+comparison of the abstract's pins with release 2.0's (and its failure on
+a moved pin), the hand-off views under [views_gse4_lp/](views_gse4_lp)
+with the integration notes' section 11, and the level's part of CI (run
+C8, 748 s for the whole of CI).
+
+Open: the release run of release 2.1, which starts at the beginning of a
+session on a fresh clone of the release commit; it has not been made, so
+there is no release commit or tag yet, and no run has yet compared the
+recorded figures. Survivor 91 is release 2.0's and has a row of its own in
+[signoff/pending](signoff/pending). Known and left as they are:
+
+- Survivors 9, 32 and 91 are release 2.0's; at `--release` the mutant
+  check judges the locked bench alone (26 of 30 and 19 of 20 in run S7).
+- Nine lane stages take 882.6 to 893.4 ps, above the plan's ceiling of
+  880 ps and over the specification's floor of 700 ps (release 2.0: five).
+- Slice 3's bank 0 pins lead their flops by 26 ps at FF, the others by 16
+  to 21 ps, since one more buffer would overshoot.
+- Power is an estimate as in the earlier releases; a gate stuck open would
+  show only in the power figure and the access counts, not in any bench
+  run.
+- The rtl check of sign-off rests 3,784 of 45,713 compare points on random
+  cycles; the placed netlist's own equivalence proof passes.
+
+## Release 2.1: level gse4_lp
+
+Level `gse4_lp` is release 2.0 with each macro's `rclk` and `wclk` behind
+an ICGx1 clock gate of its own, enabled by the bank's registered read or
+write enable that drives `ren_in` or `wen_in`, with `scan_en` as test
+enable. Every gated edge is an edge on which the macro reads or writes,
+so the macros' clock pins, which release 2.0 charged in every cycle, draw
+power only when the macro acts. Make writes its sources as level gse4's
+copy with [gse4_lp/sram_gates.patch](gse4_lp/sram_gates.patch) on top, and
+`make gse4_lp-TARGET` runs release 1.0's rules on it in `build/gse4_lp/`
+with [flow/levels/gse4_lp.tcl](flow/levels/gse4_lp.tcl), release 2.0's
+settings with the gated branches turned on. Its sign-off configuration is
+[signoff/gse4_lp.toml](signoff/gse4_lp.toml) with the locked
+`signoff/gse4_lp.limits.toml`. Section 12 of the
+[specification](doc/spec.rst) gives the gates, the branches and the power
+goal, and section 11 of the [integration notes](doc/integration.rst) what
+differs from release 2.0 and what stays.
+
+![Level gse4_lp, routed](doc/gse4_lp_layout.png)
+
+Run P9 ([runs/P9.rst](runs/P9.rst)) judged the gated branches and timing
+at global route. Run S7 ([runs/S7.rst](runs/S7.rst)) routed the layout,
+ran `make signoff_gse4_lp SIGNOFF_FLAGS=--record`, which ended
+
+    SIGNOFF PASS gse4_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and recorded the level's figures, and compared its power with release
+2.0's on the same workload run, corner and extraction (run B1). Every own
+check passed. The branch script and clock report changed for this level,
+and the main build rebuilt releases 1.0, 1.1 and 2.0 after the change
+with their final DEFs and views unchanged.
+
+| Target | Limit | Release 2.0 (runs S6, B1) | Release 2.1 (run S7) | Status |
+|---|---|---|---|---|
+| Power on the workload run, TT | at most 92 mW | 121.7 mW | 86.8 mW | met |
+| SRAMs, sign-off's group (own Liberty power) | | 92.2 mW (44.2 mW) | 57.8 mW (9.8 mW) | |
+| Clock tree, sequential, combinational | | 7.0, 13.2, 9.3 mW | 6.6, 13.2, 9.3 mW | |
+| Lanes, throughput | 4 lanes, one particle each 16 cycles | 4, 16 cycles | 4, 16 cycles | met |
+| Interpolate latency, fixed | at most 40 cycles | 34, spread 0 | 34, spread 0 | met |
+| Setup at SS, both modes | slack >= 0 | +27.5 ps, +456.5 ps | +33.8 ps, +421.2 ps | met |
+| Hold at every corner, both modes | slack >= 0 | +5.5 ps FF, +8.6 ps SS | +5.7 ps FF, +14.9 ps SS | met |
+| Hold into the SRAMs at FF | slack >= 0 | +11.9 ps | +18.3 ps | met |
+| SRAM clock lead at FF | about 20 ps | 16.6 to 19.5 ps | 16.2 to 26.4 ps | met |
+| Accumulate loop and select, one cycle | one cycle | +72.4 ps, +516.7 ps | +92.3 ps, +523.1 ps | met |
+| Lane stages | at least 700 ps | 804.0 to 894.7 ps | 795.6 to 893.4 ps | met |
+| SLVT share | at most 28% | 8.2% | 6.2% | met |
+| Die | at most 32,000 um2 | 31,998 um2 | 31,998 um2 | met |
+| Static IR drop, VDD / VSS | at most 3% | 1.10% / 1.22% | 0.65% / 0.55% | met |
+| Placed cells | at most 200,000 | 94,582 | 94,399 | met |
+| Pins and outline | release 2.0's | | 915 pins, 984 shapes equal | met |
+
+The SRAMs' own power fell by 34.4 mW: on the workload run each macro's
+`rclk` sees 1,229 to 1,279 edges and its `wclk` 629 to 690, exactly its
+reads and writes (`make gse4_lp-sram_access_counts`), against 4,798 each
+in release 2.0. `make gse4_lp-sram_gate_timing` fails the locked bench's
+`workload` and `load_unload` runs with the read or the write gate enabled
+a cycle early or late, and passes them unchanged; a gate stuck open
+changes no output and shows only in the power figure and the access
+counts.
 
 ## Release 2.0: level gse4
 
@@ -382,8 +479,10 @@ from the copy, its flow through detailed placement, the early sign-off of
 that placement, the floorplan check, the equivalence proof of the placed
 netlist, and the directed forwarding run against bit 24 stuck in each bank
 (`make gse4-forward_bit24`); the function checks include the level's extra
-bench. On the fresh clone of run R4 (commit c9b9fcd) it took 630 s at
-eight threads.
+bench. In a third make it runs the same for level gse4_lp, with the runs
+on mistimed SRAM clock gates and the SRAM access counts in place of the
+forwarding run. On the fresh clone of run C8 (commit e767a74) it took
+748 s at eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
@@ -395,9 +494,12 @@ change on that layout with its views, runs every sign-off check of each
 release in both modes at every corner, compares the main figures with the
 recorded ones in `runs/signoff.csv` within 2% and the committed views with
 the rebuilt ones, and then runs the project's own checks of both; then it
-does the same for level gse4 (`make signoff_gse4`, which also runs alone).
-At a release, `make release_check`, `make release_check_rev1` and `make
-release_check_gse4` then run the sign-off command's release bars on the
+does the same for level gse4 (`make signoff_gse4`) and level gse4_lp
+(`make signoff_gse4_lp`), each of which also runs alone. The sign-off runs
+go one after another, because one of a four-lane level takes most of the
+machine's memory. At a release, `make release_check`, `make
+release_check_rev1`, `make release_check_gse4` and `make
+release_check_gse4_lp` then run the sign-off command's release bars on the
 same build. Its figures go into `runs/`. In run R4, on a fresh clone, it
 took 147 minutes (8,844 s) after the CI checks for the three
 configurations, and the three release bars 88 minutes more.
@@ -413,7 +515,7 @@ Other targets:
 | `make check_views`, `make check_views_broken` | the views read as one instance in a small top (committed ones, or `CHECK_VIEWS=folder`), and its failure on two damaged copies |
 | `make check_views_built` | the same check on `build/views/` |
 | `make final` | the final layout's files in `build/final/`, from which the views come |
-| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both, then `make signoff_gse4`; `SIGNOFF_FLAGS=--record` records their figures |
+| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both, then `make signoff_gse4` and `make signoff_gse4_lp`; `SIGNOFF_FLAGS=--record` records their figures |
 | `make release_check` | the sign-off command's release bars on the build that `make signoff` judged |
 | `make rev1_src`, `make sim_rev1`, `make synth_rev1` | release 1.1's patched sources in `build/rev1/src/`, their bench runs and four-state check, their resynthesis |
 | `make rev1_layout`, `make rev1_final`, `make rev1_views` | release 1.1's change on release 1.0's routed layout, its final layout in `build/rev1/final/`, its views in `build/rev1/views/` |
@@ -439,6 +541,13 @@ Other targets:
 | `make gse4-forward_bit24` | the directed forwarding run on copies of level gse4's sources with bit 24 of a forwarded sum stuck at 0, in each bank at ages 1 and 2; every case must fail |
 | `make gse4_accumulate_loop_broken` | the accumulate loop check on level gse4 with the core clock at 400 ps, which must fail on every loop and select |
 | `make gse4_images` | the pictures of level gse4, `doc/gse4_layout.png` and the trial placement in `runs/` |
+| `make gse4_lp-TARGET` | release 1.0's rule TARGET on level gse4_lp in `build/gse4_lp/` (`gse4_lp-synth`, `gse4_lp-final`, `gse4_lp-views`, `gse4_lp-update_views`, `gse4_lp-own_checks`, `gse4_lp-clock_report_routed`, ...) |
+| `make signoff_gse4_lp`, `make release_check_gse4_lp` | level gse4_lp's layout, views, whole sign-off, own checks, mistimed gates, access counts and pin comparison; its release bars |
+| `make ci_gse4_lp`, `make gse4_lp_function_checks`, `make gse4_lp_early_checks` | level gse4_lp's checks in CI; its function checks; its placement and early sign-off |
+| `make gse4_lp-sram_gate_timing` | the locked bench on copies with the read or write SRAM clock gate enabled a cycle early or late; every case must fail |
+| `make gse4_lp-sram_access_counts`, `make gse4-sram_access_counts` | each macro's reads, writes and clock edges on the workload run; on gse4_lp every edge must be an access |
+| `make gse4_lp_lef_pins`, `make gse4_lp_lef_pins_broken` | the abstract's pins against release 2.0's, and the comparison's failure on a moved pin |
+| `make gse4_lp_images` | the picture of level gse4_lp, `doc/gse4_lp_layout.png` |
 | `make transport_paths`, `make cell_share` | the worst path of each budgeted class on global routes; cells and area by lanes, banks and the rest |
 
 `build/` is meant to be a link to a folder outside the checkout.
@@ -455,5 +564,6 @@ Other targets:
   among them [runs/E1.rst](runs/E1.rst) and [runs/R2.rst](runs/R2.rst) for
   release 1.1, [runs/R3.rst](runs/R3.rst) for the level settings file, and
   [runs/P8.rst](runs/P8.rst), [runs/S6.rst](runs/S6.rst) and
-  [runs/M1.rst](runs/M1.rst) for level gse4, and [runs/R4.rst](runs/R4.rst),
-  the release run of release 2.0.
+  [runs/M1.rst](runs/M1.rst) for level gse4, [runs/R4.rst](runs/R4.rst),
+  the release run of release 2.0, and [runs/P9.rst](runs/P9.rst) and
+  [runs/S7.rst](runs/S7.rst) for level gse4_lp.
