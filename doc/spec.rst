@@ -790,8 +790,8 @@ of 32,000 um2 included, and power of at most 92 mW on the bench's
 
 In release 2.0 both clock pins of every macro hang on the ungated core clock
 branch. The macro's Liberty view charges 1.345 pJ on each rising and each
-falling edge of ``rclk`` and of ``wclk``, whatever its enables, so each
-macro draws 5.4 mW in every cycle, 44.2 mW for the eight, against the
+falling edge of ``rclk`` and of ``wclk``, whatever its enables, so at 1 GHz
+each macro draws 5.4 mW whether it acts or not, 44.2 mW for the eight, against the
 29.5 mW of all the block's cells.
 
 In ``gse4_lp`` the macro's ``rclk`` and ``wclk`` each come from a
@@ -831,9 +831,9 @@ releases 1.0, 1.1 and 2.0 build with their final DEFs unchanged.
 -------------------
 
 Each SRAM clock pin gets a branch of tap, gate, driver and pin, one for
-``rclk`` and one for ``wclk``, beside the macro. An ICGx1 driving the 25 fF
-pin directly would be past the clock slew limit at every corner, so the
-gate drives only a BUFx12f driver, which drives the pin. The gate adds
+``rclk`` and one for ``wclk``, beside the macro. An ICGx1 is too weak to
+drive the 25 fF pin within the clock slew limit, so the gate drives only a
+BUFx12f driver, which drives the pin. The gate adds
 delay to the branch, so its tap is taken further up the ungated tree than
 release 2.0's: the closest ungated branch among those that reach the pin at
 least 45 ps (``sram_gate_allowance``) before its target. BUFx2 buffers
@@ -844,8 +844,12 @@ while the tree is built and counts it as a branch cell, and runs only under
 ``gse4_lp``'s level settings.
 
 The gate enables are timed as clock gating checks at both corners, and the
-routed clock report prints them beside each pin's lead and the slack at the
-SRAM pins.
+routed clock report prints them beside each pin's lead, its edge and the
+slack at the SRAM pins. On the routed layout of run S7 the pins lead their
+bank flops by 16.2 to 26.4 ps at FF and 33.8 to 52.8 ps at SS, their rising
+edges take at most 27.1 ps, hold into the macros keeps 18.3 ps at FF, and
+the gating checks keep at least 559.2 ps of setup at SS and 130.1 ps of
+hold at FF.
 
 12.3 Power
 ----------
@@ -857,7 +861,9 @@ and the 128 clear and 128 load writes with the spread adds. With the clock
 pins charged only on those edges each macro draws about 1.2 mW of its own
 instead of 5.5 mW. The power goal of 92 mW is judged by sign-off on the same
 run, corner and extraction as release 2.0's 121.7 mW, and, as there, each
-SRAM counts the specification's 6 mW on top of its own Liberty power.
+SRAM counts the specification's 6 mW on top of its own Liberty power. Run
+S7 measured 86.8 mW, of which the macros' own power is 9.8 mW against
+44.2 mW in release 2.0.
 
 12.4 Checks of the gates
 ------------------------
