@@ -71,6 +71,17 @@ and branch coverage are 99.7% and 99.3%. The rtl check rests 3,784 of
 45,713 compare points on random cycles (lane stage 2), as release 2.0's
 rested 3,792, and the placed netlist's own equivalence proof passed in CI.
 
+Run S7a then ran ``make signoff_gse4_lp`` without ``--record`` on the same
+build, started on commit aa3f4ed (the specification's edit of commit
+7f2d698 was made in its first seconds; nothing else that it reads
+changed), 48 min 38 s. It compared the recorded figures and ended::
+
+    SIGNOFF PASS gse4_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``record`` 19 of 19 items passed and every figure as in run S7. Its
+own checks, the stuck-bit sweep, the mistimed gates, the access counts and
+the pin comparison with its failure on the moved pin all passed again.
+
 4 Release 2.1 against release 2.0
 =================================
 
@@ -226,5 +237,5 @@ high.
 8 Not done
 ==========
 
-No second sign-off run compared the recorded figures, and survivor 91 has
-no project proof. The release run of release 2.1 is still to be made.
+Survivor 91 has no project proof. The release run of release 2.1 is still
+to be made.

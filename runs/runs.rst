@@ -53,6 +53,8 @@ the placed standard cell area with scan flops, in um2.
                                                                                            of the gated branches on 2.0's outline
    S7     0cc331b   sign-off         +33.8     0.0         +5.7    0         0    14,793   level gse4_lp: first full pass, signed
                                                                                            off at 86.8 mW, figures recorded
+   S7a    aa3f4ed   sign-off         +33.8     0.0         +5.7    0         0    14,793   level gse4_lp: recorded figures compared,
+                                                                                           signed off
    C8     e767a74   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_lp's make, 748 s
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
@@ -63,8 +65,9 @@ Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2, R3 and R4 have a record of
 their own in this folder, as do runs P8, S6 and M1 of level gse4, the block at
 four lanes, and runs P9 and S7 of level gse4_lp, gse4 with its SRAM clocks
 gated, whose rows name the level; run S7's record also holds run B1 (release
-2.0's power on the workload run, the baseline) and run C8 (CI's time with
-the fourth configuration); runs S6a and S6b are in run S6's
+2.0's power on the workload run, the baseline), run S7a (its figures
+compared) and run C8 (CI's time with the fourth configuration); runs S6a
+and S6b are in run S6's
 record, and run S6b signed off all three. Run R4, the release run of
 release 2.0, signed off all three with their release bars; its row gives
 level gse4's figures. Runs up to R2 and run R3 are of

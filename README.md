@@ -18,8 +18,8 @@ The block has four configurations, each with its own sign-off
 configuration under `signoff/`. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
 holds the open items, one surviving mutant that levels gse4 and gse4_lp
-share. The figures of this README are from commit c57d84b and the runs
-that it names.
+share. The figures of level gse4_lp in this README are from runs S7 and S7a
+(commits 0cc331b, c57d84b and aa3f4ed); the other levels name theirs.
 
 ### Release 1.0: `gse`, two lanes
 
@@ -155,10 +155,12 @@ a moved pin), the hand-off views under [views_gse4_lp/](views_gse4_lp)
 with the integration notes' section 11, and the level's part of CI (run
 C8, 748 s for the whole of CI).
 
+Run S7a (commit aa3f4ed) signed it off again with the recorded figures
+compared (`SIGNOFF PASS gse4_lp: 30 passed`).
+
 Open: the release run of release 2.1, which starts at the beginning of a
 session on a fresh clone of the release commit; it has not been made, so
-there is no release commit or tag yet, and no run has yet compared the
-recorded figures. Survivor 91 is release 2.0's and has a row of its own in
+there is no release commit or tag yet. Survivor 91 is release 2.0's and has a row of its own in
 [signoff/pending](signoff/pending). Known and left as they are:
 
 - Survivors 9, 32 and 91 are release 2.0's; at `--release` the mutant
@@ -201,7 +203,9 @@ ran `make signoff_gse4_lp SIGNOFF_FLAGS=--record`, which ended
 
 and recorded the level's figures, and compared its power with release
 2.0's on the same workload run, corner and extraction (run B1). Every own
-check passed. The branch script and clock report changed for this level,
+check passed. Run S7a compared the recorded figures on the same build and
+ended `SIGNOFF PASS gse4_lp: 30 passed; not applicable: frozen, antenna,
+levels, faults`. The branch script and clock report changed for this level,
 and the main build rebuilt releases 1.0, 1.1 and 2.0 after the change
 with their final DEFs and views unchanged.
 
