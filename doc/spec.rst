@@ -790,9 +790,9 @@ of 32,000 um2 included, and power of at most 92 mW on the bench's
 
 In release 2.0 both clock pins of every macro hang on the ungated core clock
 branch. The macro's Liberty view charges 1.345 pJ on each rising and each
-falling edge of ``rclk`` and of ``wclk``, whatever its enables, so at 1 GHz
-each macro draws 5.4 mW whether it acts or not, 44.2 mW for the eight, against the
-29.5 mW of all the block's cells.
+falling edge of ``rclk`` and of ``wclk``, whatever its enables, so at
+1 GHz each macro draws 5.4 mW whether it acts or not, 44.2 mW for the
+eight, against the 29.5 mW of all the block's cells.
 
 In ``gse4_lp`` the macro's ``rclk`` and ``wclk`` each come from a
 ``gse_clock_gate`` (an ICGx1 with ``scan_en`` as its test enable) inside

@@ -48,7 +48,7 @@ from the flow.
    ==============  ==========  ==========  ==========  ==============================
 
 The layout holds 94,399 standard cells, 850 of them spare cells, at 57%
-utilization. ``make gse4_lp-update_views`` committed its views under
+utilization. Its final DEF has the MD5 46a0dba01cbb471af47f94237a316f8b. ``make gse4_lp-update_views`` committed its views under
 ``views_gse4_lp/``.
 
 3 Sign-off
