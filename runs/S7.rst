@@ -232,7 +232,9 @@ limits, with an empty build folder and home: 748 s, all three makes exit
 placement, early sign-off, floorplan check and equivalence proof) ran
 beside the other two. The last three minutes of this run's sign-off and
 then the level's own checks ran at the same time, so the figure errs
-high.
+high. Its build, carried on from the clone's placement with ``make
+gse4_lp-final``, gave the final DEF MD5 46a0dba01cbb471af47f94237a316f8b,
+the main build's, in 5 min 12 s.
 
 8 Not done
 ==========
