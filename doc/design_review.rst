@@ -303,10 +303,10 @@ it. Runs P9 and S7 are recorded under ``runs/``.
                      pins' lead over the bank flops into a       the ungated tree and BUFx2 buffers ahead   slack at the SRAM pins at SS and FF (run
                      lag, so hold into the macros fails.         of the gate make up the rest, under        P9 at global route, S7 routed)
                                                                  ``gse4_lp``'s settings only.
-   H-2     serious   Two four-lane sign-offs side by side run    ``make signoff`` runs the four sign-offs   the Makefile's ``signoff`` target; run S7
-                     out of memory, and a release run of every   one after another, and only layout         ran the level's sign-off alone; the
-                     configuration would take nearly six hours.  builds overlap. The release run of         release run of release 2.1 has not been
-                                                                 release 2.1 is CI, the four layouts and    made yet
+   H-2     serious   Two four-lane sign-offs side by side run    ``make signoff`` runs the four sign-offs   the Makefile's ``signoff`` target; runs S7
+                     out of memory, and a release run of every   one after another, and only layout         and S7a ran with no other whole sign-off
+                     configuration would take nearly six hours.  builds overlap. The release run of         beside them; the release run of release
+                                                                 release 2.1 is CI, the four layouts and    2.1 has not been made yet
                                                                  ``gse4_lp``'s sign-off with its release
                                                                  bars.
    H-3     minor     The access counts behind the power          Counted on the workload run by ``make      run S7: the counts of ``make
@@ -316,6 +316,6 @@ it. Runs P9 and S7 are recorded under ``runs/``.
    H-4     minor     Moving the interpolate read after the       Interpolate keeps reading in stage 1, and  the specification's section on level
                      cutoff flag would cost a cycle of the       the specification says why.                ``gse4_lp``; sign-off's latency goals
                      fixed latency.                                                                         (34 cycles, spread 0) in run S7
-   H-5     minor     CI's time with a fourth configuration was   CI runs the new level's make beside the    run C8: ``.ci/run`` on a fresh clone
-                     not measured.                               other two, and is measured.
+   H-5     minor     CI's time with a fourth configuration was   CI runs the new level's make beside the    run C8: ``.ci/run`` on a fresh clone,
+                     not measured.                               other two, and is measured.                748 s
    ======  ========  ==========================================  =========================================  ==========================================
