@@ -305,9 +305,9 @@ it. Runs P9 and S7 are recorded under ``runs/``.
                                                                  ``gse4_lp``'s settings only.
    H-2     serious   Two four-lane sign-offs side by side run    ``make signoff`` runs the four sign-offs   the Makefile's ``signoff`` target; runs S7
                      out of memory, and a release run of every   one after another, and only layout         and S7a ran with no other whole sign-off
-                     configuration would take nearly six hours.  builds overlap. The release run of         beside them; the release run of release
-                                                                 release 2.1 is CI, the four layouts and    2.1 has not been made yet
-                                                                 ``gse4_lp``'s sign-off with its release
+                     configuration would take nearly six hours.  builds overlap. The release run of         beside them; run R5, the release run of
+                                                                 release 2.1 is CI, the four layouts and    release 2.1, took 1 h 39 min, its steps
+                                                                 ``gse4_lp``'s sign-off with its release    one after another
                                                                  bars.
    H-3     minor     The access counts behind the power          Counted on the workload run by ``make      run S7: the counts of ``make
                      estimate left out the clear writes and      gse4_lp-sram_access_counts``, which also   gse4_lp-sram_access_counts`` against each

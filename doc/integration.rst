@@ -20,7 +20,11 @@ in run S6. Run R4, the release run of release 2.0, rebuilt all three
 layouts and their views from a fresh clone of that commit, with the same
 final DEFs and views byte for byte, and its own checks gave the figures of
 section 10 again. Section 11 gives what differs in level gse4_lp, release
-2.1, release 2.0 with its SRAM clocks gated, measured in run S7.
+2.1 (commit d63566c), release 2.0 with its SRAM clocks gated, measured in
+run S7. Run R5, the release run of release 2.1, rebuilt all four layouts
+and their views from a fresh clone of that commit, with the recorded final
+DEFs and the committed views byte for byte, and its own checks gave the
+figures of section 11 again.
 
 1 Views
 =======

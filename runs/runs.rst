@@ -56,23 +56,29 @@ the placed standard cell area with scan flops, in um2.
    S7a    aa3f4ed   sign-off         +33.8     0.0         +5.7    0         0    14,793   level gse4_lp: recorded figures compared,
                                                                                            signed off
    C8     e767a74   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_lp's make, 748 s
+   R5     d63566c   release bars     +33.8     0.0         +5.7    0         0    14,793   release 2.1: gse4_lp signed off with
+                                                                                           release bars from a fresh clone
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2, R3 and R4 have a record of
-their own in this folder, as do runs P8, S6 and M1 of level gse4, the block at
-four lanes, and runs P9 and S7 of level gse4_lp, gse4 with its SRAM clocks
-gated, whose rows name the level; run S7's record also holds run B1 (release
-2.0's power on the workload run, the baseline), run S7a (its figures
-compared) and run C8 (CI's time with the fourth configuration); runs S6a
-and S6b are in run S6's
-record, and run S6b signed off all three. Run R4, the release run of
-release 2.0, signed off all three with their release bars; its row gives
-level gse4's figures. Runs up to R2 and run R3 are of
-level gse, releases 1.0 and 1.1. Run V1 built and checked the hand-off views of run S5's layout
-and judged no timing of its own. Run R0 is described in run R1's record.
+Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2, R3, R4 and R5 have a
+record of their own in this folder, as do runs P8, S6 and M1 of level gse4,
+the block at four lanes, and runs P9 and S7 of level gse4_lp, gse4 with its
+SRAM clocks gated, whose rows name the level; run S7's record also holds
+run B1 (release 2.0's power on the workload run, the baseline), run S7a
+(its figures compared) and run C8 (CI's time with the fourth
+configuration); runs S6a and S6b are in run S6's record, and run S6b signed
+off all three. Run R4, the release run of release 2.0, signed off all three
+with their release bars; its row gives level gse4's figures. Run R5, the
+release run of release 2.1, rebuilt all four layouts with their final DEFs
+and views and signed off level gse4_lp with its release bars; its row
+gives that level's figures, and its record shows from the history why the
+earlier configurations' sign-offs were not repeated. Runs up to R2 and run
+R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
+hand-off views of run S5's layout and judged no timing of its own. Run R0
+is described in run R1's record.
 Runs P2, P6 and S5a are described in the records of the runs that followed
 them. Run S5a stopped in the checks that read the netlist, so its timing
 figures were not kept.

@@ -8,7 +8,8 @@ gradient records. It is hardened as one flat block in ASAP7 at 1.0 GHz,
 with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 Level `gse4` builds the same RTL with four lanes on an outline of its own
 (release 2.0, commit c9b9fcd), and level `gse4_lp` is release 2.0 with
-each SRAM clock pin behind a clock gate of its own (release 2.1, in work).
+each SRAM clock pin behind a clock gate of its own (release 2.1, commit
+d63566c).
 
 ![Routed layout](doc/layout.png)
 
@@ -19,7 +20,8 @@ configuration under `signoff/`. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
 holds the open items, one surviving mutant that levels gse4 and gse4_lp
 share. The figures of level gse4_lp in this README are from runs S7 and S7a
-(commits 0cc331b, c57d84b and aa3f4ed); the other levels name theirs.
+(commits 0cc331b, c57d84b and aa3f4ed), which run R5, the release run on
+commit d63566c, gave again; the other levels name theirs.
 
 ### Release 1.0: `gse`, two lanes
 
@@ -141,10 +143,13 @@ they are:
 
 ### Release 2.1: `gse4_lp`, release 2.0 with its SRAM clocks gated
 
-Signed off in its first full pass, release not yet made. Run S7 (layout
-on the content of commit 0cc331b, figures recorded in commit c57d84b)
-ended `SIGNOFF PASS gse4_lp` with 86.8 mW on the workload run, under the
-goal of 92 mW in its locked limits, and every own check passed. Closed:
+Signed off. Release 2.1 is commit d63566c, tagged `v2.1`. Its release
+run, run R5 on a fresh clone of that commit, rebuilt all four layouts with
+their recorded final DEFs and views and signed it off with the release
+bars (`SIGNOFF PASS gse4_lp: 30 passed`); its figures equal run S7's
+(layout on the content of commit 0cc331b, figures recorded in commit
+c57d84b), which ended `SIGNOFF PASS gse4_lp` with 86.8 mW on the workload
+run, under the goal of 92 mW in its locked limits. Closed:
 the sources' patch, the gated SRAM clock branches under the level's
 settings, the trial (run P9), the layout on release 2.0's outline, pins,
 macro places, grid, spare grid and chain plan, sign-off in both modes at
@@ -152,19 +157,17 @@ every corner with gse4's extra benches, the own checks, the bench's
 failure on each of the four mistimed gates, the SRAM access counts, the
 comparison of the abstract's pins with release 2.0's (and its failure on
 a moved pin), the hand-off views under [views_gse4_lp/](views_gse4_lp)
-with the integration notes' section 11, and the level's part of CI (run
-C8, 748 s for the whole of CI).
+with the integration notes' section 11, the level's part of CI (run
+C8, 748 s for the whole of CI; 724 s in run R5), and the release run.
 
-Run S7a (commit aa3f4ed) signed it off again with the recorded figures
-compared (`SIGNOFF PASS gse4_lp: 30 passed`).
-
-Open: the release run of release 2.1, which starts at the beginning of a
-session on a fresh clone of the release commit; it has not been made, so
-there is no release commit or tag yet. Survivor 91 is release 2.0's and has a row of its own in
-[signoff/pending](signoff/pending). Known and left as they are:
+Open: mutant 91 (the core reset held off in one bank's `read_out`), as
+in release 2.0, which by analysis changes no output but has no proof; it
+has a row of its own in [signoff/pending](signoff/pending). Known and left
+as they are:
 
 - Survivors 9, 32 and 91 are release 2.0's; at `--release` the mutant
-  check judges the locked bench alone (26 of 30 and 19 of 20 in run S7).
+  check judges the locked bench alone (26 of 30 and 19 of 20 in runs S7
+  and R5).
 - Nine lane stages take 882.6 to 893.4 ps, above the plan's ceiling of
   880 ps and over the specification's floor of 700 ps (release 2.0: five).
 - Slice 3's bank 0 pins lead their flops by 26 ps at FF, the others by 16
@@ -209,7 +212,7 @@ levels, faults`. The branch script and clock report changed for this level,
 and the main build rebuilt releases 1.0, 1.1 and 2.0 after the change
 with their final DEFs and views unchanged.
 
-| Target | Limit | Release 2.0 (runs S6, B1) | Release 2.1 (run S7) | Status |
+| Target | Limit | Release 2.0 (runs S6, B1) | Release 2.1 (runs S7, R5) | Status |
 |---|---|---|---|---|
 | Power on the workload run, TT | at most 92 mW | 121.7 mW | 86.8 mW | met |
 | SRAMs, sign-off's group (own Liberty power) | | 92.2 mW (44.2 mW) | 57.8 mW (9.8 mW) | |
@@ -236,6 +239,34 @@ in release 2.0. `make gse4_lp-sram_gate_timing` fails the locked bench's
 a cycle early or late, and passes them unchanged; a gate stuck open
 changes no output and shows only in the power figure and the access
 counts.
+
+Release 2.1 is commit d63566c, tagged `v2.1`. Its release run, run R5
+([runs/R5.rst](runs/R5.rst)), was `.ci/run`, then the layouts and views
+of all four levels, then `make signoff_gse4_lp` (the sign-off with the
+level's own checks) and `make release_check_gse4_lp`, on a fresh clone of
+that commit beside the locked limits, with an empty build folder, from
+08:08 to 09:47 UTC (1 h 39 min):
+
+    .ci/run (724 s):                          every CI check passed
+    layouts and views, four levels (779 s):   final DEFs 6a7033e9..., 30d2c3a1..., b5b0d94a..., 46a0dba0...
+    make signoff_gse4_lp (2,361 s):           SIGNOFF PASS gse4_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+    make release_check_gse4_lp (2,054 s):     SIGNOFF PASS gse4_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The three earlier releases' final DEFs came out as released and every
+rebuilt view of the four levels equalled its committed copy byte for
+byte; every own check of level gse4_lp passed, and the clone stayed
+clean. Of the level's 98 sign-off figures, all but the simulation time
+equal run S7a's, so the table above holds for the release. At the release
+bars the mutant check judged the locked bench alone, 26 of 30 and 19 of
+20, with survivors 9, 16, 30, 32 and 91. The sign-offs of releases 1.0,
+1.1 and 2.0 were not repeated: since commit c9b9fcd no file that their
+sign-off configurations name has changed, `runs/signoff.csv` and
+`signoff/pending` gained only level gse4_lp's rows, and the flow scripts
+that changed run their new parts only under gse4_lp's settings. Their
+layouts rebuilt with the released DEFs and views, and the clock report of
+their own checks gave the same reports on run R5's build with release
+2.0's copy of its script and the release commit's. Run R5's record gives
+the history.
 
 ## Release 2.0: level gse4
 
@@ -569,5 +600,6 @@ Other targets:
   release 1.1, [runs/R3.rst](runs/R3.rst) for the level settings file, and
   [runs/P8.rst](runs/P8.rst), [runs/S6.rst](runs/S6.rst) and
   [runs/M1.rst](runs/M1.rst) for level gse4, [runs/R4.rst](runs/R4.rst),
-  the release run of release 2.0, and [runs/P9.rst](runs/P9.rst) and
-  [runs/S7.rst](runs/S7.rst) for level gse4_lp.
+  the release run of release 2.0, and [runs/P9.rst](runs/P9.rst),
+  [runs/S7.rst](runs/S7.rst) and [runs/R5.rst](runs/R5.rst), the release
+  run of release 2.1, for level gse4_lp.
