@@ -38,8 +38,10 @@ The verdicts::
 1 Layouts and views
 ===================
 
-CI had built every level through placement. The layout step carried on
-from there to the final layout and views of each level, at eight threads.
+CI had built levels gse, gse4 and gse4_lp through placement. The layout
+step carried on from there to the final layout and views of each, and
+made release 1.1's metal-only change on release 1.0's routed layout, at
+eight threads.
 The four final DEFs came out with their recorded MD5s, and every view that
 a sign-off configuration names as rebuilt equals its committed copy byte
 for byte (``views/``, ``views_rev1/``, ``views_gse4/`` and
