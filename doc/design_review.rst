@@ -307,8 +307,8 @@ it. Runs P9 and S7 are recorded under ``runs/``.
                      out of memory, and a release run of every   one after another, and only layout         and S7a ran with no other whole sign-off
                      configuration would take nearly six hours.  builds overlap. The release run of         beside them; run R5, the release run of
                                                                  release 2.1 is CI, the four layouts and    release 2.1, took 1 h 39 min, its steps
-                                                                 ``gse4_lp``'s sign-off with its release    one after another
-                                                                 bars.
+                                                                 ``gse4_lp``'s sign-off with its release    one after another; run S8, ``make
+                                                                 bars.                                      signoff`` of all four in turn, 2 h 36 min
    H-3     minor     The access counts behind the power          Counted on the workload run by ``make      run S7: the counts of ``make
                      estimate left out the clear writes and      gse4_lp-sram_access_counts``, which also   gse4_lp-sram_access_counts`` against each
                      counted interpolate points outside the      requires each gated edge to be a read or   macro's Liberty power, beside release

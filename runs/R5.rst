@@ -178,11 +178,39 @@ allowed: release 1.0's and 1.1's checks, level gse4's, and level
 gse4_lp's with its function checks, the mistimed gate runs, synthesis,
 placement, early sign-off, floorplan check and equivalence proof.
 
-5 Not run
+5 Run S8: the whole sign-off as one command
+===========================================
+
+After run R5, run S8 ran ``make signoff`` once in the main build on
+commit 3acb05f (run R5's record added to the release commit d63566c;
+nothing that a sign-off reads changed), at eight threads, with nothing
+else on the machine: the sign-offs of releases 1.0 and 1.1 with their own
+checks, then ``make signoff_gse4`` and ``make signoff_gse4_lp``, one after
+the other. It took 9,383 s (2 h 36 min), exit 0, and left the checkout
+clean::
+
+    release 1.0:    SIGNOFF PASS gse: 30 passed; not applicable: frozen, antenna, levels, faults
+    release 1.1:    SIGNOFF PASS gse_rev1: 31 passed; not applicable: antenna, levels, faults
+    level gse4:     SIGNOFF PASS gse4: 30 passed; not applicable: frozen, antenna, levels, faults
+    level gse4_lp:  SIGNOFF PASS gse4_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every record check passed (21 of 21 items for releases 1.0 and 1.1, 19 of
+19 for levels gse4 and gse4_lp), and every own check of the four passed,
+the floorplan and views checks included. The recorded figures are those
+of runs S5, E1, S6a and S7a: setup +34.8, +34.8, +27.5 and +33.8 ps,
+hold +6.5, +6.5, +5.5 and +5.7 ps, power 108.4, 108.4, 121.7 and 86.8 mW.
+This is the first run of the whole ``make signoff`` with all four
+configurations; its FAIL lines are the own checks' damaged copies (views,
+spare list, arrivals, loops at 400 ps, moved pin), each failing as it
+must. It signs off releases 1.0, 1.1 and 2.0 again on the
+release 2.1 sources, beside the history argument of section 3. Run S8 is
+not a release run: it ran on the main build, not on a fresh clone.
+
+6 Not run
 =========
 
 Run R5 recorded no figures. It did not repeat the sign-offs of releases
-1.0, 1.1 and 2.0 (section 3), nor ``make signoff`` as one command; the
-trial placement of run P9 and the baseline power run B1 are not part of
-the release run. Mutant 91 of levels gse4 and gse4_lp stays open in
-``signoff/pending``.
+1.0, 1.1 and 2.0 (section 3; run S8 made them afterwards in the main
+build); the trial placement of run P9 and the baseline power run B1 are
+not part of the release run. Mutant 91 of levels gse4 and gse4_lp stays
+open in ``signoff/pending``.

@@ -58,6 +58,8 @@ the placed standard cell area with scan flops, in um2.
    C8     e767a74   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_lp's make, 748 s
    R5     d63566c   release bars     +33.8     0.0         +5.7    0         0    14,793   release 2.1: gse4_lp signed off with
                                                                                            release bars from a fresh clone
+   S8     3acb05f   sign-off         +33.8     0.0         +5.7    0         0    14,793   whole make signoff, all four signed off
+                                                                                           in turn, 2 h 36 min
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
@@ -75,7 +77,9 @@ with their release bars; its row gives level gse4's figures. Run R5, the
 release run of release 2.1, rebuilt all four layouts with their final DEFs
 and views and signed off level gse4_lp with its release bars; its row
 gives that level's figures, and its record shows from the history why the
-earlier configurations' sign-offs were not repeated. Runs up to R2 and run
+earlier configurations' sign-offs were not repeated; run S8, in the same
+record, ran the whole ``make signoff`` of all four afterwards, and its row
+gives level gse4_lp's figures. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
 hand-off views of run S5's layout and judged no timing of its own. Run R0
 is described in run R1's record.

@@ -268,6 +268,11 @@ their own checks gave the same reports on run R5's build with release
 2.0's copy of its script and the release commit's. Run R5's record gives
 the history.
 
+Afterwards, run S8 ran the whole `make signoff` once in the main build
+(commit 3acb05f, 2 h 36 min): releases 1.0 and 1.1, level gse4 and level
+gse4_lp each ended `SIGNOFF PASS` with their recorded figures compared,
+and every own check of the four passed.
+
 ## Release 2.0: level gse4
 
 Level `gse4` is release 1.0's RTL built at four lanes on an outline of its
