@@ -67,9 +67,19 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesis spends every spare picosecond on area, so it is given a margin of
 # its own for what placement adds: a late derate 5% over the layout's and
-# 100 ps more setup uncertainty on the core clock.
+# 100 ps more setup uncertainty on the core clock. A level with a faster
+# core clock may keep release 1.0's stage budget by a smaller uncertainty in
+# its settings.
+set synth_setup_uncertainty 130
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  namespace eval level [list source $::env(LEVEL_SETTINGS)]
+  if {[info exists level::synth_setup_uncertainty]} {
+    set synth_setup_uncertainty $level::synth_setup_uncertainty
+  }
+}
+puts "Synthesis setup uncertainty on core_clk: $synth_setup_uncertainty ps"
 set_timing_derate -late 1.10 -cell_delay
-set_clock_uncertainty -setup 130 [get_clocks core_clk]
+set_clock_uncertainty -setup $synth_setup_uncertainty [get_clocks core_clk]
 
 # Port budgets count from the registers' mean clock arrival, not from the
 # clock pin. A zero latency times the ports that way here, where synthesis
