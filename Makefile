@@ -22,6 +22,7 @@ include tools/equiv.mk
 include eco/rev1_checks.mk
 include gse4/gse4.mk
 include gse4_lp/gse4_lp.mk
+include gse4_fast/gse4_fast.mk
 
 .PHONY: clean
 clean:

@@ -94,7 +94,8 @@ proc budget_of {port} {
   }
   return {}
 }
-set periods(core_clk) 1000.0
+# The level may run the core clock faster than release 1.0
+set periods(core_clk) [expr {[info exists core_period] ? $core_period : 1000.0}]
 set periods(hclk)     2000.0
 set setup_uncertainty(core_clk) 30.0
 set setup_uncertainty(hclk)     60.0

@@ -204,10 +204,18 @@ $(FINAL_DIR)/gse_ff.lib $(FINAL_DIR)/gse_ff_arrival.txt &: $(PNR_DIR)/script_tim
 	  VIEW_LIB=$(FINAL_DIR)/gse_ff.lib VIEW_ARRIVAL=$(FINAL_DIR)/gse_ff_arrival.txt \
 	  $(PNR) -log $(FINAL_DIR)/gse_ff.log flow/timing_view.tcl
 
-# Constraints of each mode as the final layout resolves them
-$(FINAL_DIR)/gse_%.sdc: constraints/gse_%.sdc $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_ss.spef
-	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$< VIEW_SDC_OUT=$@ \
-	  $(PNR) -log $(FINAL_DIR)/gse_$*_sdc.log flow/timing_view.tcl
+# Constraints of each mode as the final layout resolves them. A level may
+# give the functional mode constraints of its own.
+SHIFT_SDC_FILE ?= constraints/gse_shift.sdc
+
+define mode_sdc
+$(FINAL_DIR)/gse_$(1).sdc: $(2) $(PNR_DIR)/script_timing_view.sum $(FINAL_DIR)/gse_ss.spef
+	VIEW_CORNER=slow VIEW_SPEF=$(FINAL_DIR)/gse_ss.spef VIEW_SDC=$$< VIEW_SDC_OUT=$$@ \
+	  $(PNR) -log $(FINAL_DIR)/gse_$(1)_sdc.log flow/timing_view.tcl
+endef
+
+$(eval $(call mode_sdc,func,$(SDC_FILE)))
+$(eval $(call mode_sdc,shift,$(SHIFT_SDC_FILE)))
 
 FINAL_VIEWS = $(FINAL_LAYOUT) $(FINAL_DIR)/gse.gds $(FINAL_DIR)/gse_ss.lib $(FINAL_DIR)/gse_ff.lib \
               $(FINAL_DIR)/gse_ss_arrival.txt $(FINAL_DIR)/gse_ff_arrival.txt \

@@ -1,0 +1,176 @@
+# ============================================================================
+# gse4_fast.toml  Sign-off configuration of level gse4_fast, release 2.1
+#                 at a 0.909 ns core clock
+# ============================================================================
+
+include = "signoff/gse4_fast.limits.toml"
+design  = "$build/gse4_fast/design.json"
+
+# The build folder, which make passes as -D build=...
+[vars]
+build = "build"
+
+# Netlist synthesized from level gse4_lp's copy of the sources at the
+# level's period, and its layout, each in the level's own build folder
+[files]
+synth = "$build/gse4_fast/synth/gse.v"
+def   = "$build/gse4_fast/final/gse.def"
+gds   = "$build/gse4_fast/final/gse.gds"
+
+# SRAM views
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+# More runs for the mutant and coverage checks, level gse4's. At four lanes
+# a read can take a forwarded write of age 1 or 2, which the locked bench's
+# own list never runs, so its forward_ages run is added here.
+[[extra_bench]]
+top      = "gse_tb"
+files    = ["tb/fakeregfile_128x64.sv", "model/gse_model.sv", "tb/gse_tb.sv"]
+plusargs = ["+test=forward_ages"]
+
+# Directed runs: forwarded sums with bit 24 set in every bank at both
+# ages, scales whose lowest digit is negative on particles at grid points,
+# and core resets while the banks read
+[[extra_bench]]
+top      = "gse_directed_tb"
+files    = ["tb/fakeregfile_128x64.sv", "model/gse_model.sv", "tests/gse_directed_tb.sv"]
+plusargs = ["+test=forward_sums", "+test=scale_digit", "+test=reset_read"]
+
+# Hand-off views committed under views_gse4_fast/ by 'make
+# gse4_fast-update_views', each equal to the one that 'make gse4_fast-views'
+# has just rebuilt from the layout
+[[rebuilt]]
+committed = "views_gse4_fast/gse.lef"
+built     = "$build/gse4_fast/views/gse.lef"
+
+[[rebuilt]]
+committed = "views_gse4_fast/gse_*.lib"
+built     = "$build/gse4_fast/views/gse_*.lib"
+
+[[rebuilt]]
+committed = "views_gse4_fast/gse_*_arrival.txt"
+built     = "$build/gse4_fast/views/gse_*_arrival.txt"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/gse4_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gse_shift.sdc"]
+
+# Scan added after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, so the RTL's scan outputs are tied low"
+
+# ----------------------------------------------------------------------------
+# Port budgets that the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# Scan ports are idle in functional mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# The tester takes a fifth of the 100 MHz shift period on each side
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# The functional ports keep their budgets while the chains shift
+[[timing.port]]
+name      = ["particle_*", "result_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["grid_load_*", "grid_unload_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 8
+
+# Clocks, asynchronous resets and the static scan enable
+[[timing.port]]
+name   = ["core_clk", "hclk", "core_rst_n", "hresetn", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "no register has a field above bit 23, and unlisted bits read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["particle_data[112]", "particle_data[113]", "particle_data[114]", "particle_data[115]",
+          "particle_data[116]", "particle_data[117]", "particle_data[118]", "particle_data[119]",
+          "particle_data[120]", "particle_data[121]", "particle_data[122]", "particle_data[123]",
+          "particle_data[124]", "particle_data[125]", "particle_data[126]", "particle_data[127]"]
+reason = "bits 127:112 of the particle record are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a field above bit 23, so writes to those bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer is taken"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_first", "u_core_reset.u_second"]
+reason = "the core reset pin asserts the core reset synchronizer at once and is released by it on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_bus_reset.u_first", "u_bus_reset.u_second"]
+reason = "the register reset pin asserts the register reset synchronizer at once and is released by it on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.request", "u_config_sync.acknowledge", "u_control.configured", "u_core_reset.u_second"]
+reason = "the commit request, its acknowledge and the two status bits (core in reset, core configured) are levels that each enter a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snap_interp", "u_regs.snap_cutoff", "u_regs.snap_scale", "u_regs.snap_origin", "u_regs.snap_clear",
+          "u_regs.snap_unload"]
+reason = "the configuration snapshot holds still from the commit until the acknowledge returns, and the core takes it only on the synchronized commit request"
