@@ -114,6 +114,17 @@ transport_paths: flow/transport_paths.tcl
 	DESIGN_DB=$(TRANSPORT_DB) TRANSPORT_ROUTE=1 TRANSPORT_REPORT=$(PNR_DIR)/transport.rpt \
 	  $(PNR) -log $(PNR_DIR)/transport.log flow/transport_paths.tcl
 
+# Setup slack at SS and hold slack at SS and FF by path class (lane stages,
+# transport, reduction, banks, SRAM pins, reset, port groups), on global
+# routes of the stage given
+CLASS_DB     ?= $(PNR_DIR)/7_global_route.odb
+CLASS_REPORT ?= $(PNR_DIR)/path_classes.rpt
+
+.PHONY: path_classes
+path_classes: flow/path_classes.tcl
+	DESIGN_DB=$(CLASS_DB) CLASS_REPORT=$(CLASS_REPORT) \
+	  $(PNR) -log $(basename $(CLASS_REPORT)).log flow/path_classes.tcl
+
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
