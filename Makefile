@@ -23,6 +23,8 @@ include eco/rev1_checks.mk
 include gse4/gse4.mk
 include gse4_lp/gse4_lp.mk
 include gse4_fast/gse4_fast.mk
+include tests/cases/bank_reset.mk
+include tools/bank_reset_eqcheck.mk
 
 .PHONY: clean
 clean:
@@ -42,21 +44,31 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # scan check, and the check of the committed hand-off views, also on a
 # damaged copy; and beside them, each in a make of its own, the function
 # checks, synthesis, placement, early sign-off, floorplan check and
-# equivalence proof of levels gse4 and gse4_lp, with gse4_lp's mistimed
-# gate runs. The three share no target or folder, so they run at once, and
-# the levels' logs follow the rest.
+# equivalence proof of levels gse4, gse4_lp and gse4_fast, with gse4_lp's
+# mistimed gate runs and gse4_fast's bench at 0.909 ns. The four share no
+# target or folder, so they run at once, and the levels' logs follow the
+# rest, each with its time.
+CI_LEVELS = gse4 gse4_lp gse4_fast
+
 .PHONY: ci ci_gse function_checks early_checks
 ci:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory ci_gse4 > $(BUILD)/ci_gse4.log 2>&1 & level=$$!; \
-	$(MAKE) --no-print-directory ci_gse4_lp > $(BUILD)/ci_gse4_lp.log 2>&1 & level_lp=$$!; \
-	$(MAKE) --no-print-directory ci_gse; gse=$$?; \
-	wait $$level; gse4=$$?; \
-	wait $$level_lp; gse4_lp=$$?; \
-	echo "---- level gse4 ----"; cat $(BUILD)/ci_gse4.log; \
-	echo "---- level gse4_lp ----"; cat $(BUILD)/ci_gse4_lp.log; \
-	echo "CI exit codes: level gse $$gse, level gse4 $$gse4, level gse4_lp $$gse4_lp"; \
-	test $$gse -eq 0 && test $$gse4 -eq 0 && test $$gse4_lp -eq 0
+	@for level in $(CI_LEVELS); do \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory ci_$$level > $(BUILD)/ci_$$level.log 2>&1; \
+	    code=$$?; echo "level $$level: exit $$code in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci_$$level.log; \
+	    exit $$code ) & echo $$! > $(BUILD)/ci_$$level.pid; \
+	done; \
+	start=$$(date +%s); $(MAKE) --no-print-directory ci_gse; gse=$$?; \
+	echo "level gse: exit $$gse in $$(( $$(date +%s) - start )) s"; \
+	failed=0; test $$gse -eq 0 || failed=1; \
+	for level in $(CI_LEVELS); do \
+	  wait $$(cat $(BUILD)/ci_$$level.pid) || failed=1; \
+	done; \
+	for level in $(CI_LEVELS); do \
+	  echo "---- level $$level ----"; cat $(BUILD)/ci_$$level.log; \
+	done; \
+	for level in $(CI_LEVELS); do tail -n 1 $(BUILD)/ci_$$level.log; done; \
+	test $$failed -eq 0
 
 ci_gse: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
@@ -124,8 +136,9 @@ own_checks: stage_use_routed accumulate_loop clock_report_routed vt_share check_
 # The whole sign-off, from synthesis to GDS and the hand-off views, with the
 # project's own checks, on every layout that looks closed and at each
 # release. It signs off release 1.0, release 1.1, the metal-only change
-# built on release 1.0's routed layout, level gse4 and level gse4_lp, which
-# 'make signoff_gse4' and 'make signoff_gse4_lp' also sign off alone. The
+# built on release 1.0's routed layout, and levels gse4, gse4_lp and
+# gse4_fast, which 'make signoff_gse4', 'make signoff_gse4_lp' and 'make
+# signoff_gse4_fast' also sign off alone. The
 # sign-off runs go one after another, since one of a four-lane level takes
 # most of the machine's memory. Its figures are compared with
 # the recorded ones in runs/signoff.csv, and SIGNOFF_FLAGS=--record writes
@@ -141,6 +154,7 @@ signoff: final views rev1_final rev1_views $(REV1_DIR)/design.json synth_rev1
 	$(MAKE) own_checks_rev1
 	$(MAKE) signoff_gse4
 	$(MAKE) signoff_gse4_lp
+	$(MAKE) signoff_gse4_fast
 
 # The release bars, on the build that 'make signoff' has just judged: nothing
 # may be open
