@@ -42,7 +42,8 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # through detailed placement with its gates, the equivalence proof of the
 # placed netlist, the early sign-off of the placed layout, the floorplan and
 # scan check, and the check of the committed hand-off views, also on a
-# damaged copy; and beside them, each in a make of its own, the function
+# damaged copy, and the proof of the bank mutant with its failing case; and
+# beside them, each in a make of its own, the function
 # checks, synthesis, placement, early sign-off, floorplan check and
 # equivalence proof of levels gse4, gse4_lp and gse4_fast, with gse4_lp's
 # mistimed gate runs and gse4_fast's bench at 0.909 ns. The four share no
@@ -74,6 +75,7 @@ ci_gse: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_floorplan
 	$(MAKE) check_views
 	$(MAKE) check_views_broken
+	$(MAKE) bank_reset_equiv bank_reset_equiv_broken
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.

@@ -116,13 +116,14 @@ transport_paths: flow/transport_paths.tcl
 
 # Setup slack at SS and hold slack at SS and FF by path class (lane stages,
 # transport, reduction, banks, SRAM pins, reset, port groups), on global
-# routes of the stage given
+# routes of the stage given, or with CLASS_PLACED=1 on placement estimates
+# and ideal clocks
 CLASS_DB     ?= $(PNR_DIR)/7_global_route.odb
 CLASS_REPORT ?= $(PNR_DIR)/path_classes.rpt
 
 .PHONY: path_classes
 path_classes: flow/path_classes.tcl
-	DESIGN_DB=$(CLASS_DB) CLASS_REPORT=$(CLASS_REPORT) \
+	DESIGN_DB=$(CLASS_DB) CLASS_REPORT=$(CLASS_REPORT) CLASS_PLACED=$(CLASS_PLACED) \
 	  $(PNR) -log $(basename $(CLASS_REPORT)).log flow/path_classes.tcl
 
 # ----------------------------------------------------------------------------

@@ -32,13 +32,23 @@ if {![file isfile $design_db]} {
 }
 
 # ----------------------------------------------------------------------------
-# Design on global routes at both corners
+# Design at both corners
 # ----------------------------------------------------------------------------
 
+# A stage before the clock tree is timed on placement estimates with ideal
+# clocks, a later one on global routes with its tree
+set before_tree [expr {[info exists ::env(CLASS_PLACED)] && $::env(CLASS_PLACED) eq "1"}]
+
 open_stage $design_db {slow fast}
-set_wire_rc -clock -layer $clock_wire_layer
-route_globally [file rootname $report_out]_congestion.rpt
-time_with_tree -global_routing
+if {$before_tree} {
+  estimate_parasitics -placement
+  set wires "placement estimates, ideal clocks"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  route_globally [file rootname $report_out]_congestion.rpt
+  time_with_tree -global_routing
+  set wires "global routes"
+}
 
 # ----------------------------------------------------------------------------
 # Classes
@@ -147,7 +157,7 @@ proc tally {delay corner} {
 # Report
 # ----------------------------------------------------------------------------
 
-say "Path classes of $design_db on global routes"
+say "Path classes of $design_db on $wires"
 foreach {title delay corner} {"Setup at SS" max slow "Hold at SS" min slow "Hold at FF" min fast} {
   set table [tally $delay $corner]
   say ""
