@@ -35,6 +35,23 @@ gse4,setup_slack_ns,0.027518
 gse4,synth_cells,85819
 gse4,timed_endpoints,59318
 gse4,wire_length_um,545010
+gse4_fast,bench_interp_latency_cycles,34
+gse4_fast,bench_lanes,4
+gse4_fast,bench_particle_cycles,16
+gse4_fast,cell_area_um2,15157.7
+gse4_fast,core_area_um2,30314.3
+gse4_fast,die_area_um2,31997.6
+gse4_fast,excepted_endpoints,1320
+gse4_fast,exceptions,18
+gse4_fast,hold_slack_ns,0.005456
+gse4_fast,interp_latency_spread_cycles,0
+gse4_fast,max_delays_ns,3.909
+gse4_fast,period_ns,0.909
+gse4_fast,power_mw,90.9413
+gse4_fast,setup_slack_ns,0.012465
+gse4_fast,synth_cells,87906
+gse4_fast,timed_endpoints,59378
+gse4_fast,wire_length_um,555732
 gse4_lp,bench_interp_latency_cycles,34
 gse4_lp,bench_lanes,4
 gse4_lp,bench_particle_cycles,16
