@@ -41,14 +41,13 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # run on its patched sources, the bench at four and eight lanes, the flow
 # through detailed placement with its gates, the equivalence proof of the
 # placed netlist, the early sign-off of the placed layout, the floorplan and
-# scan check, and the check of the committed hand-off views, also on a
-# damaged copy, and the proof of the bank mutant with its failing case; and
-# beside them, each in a make of its own, the function
-# checks, synthesis, placement, early sign-off, floorplan check and
-# equivalence proof of levels gse4, gse4_lp and gse4_fast, with gse4_lp's
-# mistimed gate runs and gse4_fast's bench at 0.909 ns. The four share no
-# target or folder, so they run at once, and the levels' logs follow the
-# rest, each with its time.
+# scan check, the check of the committed hand-off views, also on a damaged
+# copy, and the proof of the bank mutant with its failing case. Beside them,
+# each in a make of its own, run the function checks, synthesis, placement,
+# early sign-off, floorplan check and equivalence proof of levels gse4,
+# gse4_lp and gse4_fast, with gse4_lp's mistimed gate runs and gse4_fast's
+# bench at 0.909 ns. The four share no target or folder, so they run at
+# once, and the levels' logs follow the rest, each with its time.
 CI_LEVELS = gse4 gse4_lp gse4_fast
 
 .PHONY: ci ci_gse function_checks early_checks
