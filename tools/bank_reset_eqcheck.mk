@@ -2,9 +2,8 @@
 # bank_reset_eqcheck.mk  eqcheck on the read_out reset mutant
 # ============================================================================
 
-# Read after the Makefile, whose includes give the level's sources, the
-# libraries and the tool commands:
-#   make -f Makefile -f tools/bank_reset_eqcheck.mk bank_reset_eqcheck THREADS=4
+# The Makefile includes this after the rules that give the level's sources,
+# the libraries and the tool commands: make bank_reset_eqcheck THREADS=4.
 # The bank of level gse4_lp, as written, is the reference. Its netlist
 # must pass each job, and the netlist of the bank with
 # tests/cases/bank_reset.patch must end each job unproved (exit 1 or 2).
