@@ -116,14 +116,14 @@ transport_paths: flow/transport_paths.tcl
 
 # Setup slack at SS and hold slack at SS and FF by path class (lane stages,
 # transport, reduction, banks, SRAM pins, reset, port groups), on global
-# routes of the stage given, or with CLASS_PLACED=1 on placement estimates
-# and ideal clocks
+# routes of the stage given, with CLASS_PLACED=1 on placement estimates and
+# ideal clocks, or with CLASS_SPEF on the routed stage's parasitics
 CLASS_DB     ?= $(PNR_DIR)/7_global_route.odb
 CLASS_REPORT ?= $(PNR_DIR)/path_classes.rpt
 
 .PHONY: path_classes
 path_classes: flow/path_classes.tcl
-	DESIGN_DB=$(CLASS_DB) CLASS_REPORT=$(CLASS_REPORT) CLASS_PLACED=$(CLASS_PLACED) \
+	DESIGN_DB=$(CLASS_DB) CLASS_REPORT=$(CLASS_REPORT) CLASS_PLACED=$(CLASS_PLACED) CLASS_SPEF=$(CLASS_SPEF) \
 	  $(PNR) -log $(basename $(CLASS_REPORT)).log flow/path_classes.tcl
 
 # ----------------------------------------------------------------------------

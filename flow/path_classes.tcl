@@ -36,11 +36,18 @@ if {![file isfile $design_db]} {
 # ----------------------------------------------------------------------------
 
 # A stage before the clock tree is timed on placement estimates with ideal
-# clocks, a later one on global routes with its tree
+# clocks, a later one on global routes with its tree, and the routed design
+# on its extracted parasitics
 set before_tree [expr {[info exists ::env(CLASS_PLACED)] && $::env(CLASS_PLACED) eq "1"}]
+set spef_file   [expr {[info exists ::env(CLASS_SPEF)] ? $::env(CLASS_SPEF) : ""}]
 
 open_stage $design_db {slow fast}
-if {$before_tree} {
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  set wires "extracted parasitics"
+} elseif {$before_tree} {
   estimate_parasitics -placement
   set wires "placement estimates, ideal clocks"
 } else {
