@@ -83,3 +83,11 @@ S3, with extracted wires and ideal clocks.
 
 The longest of them takes 59% of the period, less than any lane stage, so
 no copy was added for them.
+
+3 Level gse4_fast
+=================
+
+Level gse4_fast (release 2.2) clones no register. Placement's repair at
+0.909 ns may clone gates, and it cloned none in the clock tree stage or on
+global routes (run P10), and the level has no timing patch. Its registers
+and their copies are release 2.1's.

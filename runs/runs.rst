@@ -60,6 +60,11 @@ the placed standard cell area with scan flops, in um2.
                                                                                            release bars from a fresh clone
    S8     3acb05f   sign-off         +33.8     0.0         +5.7    0         0    14,793   whole make signoff, all four signed off
                                                                                            in turn, 2 h 36 min
+   P10    8233c49   global route     +1.0      0.0         +5.9    0         n/a  14,048   level gse4_fast: 0.909 ns, synthesis at
+                                                                                           2.1's stage budget, repair closes it
+   S9     8233c49   sign-off         +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: first full pass, signed
+                                                                                           off at 0.909 ns and 90.9 mW, recorded
+   C9     e669701   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_fast's make, 663 s
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
@@ -79,7 +84,11 @@ and views and signed off level gse4_lp with its release bars; its row
 gives that level's figures, and its record shows from the history why the
 earlier configurations' sign-offs were not repeated; run S8, in the same
 record, ran the whole ``make signoff`` of all four afterwards, and its row
-gives level gse4_lp's figures. Runs up to R2 and run
+gives level gse4_lp's figures. Runs P10 and S9 of level gse4_fast, release
+2.1 at a 0.909 ns core clock, have records of their own; run S9's also
+holds run C9 (CI's time with the fifth configuration), and its section 7
+gives the rebuild of the four earlier releases after the level's flow
+changes. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
 hand-off views of run S5's layout and judged no timing of its own. Run R0
 is described in run R1's record.
