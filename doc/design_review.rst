@@ -319,3 +319,38 @@ it. Runs P9 and S7 are recorded under ``runs/``.
    H-5     minor     CI's time with a fourth configuration was   CI runs the new level's make beside the    run C8: ``.ci/run`` on a fresh clone,
                      not measured.                               other two, and is measured.                748 s
    ======  ========  ==========================================  =========================================  ==========================================
+
+9 Review of release 2.2
+=======================
+
+The plan for level ``gse4_fast`` (release 2.1 at a 0.909 ns core clock) was
+reviewed against the requirements, the level's locked limits, release 2.1's
+synthesis and trial (run P9), its sign-off (run S7) and its views check,
+before any flow was run. The following table gives each case, its fix and
+the test or run that covers it. Runs P10, S9 and C9 are recorded under
+``runs/``.
+
+.. table:: Review of release 2.2
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   J-1     serious   Port budgets scaled with the period (45%    The budgets stay the station's 450 and     run S9: sign-off's port budget and slack
+                     and 50% of 0.909 ns) would have passed a    500 ps, and the port paths count among     checks at 0.909 ns, and the views check's
+                     block that misses the station by up to      the paths to recover, repaired at the      budget slacks in its record
+                     27 ps.                                      pins.
+   J-2     serious   Synthesis with its own 130 ps margin at     Synthesis keeps release 2.1's stage        run P10: the synthesized area, Vt mix and
+                     0.909 ns would grow the netlist by some     budget by a level setting (39 ps of        starting utilization; the floorplan
+                     10% and break the 52% to 54% starting       uncertainty), and the speed comes from     check on ``gse4_fast`` in CI (run C9)
+                     utilization.                                placement's repair.
+   J-3     minor     A port budget from a rounded share          Moot, since the budgets stay absolute.     run S9: sign-off's ``sdc`` check
+                     (409 ps for 45%) fails a percentage
+                     budget.
+   J-4     minor     The locked four-state bench toggles its     The four-state check runs as it is, since  the specification's section on level
+                     own core clock at 1.0 ns and cannot run     no control output unknown after reset      ``gse4_fast``; the four-state check among
+                     at the new period.                          does not depend on the period.             the own checks of run S9
+   J-5     minor     With no RTL patch, CI would never run the   CI runs ``gse4_fast``'s lock, design and   run C9: CI's log and time
+                     level's design description and bench at    bench checks at 0.909 ns on every
+                     0.909 ns.                                   landing, and mutants and coverage where
+                                                                 its sources differ.
+   ======  ========  ==========================================  =========================================  ==========================================

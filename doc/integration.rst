@@ -24,7 +24,9 @@ section 10 again. Section 11 gives what differs in level gse4_lp, release
 run S7. Run R5, the release run of release 2.1, rebuilt all four layouts
 and their views from a fresh clone of that commit, with the recorded final
 DEFs and the committed views byte for byte, and its own checks gave the
-figures of section 11 again.
+figures of section 11 again. Section 12 gives what differs in level
+gse4_fast, release 2.2, release 2.1 closed at a 0.909 ns core clock,
+measured in run S9. Its release run is still to be made.
 
 1 Views
 =======
@@ -704,3 +706,122 @@ The static drop in run S7 was 0.65% on VDD and 0.55% on VSS (4.6 mV and
 3.8 mV), with ideal supplies on the block's M9 pins, so the top's own grid
 must keep its drop to those pins within 2.35% of the specification's 3%.
 Power and drop rest on the SRAM's typical-only view and are estimates.
+
+12 Level gse4_fast (release 2.2)
+================================
+
+Level ``gse4_fast`` is release 2.1 closed at a core clock period of
+0.909 ns (section 13 of the specification). Its ports, pins, outline,
+function, latency and throughput are release 2.1's, so a chip takes it in
+place of release 2.1, at 1.0 GHz or at 1.1 GHz, with the views below. Its
+figures come from run S9, its first full pass and sign-off, and from the
+own checks and the views check of that run.
+
+12.1 What differs from release 2.1
+----------------------------------
+
+The following table gives each hand-off item that changes.
+
+.. table:: Level gse4_fast against release 2.1
+
+   ========================  ==================================================================
+   Item                      Change from release 2.1
+   ========================  ==================================================================
+   core clock                signed off at 0.909 ns (``constraints/gse4_fast_func.sdc``);
+                             the fabric clock, scan shift and every port budget are unchanged
+   layout                    placed and routed afresh on release 2.1's floorplan: 97,242
+                             standard cells against 94,399
+   Vt mix                    53.8% RVT, 34.6% LVT and 11.7% SLVT cells, against 62.0%,
+                             31.7% and 6.2%
+   gse.gds, gse.v,           the new layout
+   gse_*.spef
+   gse_ss.lib, gse_ff.lib    the new layout's arcs at 0.909 ns, committed under
+                             ``views_gse4_fast/``
+   gse_*_arrival.txt         the new trees' arrivals (table below)
+   power                     90.9 mW on the workload run at 0.909 ns (section 12.3)
+   ========================  ==================================================================
+
+The timing models carry the block's arcs, which do not depend on the
+period, and the period at which they were made. A top that runs the level
+at 1.0 GHz uses the same views with more slack. The clock trees are built
+anew, so a top balanced to release 2.1 must be balanced again. The
+following table gives the arrival files' figures of both levels.
+
+.. table:: Clock arrival at the registers from the pin, arrival files (ps)
+
+   =================================================  =======  =======  =========  =========
+   Figure                                             2.1 SS   2.1 FF   2.2 SS     2.2 FF
+   =================================================  =======  =======  =========  =========
+   core_clk mean arrival                              305.4    182.7    340.5      203.5
+   hclk mean arrival                                  72.1     43.9     72.1       43.9
+   =================================================  =======  =======  =========  =========
+
+Sign-off's clock skew figure for run S9 was 22.1 ps, its port skew
+13.0 ps and its clock slew at most 26.0 ps at TT. The SRAM clock pins lead
+their bank flops by 16.3 to 24.7 ps at FF and 28.3 to 45.9 ps at SS, and
+their rising edges take at most 27.0 ps at SS.
+
+The port budgets are the specification's, and the station's 450 and 500 ps
+do not shrink with the period. In run S9 the views check read both models
+of ``views_gse4_fast/`` at 0.909 ns and gave the following arcs and budget
+slacks, taken as section 4 describes.
+
+.. table:: Model arcs and port budget slack of level gse4_fast, run S9 (ps)
+
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
+                                          longest    shortest   setup      hold       setup      hold
+                                                                slack      slack      slack      slack
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+   particle    SS       34.2     257.8    650.6      467.9      40.0       51.2       90.2       112.1
+   particle    FF       8.7      161.1    385.1      261.8      207.9      21.5       231.9      44.7
+   grid        SS       -7.5     243.1    620.3      439.5      31.5       66.4       70.5       83.8
+   grid        FF       -25.1    154.9    381.8      254.2      191.5      27.6       185.2      37.0
+   bus         SS       312.8    44.5     513.4      284.7      556.9      7.1        480.9      213.8
+   bus         FF       145.0    24.2     250.2      145.3      751.5      5.5        725.0      97.0
+   scan 0-15   SS       -99.4    244.0    594.0      465.8      523.8      65.1       496.8      110.1
+   scan 0-15   FF       -89.1    159.2    327.5      268.4      656.1      23.1       639.6      51.3
+   scan 16     SS       19.1     31.2     226.6      210.2      1750.7     20.3       1667.3     139.3
+   scan 16     FF       1.3      28.2     111.5      105.8      1795.3     1.5        1763.8     57.5
+   ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
+
+The particle and grid ports keep 31.5 to 90.2 ps of budget slack at SS,
+against 64.2 to 131.4 ps in release 2.1. Among the functional ports the
+register slave's input hold slack is the smallest, 7.1 ps at SS and 5.5 ps
+at FF (release 2.1: 19.0 and 8.7 ps). The smallest of all is chain 16's
+``scan_in`` hold in functional mode, 1.5 ps at FF (release 2.1: 5.9 ps).
+
+12.2 What stays
+---------------
+
+The abstract's pins are release 2.1's: ``make gse4_fast_lef_pins`` compares
+name, direction, use, layer and shape of every pin of the two abstracts,
+and found all 915 pins and 984 shapes equal, with the same size of
+279.504 x 114.480 um. The supply straps and the obstructions are release
+2.0's, as section 10.2 gives them.
+
+The cycle behaviour at every port is release 2.1's: the same RTL, an
+interpolate latency of 34 cycles with no spread, and one particle each 16
+cycles, which sign-off's bench figures gave at 0.909 ns. The test items are
+release 2.0's (section 10.6): 17 chains of 854 or 855 flops and 147,
+13,817 scan flops in all, and the scan shift simulation of run S9 compared
+every bit that left them with no mismatch. The spare list is release
+2.0's (section 10.7): the same 850 cells of the same kinds in the same 50
+clusters with the same names, none used, every core point within 19.6 um of
+a cluster.
+
+12.3 Power
+----------
+
+Run S9 estimated 90.9 mW on the sign-off workload, the bench's
+``workload`` run at 0.909 ns (4,377.6 ns, 398.1 nJ), at TT with extracted
+parasitics. Sign-off counts each SRAM at the specification's 6 mW plus its
+own Liberty power, 58.5 mW for the eight (10.5 mW of their own). The cells
+draw 32.4 mW, of which the clock trees take 7.2 mW and leakage 1.2 mW. With
+each SRAM at the specification's 6 mW, the total is 32.4 + 8 x 6 =
+80.4 mW. The 48 mW that sign-off adds for the SRAMs does not scale with the
+clock, and the rest rose from 38.8 to 42.9 mW.
+
+The static drop in run S9 was 0.66% on VDD and 0.56% on VSS (4.6 mV and
+3.9 mV), with ideal supplies on the block's M9 pins. Power and drop rest on
+the SRAM's typical-only view and are estimates.

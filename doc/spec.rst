@@ -877,3 +877,68 @@ requires each case to fail and the unchanged copy to pass. A gate stuck
 open changes no output of the block, so no bench can show it. Only the power
 figure and the access count rule, which requires each gated edge to equal a
 read or a write, show it.
+
+13 Level gse4_fast (release 2.2)
+================================
+
+Level ``gse4_fast`` is release 2.1 closed with a core clock period of
+0.909 ns (1.1 GHz), on release 2.0's outline and pins and with release
+2.1's gated SRAM clocks. Its function, ports, latency (34 cycles, fixed),
+throughput (one particle each 16 cycles) and every other target of
+``gse4_lp`` are unchanged, so a chip can take it in place of release 2.1 at
+either clock. Its limits stand in ``signoff/gse4_fast.limits.toml``: those
+of ``gse4_lp`` with the core clock at 0.909 ns, the interpolate latency at
+most 34 and fixed, and power of at most 96 mW on the bench's ``workload``
+run with the core clock at the level's period.
+
+13.1 Sources and constraints
+----------------------------
+
+The level's sources are ``gse4_lp``'s copy, and ``gse4_fast/timing.patch``
+would be applied on top if it existed. No register had to move, so there is
+no such patch and the netlist implements ``gse4_lp``'s RTL. The functional
+constraints ``constraints/gse4_fast_func.sdc`` are release 1.0's with the
+core clock at 909 ps and the three bounds of one core period (the two
+clock domain crossings and the core reset pin) at 909 ps. The clock
+uncertainties stay 30 ps for setup and 8 ps for hold. The port budgets stay
+450 ps for the particle and result ports and 500 ps for the grid ports,
+because they are the network station's own delays (its launching flop, the
+wire across the abutment and, for the grid, its buffers), which do not
+shrink with the period. The block therefore has 459 and 409 ps on its side
+of those paths instead of 550 and 500 ps. Shift mode keeps its
+constraints.
+
+The design description gives ``core_clk`` 0.909 ns, and sign-off adds
+``+period_ns=0.909`` to every bench run, so the bench's core-side
+offsets scale with the period and the power comes from a workload run at
+the signed-off period. The four-state check runs as it stands, since the
+locked four-state bench has its own 1.0 ns core clock and what it checks,
+no control output unknown after reset, does not depend on the period.
+
+13.2 Closure
+------------
+
+Synthesis keeps release 2.1's stage budget. Its own setup uncertainty is a
+setting of the level, 39 ps at 0.909 ns instead of 130 ps at 1.0 ns, under
+the same 1.10 late derate, so the budget is 870 ps before derate at both
+periods. A synthesis at the new period with its usual margin would have a
+708 ps budget and grow the netlist by some 10%, beyond the 52% to 54%
+starting utilization that the floorplan check allows on the fixed
+outline. The level's netlist has 14,047.5 um2 of cells with scan, 1.6%
+over release 2.1's, and starts at 53.75% (run P10).
+
+The rest of the speed comes from placement's repair at the new period,
+which swaps threshold voltages, sizes, buffers and may clone, and from
+the port paths being repaired at their pins. It closed every path class
+at global route with no clone, and left 11.7% SLVT cells against the
+limit of 28%. Useful skew is not used: the SRAM branches lead their bank
+flops by about 20 ps at FF for hold into the macros, and a skewed
+register tree would have to be balanced again against them.
+
+13.3 Results
+------------
+
+Run S9 signed the level off at 0.909 ns with +12.5 ps of setup at SS, +5.5
+ps of hold at FF and 90.9 mW on the workload run. The lane stages take
+748.8 to 822.6 ps, above the floor of 70% of the period (636 ps), and the
+accumulate loops close in one cycle with +72.6 ps.
