@@ -7,21 +7,23 @@ SRAMs, and interpolates grid potentials back to particles as energy and
 gradient records. It is hardened as one flat block in ASAP7 at 1.0 GHz,
 with two lanes and an AHB-Lite register slave on a 500 MHz fabric clock.
 Level `gse4` builds the same RTL with four lanes on an outline of its own
-(release 2.0, commit c9b9fcd), and level `gse4_lp` is release 2.0 with
+(release 2.0, commit c9b9fcd), level `gse4_lp` is release 2.0 with
 each SRAM clock pin behind a clock gate of its own (release 2.1, commit
-d63566c).
+d63566c), and level `gse4_fast` is release 2.1 closed at a 0.909 ns core
+clock, 1.1 GHz (release 2.2).
 
 ![Routed layout](doc/layout.png)
 
 ## Status
 
-The block has four configurations, each with its own sign-off
+The block has five configurations, each with its own sign-off
 configuration under `signoff/`. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
-holds the open items, one surviving mutant that levels gse4 and gse4_lp
-share. The figures of level gse4_lp in this README are from runs S7 and S7a
-(commits 0cc331b, c57d84b and aa3f4ed), which run R5, the release run on
-commit d63566c, gave again; the other levels name theirs.
+holds one row for each four-lane level, the surviving mutant 91, which the
+project now proves changes no output. The figures of level gse4_fast in
+this README are from runs P10 and S9 (layout on the content of commit
+8233c49, figures recorded in commit 7c50502); the other levels name
+theirs.
 
 ### Release 1.0: `gse`, two lanes
 
@@ -120,10 +122,10 @@ extra bench of its mutant and coverage checks, which catches survivors 16
 and 30 of run S6 (run M1), the stuck-bit sweep of every bank and age, and
 the level's part of CI.
 
-Open: mutant 91 (the core reset held off in one bank's `read_out`), which
-by analysis changes no output but has no proof; its row in
-[signoff/pending](signoff/pending) gives the analysis. Known and left as
-they are:
+Open in sign-off: nothing. Mutant 91 (the core reset held off in one
+bank's `read_out`) survives sign-off, and `make bank_reset_equiv`, added
+with release 2.2, proves it changes no output; its row in
+[signoff/pending](signoff/pending) says so. Known and left as they are:
 
 - Survivors 9 and 32 are release 1.0's two, and `make
   gse4-lane_negate_equiv` proves the recoding flag changes no output at
@@ -160,8 +162,9 @@ a moved pin), the hand-off views under [views_gse4_lp/](views_gse4_lp)
 with the integration notes' section 11, the level's part of CI (run
 C8, 748 s for the whole of CI; 724 s in run R5), and the release run.
 
-Open: mutant 91 (the core reset held off in one bank's `read_out`), as
-in release 2.0, which by analysis changes no output but has no proof; it
+Open in sign-off: nothing. Mutant 91 (the core reset held off in one
+bank's `read_out`) survives as in release 2.0, and `make
+bank_reset_equiv` proves it changes no output on this level's copy too; it
 has a row of its own in [signoff/pending](signoff/pending). Known and left
 as they are:
 
@@ -177,6 +180,99 @@ as they are:
   run.
 - The rtl check of sign-off rests 3,784 of 45,713 compare points on random
   cycles; the placed netlist's own equivalence proof passes.
+
+### Release 2.2: `gse4_fast`, release 2.1 at 1.1 GHz
+
+Signed off, release run to follow. Run S9 routed the level and ran `make
+signoff_gse4_fast SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
+gse4_fast: 29 passed` at a core clock of 0.909 ns with 90.9 mW on the
+workload run, under the goal of 96 mW in its locked limits, and every own
+check passed. Closed: the level's constraints, design description and
+synthesis setting, the trial and its closure steps (run P10), the layout
+on release 2.1's outline, pins, macro places, grid, spare grid, chain plan
+and gated SRAM branches, sign-off in both modes at every corner with
+gse4's extra benches at 0.909 ns, the own checks, the comparison of the
+abstract's pins with release 2.1's (and its failure on a moved pin), the
+hand-off views under [views_gse4_fast/](views_gse4_fast) with the
+integration notes' section 12, the proof of mutant 91 on the three
+four-lane levels, the rebuild of the four earlier releases with their
+final DEFs and views unchanged, and the level's part of CI (run C9).
+
+Open: the release run and tag v2.2, which start at the beginning of a
+session on a fresh clone of the release commit. Known and left as they
+are:
+
+- The synthesized netlist is 1.6% larger than release 2.1's (14,047.5
+  against 13,824.9 um2 with scan) and starts at 53.75%, within the
+  floorplan check's 52% to 54%, because synthesis estimates the clock tree
+  and port buffers as delays that do not shrink with the period.
+- The grid input and particle input ports keep 31.5 and 40.0 ps of budget
+  slack at SS in the views check, against 64.2 and 74.7 ps in release 2.1.
+- The smallest hold slack is +5.5 ps at FF, and among the functional
+  ports the register slave's input hold budget slack is 5.5 ps at FF.
+- Survivors 9, 32 and 91 are release 2.1's; 32 and 91 are proved to change
+  no output. Power is an estimate as in the earlier releases.
+
+## Release 2.2: level gse4_fast
+
+Level `gse4_fast` is release 2.1, with its gated SRAM clocks, signed off
+at a core clock period of 0.909 ns on release 2.0's outline and pins, with
+release 2.1's cycle behaviour at every port (interpolate latency 34, one
+particle each 16 cycles), so that a chip can take it in place of release
+2.1 at either clock. Its sources are level gse4_lp's copy; no register had
+to move, so it has no timing patch. `make gse4_fast-TARGET` runs release
+1.0's rules on it in `build/gse4_fast/` with
+[flow/levels/gse4_fast.tcl](flow/levels/gse4_fast.tcl), which takes
+release 2.1's settings and gives synthesis a setup uncertainty of 39 ps
+instead of 130 ps, and with
+[constraints/gse4_fast_func.sdc](constraints/gse4_fast_func.sdc). The port
+budgets stay the station's 450 and 500 ps. Its sign-off configuration is
+[signoff/gse4_fast.toml](signoff/gse4_fast.toml) with the locked
+`signoff/gse4_fast.limits.toml`. Section 13 of the
+[specification](doc/spec.rst) gives the constraints and the closure, and
+section 12 of the [integration notes](doc/integration.rst) what differs
+from release 2.1 and what stays.
+
+Run P10 ([runs/P10.rst](runs/P10.rst)) judged the closure steps at
+placement and global route. Synthesis at release 2.1's stage budget took
+the placed netlist from release 2.1's -233.5 ps at 0.909 ns to -33.8 ps,
+and placement's repair at the new period, with threshold-voltage swaps,
+sizing and buffering and no clone, closed every path class at global
+route (+1.0 ps). No register was moved. Run S9 ([runs/S9.rst](runs/S9.rst))
+routed the layout with no ECO and ran `make signoff_gse4_fast
+SIGNOFF_FLAGS=--record`, which ended
+
+    SIGNOFF PASS gse4_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+in 31 min, and every own check passed.
+
+| Target | Limit | Release 2.1 (run S7) | Release 2.2 (run S9) | Status |
+|---|---|---|---|---|
+| Core clock period | 0.909 ns | 1.0 ns | 0.909 ns | met |
+| Setup at SS, func and shift | slack >= 0 | +33.8 ps, +421.2 ps | +12.5 ps, +498.1 ps | met |
+| Hold at FF and SS, both modes | slack >= 0 | +5.7 ps, +14.9 ps | +5.5 ps, +10.9 ps | met |
+| Port budget slack at SS, particle and grid inputs | >= 0 against 450 and 500 ps | 74.7 ps, 64.2 ps | 40.0 ps, 31.5 ps | met |
+| Port budget slack at SS, particle and grid outputs | >= 0 against 450 and 500 ps | 131.4 ps, 82.0 ps | 90.2 ps, 70.5 ps | met |
+| Accumulate loop and select, one cycle | one cycle | +92.3 ps, +523.1 ps | +72.6 ps, +408.3 ps | met |
+| Lane stages | at least 70% of the period | 795.6 to 893.4 ps (700) | 748.8 to 822.6 ps (636) | met |
+| SLVT share | at most 28% | 6.2% | 11.7% | met |
+| Cell area with scan, synthesized; starting utilization | 52% to 54% | 13,824.9 um2; 53.02% | 14,047.5 um2; 53.75% | met |
+| Placed cells | at most 200,000 | 94,399 | 97,242 | met |
+| Die | at most 32,000 um2 | 31,998 um2 | 31,998 um2 | met |
+| Power on the workload run, TT | at most 96 mW | 86.8 mW at 1.0 ns | 90.9 mW at 0.909 ns | met |
+| SRAMs (own Liberty power); clock tree, sequential, combinational | | 57.8 (9.8); 6.6, 13.2, 9.3 mW | 58.5 (10.5); 7.2, 14.7, 10.5 mW | |
+| Static IR drop, VDD / VSS | at most 3% | 0.65% / 0.55% | 0.66% / 0.56% | met |
+| SRAM clock lead at FF; hold into the SRAMs at FF | about 20 ps; >= 0 | 16.2 to 26.4 ps; +18.3 ps | 16.3 to 24.7 ps; +13.2 ps | met |
+| Interpolate latency, fixed | at most 34 cycles | 34, spread 0 | 34, spread 0 | met |
+| Lanes, throughput | 4 lanes, one particle each 16 cycles | 4, 16 cycles | 4, 16 cycles | met |
+| Pins and outline | release 2.1's | | 915 pins, 984 shapes equal | met |
+
+After the synthesis setting and the flow changes of this level, the main
+build rebuilt releases 1.0, 1.1, 2.0 and 2.1 from an empty folder with
+their final DEFs unchanged (6a7033e9..., 30d2c3a1..., b5b0d94a...,
+46a0dba0...) and all 20 views equal to their committed copies (run S9,
+section 7). The release run of release 2.2 follows at the start of a
+session, on a fresh clone of the release commit.
 
 ## Release 2.1: level gse4_lp
 
@@ -521,8 +617,13 @@ netlist, and the directed forwarding run against bit 24 stuck in each bank
 (`make gse4-forward_bit24`); the function checks include the level's extra
 bench. In a third make it runs the same for level gse4_lp, with the runs
 on mistimed SRAM clock gates and the SRAM access counts in place of the
-forwarding run. On the fresh clone of run C8 (commit e767a74) it took
-748 s at eight threads.
+forwarding run. In a fourth it runs level gse4_fast's lock, design and
+bench checks at 0.909 ns (and its coverage and mutants once its sources
+differ from gse4_lp's), its synthesis, placement, early sign-off,
+floorplan check and equivalence proof. The main make also runs the proof
+of the bank mutant (`make bank_reset_equiv`) and its failing case. Each
+level's log ends with its time. On the fresh clone of run C9 (commit
+e669701) the whole of CI took 663 s at eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
@@ -534,12 +635,13 @@ change on that layout with its views, runs every sign-off check of each
 release in both modes at every corner, compares the main figures with the
 recorded ones in `runs/signoff.csv` within 2% and the committed views with
 the rebuilt ones, and then runs the project's own checks of both; then it
-does the same for level gse4 (`make signoff_gse4`) and level gse4_lp
-(`make signoff_gse4_lp`), each of which also runs alone. The sign-off runs
+does the same for levels gse4 (`make signoff_gse4`), gse4_lp (`make
+signoff_gse4_lp`) and gse4_fast (`make signoff_gse4_fast`), each of which
+also runs alone. The sign-off runs
 go one after another, because one of a four-lane level takes most of the
 machine's memory. At a release, `make release_check`, `make
-release_check_rev1`, `make release_check_gse4` and `make
-release_check_gse4_lp` then run the sign-off command's release bars on the
+release_check_rev1`, `make release_check_gse4`, `make
+release_check_gse4_lp` and `make release_check_gse4_fast` then run the sign-off command's release bars on the
 same build. Its figures go into `runs/`. In run R4, on a fresh clone, it
 took 147 minutes (8,844 s) after the CI checks for the three
 configurations, and the three release bars 88 minutes more.
@@ -555,7 +657,7 @@ Other targets:
 | `make check_views`, `make check_views_broken` | the views read as one instance in a small top (committed ones, or `CHECK_VIEWS=folder`), and its failure on two damaged copies |
 | `make check_views_built` | the same check on `build/views/` |
 | `make final` | the final layout's files in `build/final/`, from which the views come |
-| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both, then `make signoff_gse4` and `make signoff_gse4_lp`; `SIGNOFF_FLAGS=--record` records their figures |
+| `make signoff` | `make views` and `make rev1_views`, the whole sign-off run of each release and the project's own checks of both, then `make signoff_gse4`, `make signoff_gse4_lp` and `make signoff_gse4_fast`; `SIGNOFF_FLAGS=--record` records their figures |
 | `make release_check` | the sign-off command's release bars on the build that `make signoff` judged |
 | `make rev1_src`, `make sim_rev1`, `make synth_rev1` | release 1.1's patched sources in `build/rev1/src/`, their bench runs and four-state check, their resynthesis |
 | `make rev1_layout`, `make rev1_final`, `make rev1_views` | release 1.1's change on release 1.0's routed layout, its final layout in `build/rev1/final/`, its views in `build/rev1/views/` |
@@ -588,6 +690,14 @@ Other targets:
 | `make gse4_lp-sram_access_counts`, `make gse4-sram_access_counts` | each macro's reads, writes and clock edges on the workload run; on gse4_lp every edge must be an access |
 | `make gse4_lp_lef_pins`, `make gse4_lp_lef_pins_broken` | the abstract's pins against release 2.0's, and the comparison's failure on a moved pin |
 | `make gse4_lp_images` | the picture of level gse4_lp, `doc/gse4_lp_layout.png` |
+| `make gse4_fast-TARGET` | release 1.0's rule TARGET on level gse4_fast in `build/gse4_fast/`, with its constraints at 0.909 ns and its bench period (`gse4_fast-synth`, `gse4_fast-global_route`, `gse4_fast-final`, `gse4_fast-views`, `gse4_fast-update_views`, `gse4_fast-own_checks`, `gse4_fast-path_classes`, ...) |
+| `make signoff_gse4_fast`, `make release_check_gse4_fast` | level gse4_fast's layout, views, whole sign-off, own checks, stuck forwarding bit, mistimed gates, access counts and pin comparison; its release bars |
+| `make ci_gse4_fast`, `make gse4_fast_function_checks`, `make gse4_fast_early_checks` | level gse4_fast's checks in CI; its function checks at 0.909 ns; its placement and early sign-off |
+| `make gse4_fast_lef_pins`, `make gse4_fast_lef_pins_broken` | the abstract's pins against release 2.1's, and the comparison's failure on a moved pin |
+| `make gse4_fast_images` | the picture of level gse4_fast, `doc/gse4_fast_layout.png` |
+| `make path_classes` | setup at SS and hold at SS and FF by path class, on global routes of `CLASS_DB`, on placement with `CLASS_PLACED=1`, or routed with `CLASS_SPEF` |
+| `make bank_reset_equiv`, `make bank_reset_equiv_broken` | the proof that bank mutant 91 changes no output on the three four-lane levels, with its assumptions proved; the proof's failure with `data_out`'s reset held off |
+| `make bank_reset_eqcheck` | the equivalence checker on bank mutant 91 alone, which must end unproved (`tools/bank_reset_eqcheck.mk`) |
 | `make transport_paths`, `make cell_share` | the worst path of each budgeted class on global routes; cells and area by lanes, banks and the rest |
 
 `build/` is meant to be a link to a folder outside the checkout.
