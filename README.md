@@ -717,4 +717,5 @@ Other targets:
   [runs/M1.rst](runs/M1.rst) for level gse4, [runs/R4.rst](runs/R4.rst),
   the release run of release 2.0, and [runs/P9.rst](runs/P9.rst),
   [runs/S7.rst](runs/S7.rst) and [runs/R5.rst](runs/R5.rst), the release
-  run of release 2.1, for level gse4_lp.
+  run of release 2.1, for level gse4_lp, and [runs/P10.rst](runs/P10.rst)
+  and [runs/S9.rst](runs/S9.rst) for level gse4_fast.
