@@ -198,9 +198,8 @@ integration notes' section 12, the proof of mutant 91 on the three
 four-lane levels, the rebuild of the four earlier releases with their
 final DEFs and views unchanged, and the level's part of CI (run C9).
 
-Open: the release run and tag v2.2, which start at the beginning of a
-session on a fresh clone of the release commit. Known and left as they
-are:
+Open: the release run, on a fresh clone of the release commit with an
+empty build folder, and the tag v2.2. Known and left as they are:
 
 - The synthesized netlist is 1.6% larger than release 2.1's (14,047.5
   against 13,824.9 um2 with scan) and starts at 53.75%, within the
@@ -271,8 +270,8 @@ After the synthesis setting and the flow changes of this level, the main
 build rebuilt releases 1.0, 1.1, 2.0 and 2.1 from an empty folder with
 their final DEFs unchanged (6a7033e9..., 30d2c3a1..., b5b0d94a...,
 46a0dba0...) and all 20 views equal to their committed copies (run S9,
-section 7). The release run of release 2.2 follows at the start of a
-session, on a fresh clone of the release commit.
+section 7). The release run of release 2.2 follows, on a fresh clone of
+the release commit with an empty build folder.
 
 ## Release 2.1: level gse4_lp
 
