@@ -37,6 +37,18 @@ design description, and the power check found the workload run at the
 signed-off period (``period/core_clk``: the workload runs core_clk at
 0.91 ns, and the mode func signs it off at 0.909 ns).
 
+Run S9a then ran ``make signoff_gse4_fast`` without ``--record`` on the
+same build at commit 1a76c31, which took 35 min 30 s and ended
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gse4_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every recorded figure equal to run S9's. Its own checks passed again;
+the stuck forwarding bit, the mistimed gates and the access counts were up
+to date from run S9 and did not run again.
+
 The following table compares the level with release 2.1 on every target.
 Release 2.1's figures are run S7's, and the SS hold figures of both are
 sign-off's.
@@ -268,9 +280,9 @@ clean.
 9 Not checked
 =============
 
-* The sign-off of run S9 ran on the main build, with the figures
-  recorded. A second sign-off that compares them with the record has not
-  been run yet, and neither has the release check.
+* Runs S9 and S9a ran on the main build. The release check with the
+  release bars has not been run, and neither has the release run on a
+  fresh clone.
 * The path class report and sign-off time the same layout with different
   timers, so the class figures are the layout tool's.
 * Power and IR drop are estimates, as for the earlier levels.

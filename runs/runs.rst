@@ -64,6 +64,8 @@ the placed standard cell area with scan flops, in um2.
                                                                                            2.1's stage budget, repair closes it
    S9     8233c49   sign-off         +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: first full pass, signed
                                                                                            off at 0.909 ns and 90.9 mW, recorded
+   S9a    1a76c31   sign-off         +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: recorded figures
+                                                                                           compared, signed off
    C9     e669701   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_fast's make, 663 s
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
@@ -86,7 +88,8 @@ earlier configurations' sign-offs were not repeated; run S8, in the same
 record, ran the whole ``make signoff`` of all four afterwards, and its row
 gives level gse4_lp's figures. Runs P10 and S9 of level gse4_fast, release
 2.1 at a 0.909 ns core clock, have records of their own; run S9's also
-holds run C9 (CI's time with the fifth configuration), and its section 7
+holds run S9a (its figures compared) and run C9 (CI's time with the fifth
+configuration), and its section 7
 gives the rebuild of the four earlier releases after the level's flow
 changes. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
