@@ -38,7 +38,7 @@ signed-off period (``period/core_clk``: the workload runs core_clk at
 0.91 ns, and the mode func signs it off at 0.909 ns).
 
 Run S9a then ran ``make signoff_gse4_fast`` without ``--record`` on the
-same build at commit 1a76c31, which took 35 min 30 s and ended
+same build, on the content of commit ce2169d, which took 35 min 30 s and ended
 
 .. code-block:: text
 
