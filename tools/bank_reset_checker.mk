@@ -1,9 +1,9 @@
 # ============================================================================
-# bank_reset_eqcheck.mk  eqcheck on the read_out reset mutant
+# bank_reset_checker.mk  eqcheck on the read_out reset mutant
 # ============================================================================
 
 # The Makefile includes this after the rules that give the level's sources,
-# the libraries and the tool commands: make bank_reset_eqcheck THREADS=4.
+# the libraries and the tool commands: make bank_reset_checker THREADS=4.
 # The bank of level gse4_lp, as written, is the reference. Its netlist
 # must pass each job, and the netlist of the bank with
 # tests/cases/bank_reset.patch must end each job unproved (exit 1 or 2).
@@ -14,7 +14,7 @@ BANK_EQCHECK_SOURCES = $(BANK_EQCHECK_DIR)/sources
 BANK_EQCHECK_RTL     = gse_pkg.sv gse_clock_gate.sv gse_sram.sv gse_bank.sv
 BANK_EQCHECK_MODES   = replace reset settled
 
-# Lines of each job beside those of tools/bank_reset_eqcheck.yaml. The
+# Lines of each job beside those of tools/bank_reset_checker.yaml. The
 # reset mode holds rst for two edges, as the reset synchronizer does.
 BANK_EQCHECK_replace = 'mode: replace'
 BANK_EQCHECK_reset   = 'mode: reset' 'reset: {rst: 1}' 'reset_cycles: 2'
@@ -59,14 +59,14 @@ $(foreach version,golden changed,$(eval $(call bank_eqcheck_synth,$(version))))
 # $(1) job name, $(2) golden or changed, $(3) mode
 define bank_eqcheck_job
 $(BANK_EQCHECK_DIR)/$(1)/exit: $(BANK_EQCHECK_DIR)/ref/ref.v $(BANK_EQCHECK_DIR)/synth_$(2)/gse_bank.v \
-                               tools/bank_reset_eqcheck.yaml
+                               tools/bank_reset_checker.yaml
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	cp $(BANK_EQCHECK_DIR)/ref/ref.v $(BANK_EQCHECK_DIR)/ref/ref.v.boxes $$(@D)/in/
 	cp $(BANK_EQCHECK_DIR)/synth_$(2)/gse_bank.v $$(@D)/in/netlist.v
 	cp -r $(BANK_EQCHECK_DIR)/synth_$(2)/hints $$(@D)/in/hints
 	sed -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS:%='%'))|" -e "s|@THREADS@|$(THREADS)|" \
-	  tools/bank_reset_eqcheck.yaml > $$(@D)/job.yaml
+	  tools/bank_reset_checker.yaml > $$(@D)/job.yaml
 	printf '%s\n' $(BANK_EQCHECK_$(3)) >> $$(@D)/job.yaml
 	cd $$(@D) && start=$$$$(date +%s); code=0; $(EQUIV) --config job.yaml > run.log 2>&1 || code=$$$$?; \
 	  echo "$$$$(( $$$$(date +%s) - start )) s" > wall; echo $$$$code > exit
@@ -78,8 +78,8 @@ $(foreach mode,$(BANK_EQCHECK_MODES), \
   $(eval $(call bank_eqcheck_job,golden_$(mode),golden,$(mode))) \
   $(eval $(call bank_eqcheck_job,changed_$(mode),changed,$(mode))))
 
-.PHONY: bank_reset_eqcheck
-bank_reset_eqcheck: $(foreach mode,$(BANK_EQCHECK_MODES),$(BANK_EQCHECK_DIR)/golden_$(mode)/exit $(BANK_EQCHECK_DIR)/changed_$(mode)/exit)
+.PHONY: bank_reset_checker
+bank_reset_checker: $(foreach mode,$(BANK_EQCHECK_MODES),$(BANK_EQCHECK_DIR)/golden_$(mode)/exit $(BANK_EQCHECK_DIR)/changed_$(mode)/exit)
 	@for mode in $(BANK_EQCHECK_MODES); do \
 	  golden=$$(cat $(BANK_EQCHECK_DIR)/golden_$$mode/exit); \
 	  changed=$$(cat $(BANK_EQCHECK_DIR)/changed_$$mode/exit); \
