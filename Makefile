@@ -24,7 +24,7 @@ include gse4/gse4.mk
 include gse4_lp/gse4_lp.mk
 include gse4_fast/gse4_fast.mk
 include tests/cases/bank_reset.mk
-include tools/bank_reset_eqcheck.mk
+include tools/bank_reset_checker.mk
 
 .PHONY: clean
 clean:

@@ -227,10 +227,10 @@ power-up, and the lane and port tasks prove the second on ``gse_lane``
 (slice 2, four lanes) and ``gse_grid_port``. ``make
 bank_reset_equiv_broken`` runs the bank task with ``data_out``'s reset held
 off instead and requires it to fail, which it does in the base case at the
-bank's outputs. The proof runs in about 4 s a level. eqcheck, run on the
-bank alone, gives a counterexample in each of its modes, with
-``grid_read`` high at a reset edge, which the two assumptions rule out
-(``tools/README.rst``). Sign-off's own proof does not decide the mutant,
+bank's outputs. The proof runs in about 4 s a level. The equivalence
+checker, run on the bank alone (``make bank_reset_checker``), gives a
+counterexample in each of its modes, with ``grid_read`` high at a reset
+edge, which the two assumptions rule out (``tools/README.rst``). Sign-off's own proof does not decide the mutant,
 so it stays a survivor there, and the rows of ``signoff/pending`` say it
 is proved.
 

@@ -696,7 +696,7 @@ Other targets:
 | `make gse4_fast_images` | the picture of level gse4_fast, `doc/gse4_fast_layout.png` |
 | `make path_classes` | setup at SS and hold at SS and FF by path class, on global routes of `CLASS_DB`, on placement with `CLASS_PLACED=1`, or routed with `CLASS_SPEF` |
 | `make bank_reset_equiv`, `make bank_reset_equiv_broken` | the proof that bank mutant 91 changes no output on the three four-lane levels, with its assumptions proved; the proof's failure with `data_out`'s reset held off |
-| `make bank_reset_eqcheck` | the equivalence checker on bank mutant 91 alone, which must end unproved (`tools/bank_reset_eqcheck.mk`) |
+| `make bank_reset_checker` | the equivalence checker on bank mutant 91 alone, which must end unproved (`tools/bank_reset_checker.mk`) |
 | `make transport_paths`, `make cell_share` | the worst path of each budgeted class on global routes; cells and area by lanes, banks and the rest |
 
 `build/` is meant to be a link to a folder outside the checkout.
