@@ -14,7 +14,7 @@ it in ``build/gse4_fast/`` with the settings ``flow/levels/gse4_fast.tcl``,
 which take release 2.1's outline, spare grid, chain plan and gated SRAM
 branches. Eight threads throughout, on the content of commit 8233c49. The
 path class tables come from ``make gse4_fast-path_classes`` (commit
-c545ed1), which times every endpoint's worst path at SS for setup and at
+d46b229), which times every endpoint's worst path at SS for setup and at
 SS and FF for hold, and sorts it by the unit of its start and end.
 
 1 Synthesis

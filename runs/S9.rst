@@ -9,7 +9,7 @@ Run S9, level gse4_fast: layout and sign-off
 Run S9 routed level gse4_fast from the trial of run P10 and signed it off
 with ``make signoff_gse4_fast SIGNOFF_FLAGS=--record``, at eight threads,
 on the content of commit 8233c49 with the views and records of commit
-7c50502. The layout was not changed between the trial and the sign-off:
+dc87802. The layout was not changed between the trial and the sign-off:
 no stage met a class that failed, so no ECO and no timing patch was made.
 
 1 Layout
@@ -38,7 +38,7 @@ signed-off period (``period/core_clk``: the workload runs core_clk at
 0.91 ns, and the mode func signs it off at 0.909 ns).
 
 Run S9a then ran ``make signoff_gse4_fast`` without ``--record`` on the
-same build, on the content of commit ce2169d, which took 35 min 30 s and ended
+same build, on the content of commit 8d2624a, which took 35 min 30 s and ended
 
 .. code-block:: text
 
@@ -256,9 +256,9 @@ for byte. Their sign-offs were not run again in this run.
 8 CI
 ====
 
-Run C9 ran ``.ci/run`` on a fresh clone of commit e669701 beside the
-locked limits, with an empty build folder and an empty HOME, at eight
-threads. The four makes ran side by side and each ended with exit 0:
+Run C9 ran ``.ci/run`` on a fresh clone with the content of commit
+529569c beside the locked limits, with an empty build folder and an empty
+HOME, at eight threads. The four makes ran side by side and each ended with exit 0:
 
 .. code-block:: text
 

@@ -64,9 +64,9 @@ the placed standard cell area with scan flops, in um2.
                                                                                            2.1's stage budget, repair closes it
    S9     8233c49   sign-off         +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: first full pass, signed
                                                                                            off at 0.909 ns and 90.9 mW, recorded
-   S9a    ce2169d   sign-off         +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: recorded figures
+   S9a    8d2624a   sign-off         +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: recorded figures
                                                                                            compared, signed off
-   C9     e669701   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_fast's make, 663 s
+   C9     529569c   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_fast's make, 663 s
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records

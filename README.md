@@ -22,7 +22,7 @@ configuration under `signoff/`. Runs are listed in
 holds one row for each four-lane level, the surviving mutant 91, which the
 project now proves changes no output. The figures of level gse4_fast in
 this README are from runs P10 and S9 (layout on the content of commit
-8233c49, figures recorded in commit 7c50502); the other levels name
+8233c49, figures recorded in commit dc87802); the other levels name
 theirs.
 
 ### Release 1.0: `gse`, two lanes
@@ -621,8 +621,8 @@ bench checks at 0.909 ns (and its coverage and mutants once its sources
 differ from gse4_lp's), its synthesis, placement, early sign-off,
 floorplan check and equivalence proof. The main make also runs the proof
 of the bank mutant (`make bank_reset_equiv`) and its failing case. Each
-level's log ends with its time. On the fresh clone of run C9 (commit
-e669701) the whole of CI took 663 s at eight threads.
+level's log ends with its time. On the fresh clone of run C9, with the
+content of commit 529569c, the whole of CI took 663 s at eight threads.
 
 The whole sign-off runs outside CI, on every layout that looks closed and at
 each release:
