@@ -9,8 +9,9 @@ Run S9, level gse4_fast: layout and sign-off
 Run S9 routed level gse4_fast from the trial of run P10 and signed it off
 with ``make signoff_gse4_fast SIGNOFF_FLAGS=--record``, at eight threads,
 on the content of commit 8233c49 with the views and records of commit
-dc87802. The layout was not changed between the trial and the sign-off:
-no stage met a class that failed, so no ECO and no timing patch was made.
+dc87802. The layout was not changed between the trial and the sign-off.
+Every path class met at global route, so no ECO and no timing patch was
+made.
 
 1 Layout
 ========
@@ -38,7 +39,8 @@ signed-off period (``period/core_clk``: the workload runs core_clk at
 0.91 ns, and the mode func signs it off at 0.909 ns).
 
 Run S9a then ran ``make signoff_gse4_fast`` without ``--record`` on the
-same build, on the content of commit 8d2624a, which took 35 min 30 s and ended
+same build, on the content of commit 8d2624a. It took 35 min 30 s and
+ended
 
 .. code-block:: text
 
@@ -89,10 +91,11 @@ sign-off's.
    ====================================  ==================  ==================  ==================
 
 At TT and FF the level keeps +125.2 and +182.4 ps of setup, and +9.0 ps
-of hold at TT, in both modes. Power rose by 4.1 mW against the estimate's 3.9 mW: the SRAM group by
-0.7 mW, the cells by 3.4 mW. The workload run takes 4,377.6 ns at 0.909 ns
-against 4,798.5 ns at 1.0 ns, for 398.1 nJ against 416.6 nJ, because the
-fabric clock and its register transfers keep their own rate. The SRAM
+of hold at TT, in both modes. Power rose by 4.1 mW against the estimate's
+3.9 mW: the SRAM group by 0.7 mW, the cells by 3.4 mW. The workload run
+takes 4,377.6 ns at 0.909 ns against 4,798.5 ns at 1.0 ns, for 398.1 nJ
+against 416.6 nJ, because the fabric clock and its register transfers
+keep their own rate. The SRAM
 access counts of that run (``make gse4_fast-sram_access_counts``) are 1,237
 to 1,300 reads and 631 to 683 writes per bank in 4,810 core cycles, each
 equal to its gated edges.
@@ -125,8 +128,11 @@ smallest is +25.8 ps against sign-off's +33.8 ps).
    ==========================  ===============  ===============  ===============
 
 Release 2.1's own layout would miss 0.909 ns by 65 ps in the lanes, 56 ps
-in the reduction unit and 58 ps on the grid ports, about what the plan
-foresaw. Hold at FF is smallest on the register slave's inputs (+9.8 ps)
+in the reduction unit and 58 ps on the grid ports. The plan's estimate of
+57 ps on the worst internal path came from sign-off's +33.8 ps, and its 9
+to 27 ps on the port groups from the views check's budget slacks, which
+take the station at the mean clock arrival; the layout tool's port paths
+are tighter. Hold at FF is smallest on the register slave's inputs (+9.8 ps)
 and the idle scan ports (+5.8 ps), and at SS on the scan shift paths
 (+12.4 ps), every class positive at both corners.
 
