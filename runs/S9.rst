@@ -95,10 +95,9 @@ of hold at TT, in both modes. Power rose by 4.1 mW against the estimate's
 3.9 mW: the SRAM group by 0.7 mW, the cells by 3.4 mW. The workload run
 takes 4,377.6 ns at 0.909 ns against 4,798.5 ns at 1.0 ns, for 398.1 nJ
 against 416.6 nJ, because the fabric clock and its register transfers
-keep their own rate. The SRAM
-access counts of that run (``make gse4_fast-sram_access_counts``) are 1,237
-to 1,300 reads and 631 to 683 writes per bank in 4,810 core cycles, each
-equal to its gated edges.
+keep their own rate. The SRAM access counts of that run (``make
+gse4_fast-sram_access_counts``) are 1,237 to 1,300 reads and 631 to 683
+writes per bank in 4,810 core cycles, each equal to its gated edges.
 
 3 Worst path of each class
 ==========================
