@@ -51,6 +51,18 @@ with every recorded figure equal to run S9's. Its own checks passed again;
 the stuck forwarding bit, the mistimed gates and the access counts were up
 to date from run S9 and did not run again.
 
+Run S9b ran ``make release_check_gse4_fast`` on the same build afterwards,
+on the content of commit 8f9d5c5, in 31 min. It ended
+
+.. code-block:: text
+
+   SIGNOFF PASS gse4_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the release bars, under which the mutant check judges the locked
+bench alone: 26 of 30 mutants (86.7%) and 19 of 20 control mutants
+caught, with survivors 9, 16, 30, 32 and 91, as in release 2.1's release
+run. It is not the release run, which needs a fresh clone.
+
 The following table compares the level with release 2.1 on every target.
 Release 2.1's figures are run S7's, and the SS hold figures of both are
 sign-off's.
@@ -285,9 +297,8 @@ clean.
 9 Not checked
 =============
 
-* Runs S9 and S9a ran on the main build. The release check with the
-  release bars has not been run, and neither has the release run on a
-  fresh clone.
+* Runs S9, S9a and S9b ran on the main build. The release run on a fresh
+  clone of the release commit has not been made.
 * The path class report and sign-off time the same layout with different
   timers, so the class figures are the layout tool's.
 * Power and IR drop are estimates, as for the earlier levels.
