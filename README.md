@@ -21,8 +21,8 @@ configuration under `signoff/`. Runs are listed in
 [runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
 holds one row for each four-lane level, the surviving mutant 91, which the
 project now proves changes no output. The figures of level gse4_fast in
-this README are from runs P10 and S9 (layout on the content of commit
-8233c49, figures recorded in commit dc87802); the other levels name
+this README are from runs P10, S9, S9a and S9b (layout on the content of
+commit 8233c49, figures recorded in commit dc87802); the other levels name
 theirs.
 
 ### Release 1.0: `gse`, two lanes
@@ -187,7 +187,9 @@ Signed off, release run to follow. Run S9 routed the level and ran `make
 signoff_gse4_fast SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
 gse4_fast: 29 passed` at a core clock of 0.909 ns with 90.9 mW on the
 workload run, under the goal of 96 mW in its locked limits, and every own
-check passed. Closed: the level's constraints, design description and
+check passed. Run S9a compared the recorded figures on the same build
+(`SIGNOFF PASS gse4_fast: 30 passed`), and run S9b passed the release
+bars there too. Closed: the level's constraints, design description and
 synthesis setting, the trial and its closure steps (run P10), the layout
 on release 2.1's outline, pins, macro places, grid, spare grid, chain plan
 and gated SRAM branches, sign-off in both modes at every corner with
@@ -210,7 +212,9 @@ empty build folder, and the tag v2.2. Known and left as they are:
 - The smallest hold slack is +5.5 ps at FF, and among the functional
   ports the register slave's input hold budget slack is 5.5 ps at FF.
 - Survivors 9, 32 and 91 are release 2.1's; 32 and 91 are proved to change
-  no output. Power is an estimate as in the earlier releases.
+  no output. At the release bars the mutant check judges the locked bench
+  alone, 26 of 30 and 19 of 20 in run S9b. Power is an estimate as in the
+  earlier releases.
 
 ## Release 2.2: level gse4_fast
 
@@ -243,7 +247,9 @@ SIGNOFF_FLAGS=--record`, which ended
 
     SIGNOFF PASS gse4_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-in 31 min, and every own check passed.
+in 31 min, and every own check passed. Run S9a then ended `SIGNOFF PASS
+gse4_fast: 30 passed` with the recorded figures compared, and run S9b
+passed `make release_check_gse4_fast` on the same build.
 
 | Target | Limit | Release 2.1 (run S7) | Release 2.2 (run S9) | Status |
 |---|---|---|---|---|
