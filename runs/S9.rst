@@ -292,7 +292,9 @@ make ran its lock, design and bench checks at 0.909 ns (``PASS bench 16 of
 equivalence proof (``EQUIVALENCE PASS``). Its sources equal level
 gse4_lp's, so its coverage and mutants ran in gse4_lp's make only. The
 main make's bank proof and its failing case passed. The clone stayed
-clean.
+clean. Run C10 repeated it on a fresh clone of commit c76d4cf, after the
+checker target's rename and the records, in 678 s (gse 625 s, gse4
+678 s, gse4_lp 668 s, gse4_fast 432 s), every make with exit 0.
 
 9 Not checked
 =============

@@ -69,6 +69,7 @@ the placed standard cell area with scan flops, in um2.
    S9b    8f9d5c5   release bars     +12.5     0.0         +5.5    0         0    15,158   level gse4_fast: release bars on the main
                                                                                            build, signed off
    C9     529569c   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_fast's make, 663 s
+   C10    c76d4cf   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI again before landing, 678 s
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
@@ -91,7 +92,7 @@ record, ran the whole ``make signoff`` of all four afterwards, and its row
 gives level gse4_lp's figures. Runs P10 and S9 of level gse4_fast, release
 2.1 at a 0.909 ns core clock, have records of their own; run S9's also
 holds runs S9a (its figures compared) and S9b (its release bars on the
-main build) and run C9 (CI's time with the fifth
+main build) and runs C9 and C10 (CI's time with the fifth
 configuration), and its section 7
 gives the rebuild of the four earlier releases after the level's flow
 changes. Runs up to R2 and run
