@@ -90,12 +90,11 @@ gives that level's figures, and its record shows from the history why the
 earlier configurations' sign-offs were not repeated; run S8, in the same
 record, ran the whole ``make signoff`` of all four afterwards, and its row
 gives level gse4_lp's figures. Runs P10 and S9 of level gse4_fast, release
-2.1 at a 0.909 ns core clock, have records of their own; run S9's also
-holds runs S9a (its figures compared) and S9b (its release bars on the
-main build) and runs C9 and C10 (CI's time with the fifth
-configuration), and its section 7
-gives the rebuild of the four earlier releases after the level's flow
-changes. Runs up to R2 and run
+2.1 at a 0.909 ns core clock, have records of their own. Run S9's record
+also holds runs S9a (its figures compared), S9b (its release bars on the
+main build), C9 and C10 (CI's time with the fifth configuration), and its
+section 7 gives the rebuild of the four earlier releases after the level's
+flow changes. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
 hand-off views of run S5's layout and judged no timing of its own. Run R0
 is described in run R1's record.
