@@ -327,7 +327,7 @@ The plan for level ``gse4_fast`` (release 2.1 at a 0.909 ns core clock) was
 reviewed against the requirements, the level's locked limits, release 2.1's
 synthesis and trial (run P9), its sign-off (run S7) and its views check,
 before any flow was run. The following table gives each case, its fix and
-the test or run that covers it. Runs P10, S9 and C9 are recorded under
+the test or run that covers it. Runs P10, S9, C9 and R6 are recorded under
 ``runs/``.
 
 .. table:: Review of release 2.2
@@ -349,8 +349,8 @@ the test or run that covers it. Runs P10, S9 and C9 are recorded under
    J-4     minor     The locked four-state bench toggles its     The four-state check runs as it is, since  the specification's section on level
                      own core clock at 1.0 ns and cannot run     no control output unknown after reset      ``gse4_fast``; the four-state check among
                      at the new period.                          does not depend on the period.             the own checks of run S9
-   J-5     minor     With no RTL patch, CI would never run the   CI runs ``gse4_fast``'s lock, design and   run C9: CI's log and time
-                     level's design description and bench at    bench checks at 0.909 ns on every
+   J-5     minor     With no RTL patch, CI would never run the   CI runs ``gse4_fast``'s lock, design and   runs C9 and R6: CI's log and time
+                     level's design description and bench at     bench checks at 0.909 ns on every
                      0.909 ns.                                   landing, and mutants and coverage where
                                                                  its sources differ.
    ======  ========  ==========================================  =========================================  ==========================================

@@ -26,7 +26,10 @@ and their views from a fresh clone of that commit, with the recorded final
 DEFs and the committed views byte for byte, and its own checks gave the
 figures of section 11 again. Section 12 gives what differs in level
 gse4_fast, release 2.2, release 2.1 closed at a 0.909 ns core clock,
-measured in run S9. Its release run is still to be made.
+measured in run S9. Run R6, the release run of release 2.2, rebuilt all
+five layouts and their views from a fresh clone of that commit (ad52b75),
+with the recorded final DEFs and the committed views byte for byte, and
+its own checks gave the figures of section 12 again.
 
 1 Views
 =======

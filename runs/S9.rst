@@ -300,7 +300,7 @@ checker target's rename and the records, in 678 s (gse 625 s, gse4
 =============
 
 * Runs S9, S9a and S9b ran on the main build. The release run on a fresh
-  clone of the release commit has not been made.
+  clone of the release commit is run R6, with a record of its own.
 * The path class report and sign-off time the same layout with different
   timers, so the class figures are the layout tool's.
 * Power and IR drop are estimates, as for the earlier levels.

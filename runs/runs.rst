@@ -70,12 +70,14 @@ the placed standard cell area with scan flops, in um2.
                                                                                            build, signed off
    C9     529569c   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with level gse4_fast's make, 663 s
    C10    c76d4cf   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI again before landing, 678 s
+   R6     ad52b75   release bars     +12.5     0.0         +5.5    0         0    15,158   release 2.2: gse4_fast signed off with
+                                                                                           release bars from a fresh clone
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
 =========
 
-Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1, R2, R3, R4 and R5 have a
+Runs P1, P3, P4, P5, P7, S1 to S5, V1, R1, E1 and R2 to R6 have a
 record of their own in this folder, as do runs P8, S6 and M1 of level gse4,
 the block at four lanes, and runs P9 and S7 of level gse4_lp, gse4 with its
 SRAM clocks gated, whose rows name the level; run S7's record also holds
@@ -94,7 +96,11 @@ gives level gse4_lp's figures. Runs P10 and S9 of level gse4_fast, release
 also holds runs S9a (its figures compared), S9b (its release bars on the
 main build), C9 and C10 (CI's time with the fifth configuration), and its
 section 7 gives the rebuild of the four earlier releases after the level's
-flow changes. Runs up to R2 and run
+flow changes. Run R6, the release run of release 2.2, rebuilt all five
+layouts with their final DEFs and views and signed off level gse4_fast
+with its release bars; its row gives that level's figures, and its record
+shows from the history and a build of release 2.1's commit why the earlier
+configurations' sign-offs were not repeated. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
 hand-off views of run S5's layout and judged no timing of its own. Run R0
 is described in run R1's record.

@@ -22,8 +22,8 @@ configuration under `signoff/`. Runs are listed in
 holds one row for each four-lane level, the surviving mutant 91, which the
 project now proves changes no output. The figures of level gse4_fast in
 this README are from runs P10, S9, S9a and S9b (layout on the content of
-commit 8233c49, figures recorded in commit dc87802); the other levels name
-theirs.
+commit 8233c49, figures recorded in commit dc87802), which run R6, the
+release run on commit ad52b75, gave again; the other levels name theirs.
 
 ### Release 1.0: `gse`, two lanes
 
@@ -183,7 +183,11 @@ as they are:
 
 ### Release 2.2: `gse4_fast`, release 2.1 at 1.1 GHz
 
-Signed off, release run to follow. Run S9 routed the level and ran `make
+Signed off. Release 2.2 is commit ad52b75, tagged `v2.2`. Its release
+run, run R6 on a fresh clone of that commit, rebuilt all five layouts with
+their recorded final DEFs and views and signed it off with the release
+bars (`SIGNOFF PASS gse4_fast: 30 passed`); its figures equal run S9's.
+Run S9 routed the level and ran `make
 signoff_gse4_fast SIGNOFF_FLAGS=--record`, which ended `SIGNOFF PASS
 gse4_fast: 29 passed` at a core clock of 0.909 ns with 90.9 mW on the
 workload run, under the goal of 96 mW in its locked limits, and every own
@@ -198,10 +202,10 @@ abstract's pins with release 2.1's (and its failure on a moved pin), the
 hand-off views under [views_gse4_fast/](views_gse4_fast) with the
 integration notes' section 12, the proof of mutant 91 on the three
 four-lane levels, the rebuild of the four earlier releases with their
-final DEFs and views unchanged, and the level's part of CI (run C9).
+final DEFs and views unchanged, the level's part of CI (run C9; 620 s
+for the whole of CI in run R6), and the release run.
 
-Open: the release run, on a fresh clone of the release commit with an
-empty build folder, and the tag v2.2. Known and left as they are:
+Open in sign-off: nothing. Known and left as they are:
 
 - The synthesized netlist is 1.6% larger than release 2.1's (14,047.5
   against 13,824.9 um2 with scan) and starts at 53.75%, within the
@@ -213,7 +217,7 @@ empty build folder, and the tag v2.2. Known and left as they are:
   ports the register slave's input hold budget slack is 5.5 ps at FF.
 - Survivors 9, 32 and 91 are release 2.1's; 32 and 91 are proved to change
   no output. At the release bars the mutant check judges the locked bench
-  alone, 26 of 30 and 19 of 20 in run S9b. Power is an estimate as in the
+  alone, 26 of 30 and 19 of 20 in runs S9b and R6. Power is an estimate as in the
   earlier releases.
 
 ## Release 2.2: level gse4_fast
@@ -276,8 +280,35 @@ After the synthesis setting and the flow changes of this level, the main
 build rebuilt releases 1.0, 1.1, 2.0 and 2.1 from an empty folder with
 their final DEFs unchanged (6a7033e9..., 30d2c3a1..., b5b0d94a...,
 46a0dba0...) and all 20 views equal to their committed copies (run S9,
-section 7). The release run of release 2.2 follows, on a fresh clone of
-the release commit with an empty build folder.
+section 7).
+
+Release 2.2 is commit ad52b75, tagged `v2.2`. Its release run, run R6
+([runs/R6.rst](runs/R6.rst)), was `.ci/run`, then the layouts and views
+of all five levels, then `make signoff_gse4_fast` (the sign-off with the
+level's own checks) and `make release_check_gse4_fast`, on a fresh clone
+of that commit beside the locked limits, with an empty build folder, from
+15:45 to 17:04 UTC (1 h 19 min):
+
+    .ci/run (620 s):                          every CI check passed
+    layouts and views, five levels (751 s):   final DEFs 6a7033e9..., 30d2c3a1..., b5b0d94a..., 46a0dba0..., 5148e7cd...
+    make signoff_gse4_fast (1,892 s):         SIGNOFF PASS gse4_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+    make release_check_gse4_fast (1,454 s):   SIGNOFF PASS gse4_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The four earlier releases' final DEFs came out as released, level
+gse4_fast's as in run S9, and every rebuilt view of the five levels
+equalled its committed copy byte for byte; every own check of level
+gse4_fast passed, the record check compared its 17 recorded figures (19 of
+19 items), and the clone stayed clean. At the release bars the mutant
+check judged the locked bench alone, 26 of 30 and 19 of 20, with
+survivors 9, 16, 30, 32 and 91. The sign-offs of releases 1.0, 1.1, 2.0
+and 2.1 were not repeated: since commit d63566c no file that their
+sign-off configurations name has changed, `runs/signoff.csv` gained only
+level gse4_fast's rows, and `signoff/pending` only the project's own rows
+of mutant 91. A build of commit d63566c from an empty folder gave the same
+synthesized netlists, design descriptions, final DEFs and netlists, views
+and mode constraints for the four earlier levels, 43 files byte for byte,
+as run R6's build, and their views checks gave the same output with
+either commit's script. Run R6's record gives the history.
 
 ## Release 2.1: level gse4_lp
 
@@ -722,5 +753,6 @@ Other targets:
   [runs/M1.rst](runs/M1.rst) for level gse4, [runs/R4.rst](runs/R4.rst),
   the release run of release 2.0, and [runs/P9.rst](runs/P9.rst),
   [runs/S7.rst](runs/S7.rst) and [runs/R5.rst](runs/R5.rst), the release
-  run of release 2.1, for level gse4_lp, and [runs/P10.rst](runs/P10.rst)
-  and [runs/S9.rst](runs/S9.rst) for level gse4_fast.
+  run of release 2.1, for level gse4_lp, and [runs/P10.rst](runs/P10.rst),
+  [runs/S9.rst](runs/S9.rst) and [runs/R6.rst](runs/R6.rst), the release
+  run of release 2.2, for level gse4_fast.
