@@ -42,7 +42,9 @@ SIGNOFF_OUT    = $(BUILD)/signoff
 # through detailed placement with its gates, the equivalence proof of the
 # placed netlist, the early sign-off of the placed layout, the floorplan and
 # scan check, the check of the committed hand-off views, also on a damaged
-# copy, and the proof of the bank mutant with its failing case. Beside them,
+# copy, the proof of the bank mutant with its failing case, and the run
+# that sweeps a core reset across a commit, also on the handshake that
+# retires a commit in reset. Beside them,
 # each in a make of its own, run the function checks, synthesis, placement,
 # early sign-off, floorplan check and equivalence proof of levels gse4,
 # gse4_lp and gse4_fast, with gse4_lp's mistimed gate runs and gse4_fast's
@@ -75,6 +77,7 @@ ci_gse: function_checks ci_rev1 sim_lanes equivalence early_checks
 	$(MAKE) check_views
 	$(MAKE) check_views_broken
 	$(MAKE) bank_reset_equiv bank_reset_equiv_broken
+	$(MAKE) commit_reset
 
 # An equivalence proof that does not end in a pass lands only while it
 # stands as a listed miss in signoff/pending, and is printed as open.

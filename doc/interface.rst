@@ -259,6 +259,12 @@ address or resource.
    commit is pending
    Register access while the core is in reset             Completes normally. STATUS reads CORE_RESET = 1. A commit is
                                                           accepted and stays pending until the core leaves reset.
+   core_rst_n asserted while a commit is pending or       A commit still pending when STATUS first reads
+   just after the core has applied it                     CORE_RESET = 1 stays pending through the reset and is
+                                                          applied after it, with its unload and clear. A commit that
+                                                          the core applied just before the reset may instead have
+                                                          PENDING read 0 before CORE_RESET reads 1. The reset then
+                                                          undoes it, and STATUS reads CONFIGURED = 0 after the reset.
    core_rst_n asserted in mid-traffic                     Every core ready and valid output falls in the same cycle.
                                                           Particles, results and beats in flight are dropped, and so
                                                           are an unload and a clear that wait. The register domain

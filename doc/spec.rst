@@ -313,6 +313,17 @@ The following table gives what a reset of one domain alone does.
                                                                    performed.
    =============  ===============================================  =========================================
 
+The commit reaches the core as a request level, which holds until the
+register domain retires the commit, and returns as an acknowledge, which the
+core raises when it applies the commit and holds until the request falls.
+Each passes a two-flop synchronizer. A core reset clears the acknowledge and
+undoes the apply, so the register domain retires the commit only while its
+synchronized copy of the core reset is low. A commit that is still pending
+when STATUS shows the core in reset is therefore applied again once the core
+leaves reset, with its unload and clear. A commit that the register domain
+retired before STATUS showed the reset is undone by it, as every applied
+configuration is.
+
 The block has two modes. In ``func`` both clocks run at their rated
 frequency and ``scan_en`` is low. In ``shift`` both clock ports run at
 100 MHz and ``scan_en`` is high. Every flop except the reset synchronizers is

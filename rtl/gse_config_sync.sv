@@ -28,17 +28,23 @@ module gse_config_sync (
   // Register domain
   // ==========================================================================
 
-  // The request rises only once the previous acknowledge has fallen, so a
-  // commit written during the return phase waits for it.
+  // The request holds until its commit is retired, and a new one rises only
+  // once the previous acknowledge has fallen, so a commit written during the
+  // return phase waits for it.
   always_ff @(posedge hclk) begin
     if (bus_rst) begin
       request <= 1'b0;
+    end else if (request) begin
+      request <= ~commit_done;
     end else begin
-      request <= ~acknowledge_bus & (request | commit_pending);
+      request <= commit_pending & ~acknowledge_bus;
     end
   end
 
-  assign commit_done = request & acknowledge_bus;
+  // An acknowledge seen while the core shows reset may answer an apply that
+  // the reset has undone, so it retires nothing. The request then stays up,
+  // and the core applies the commit again once it leaves reset.
+  assign commit_done = request & acknowledge_bus & ~status_core_reset;
 
   gse_sync #(
     .WIDTH (1)

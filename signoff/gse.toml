@@ -19,6 +19,13 @@ gds   = "$build/final/gse.gds"
 name  = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# Directed run for the mutant and coverage checks: a core reset swept
+# across the apply of a commit
+[[extra_bench]]
+top      = "gse_directed_tb"
+files    = ["tb/fakeregfile_128x64.sv", "model/gse_model.sv", "tests/gse_directed_tb.sv"]
+plusargs = ["+test=commit_reset"]
+
 # Hand-off views committed under views/ by 'make update_views', each equal
 # to the one that 'make views' has just rebuilt from the layout
 [[rebuilt]]

@@ -31,11 +31,12 @@ plusargs = ["+test=forward_ages"]
 
 # Directed runs: forwarded sums with bit 24 set in every bank at both
 # ages, scales whose lowest digit is negative on particles at grid points,
-# and core resets while the banks read
+# core resets while the banks read, and a core reset swept across the apply
+# of a commit
 [[extra_bench]]
 top      = "gse_directed_tb"
 files    = ["tb/fakeregfile_128x64.sv", "model/gse_model.sv", "tests/gse_directed_tb.sv"]
-plusargs = ["+test=forward_sums", "+test=scale_digit", "+test=reset_read"]
+plusargs = ["+test=forward_sums", "+test=scale_digit", "+test=reset_read", "+test=commit_reset"]
 
 # Hand-off views committed under views_gse4/ by 'make gse4-update_views',
 # each equal to the one that 'make gse4-views' has just rebuilt from the

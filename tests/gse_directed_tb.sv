@@ -103,8 +103,9 @@ module gse_directed_tb;
   localparam logic [1:0]  NONSEQ         = 2'b10;
 
   string       test_name;
-  int          errors = 0;
-  int unsigned cycle  = 0;
+  int          errors         = 0;
+  int unsigned cycle          = 0;
+  int unsigned watchdog_limit = WATCHDOG_CYCLE;
 
   gse_grid_model grid         = new();
   config_t       applied_cfg  = CONFIG_DEFAULT;
@@ -169,7 +170,7 @@ module gse_directed_tb;
 
   always @(posedge core_clk) begin
     cycle++;
-    if (cycle > WATCHDOG_CYCLE) begin
+    if (cycle > watchdog_limit) begin
       error("watchdog");
       finish_fail();
     end
@@ -694,6 +695,256 @@ module gse_directed_tb;
   endtask
 
   // ==========================================================================
+  // Run: commit_reset
+  // ==========================================================================
+
+  typedef enum int {SHOWN_TOGETHER, APPLIED_AFTER_RESET, LOST} commit_outcome_t;
+
+  localparam int  SWEEP_STEPS = 111;
+  localparam real SWEEP_START = 1.0;
+
+  logic [31:0] status_reads [$];
+  realtime     status_times [$];
+
+  // Pipelined reads, one address phase taken at every hclk edge
+  task automatic read_status_stream(int count);
+    status_reads.delete();
+    status_times.delete();
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = NONSEQ;
+    hwrite = 1'b0;
+    haddr  = ADDR_STATUS;
+    hsize  = 3'd2;
+    @(posedge hclk);
+    if (hreadyout !== 1'b1)
+      error("first STATUS read of a stream not taken");
+
+    for (int n = 0; n < count; n++) begin
+      status_times.push_back($realtime);
+      @(negedge hclk);
+      if (n == count - 1) begin
+        hsel   = 1'b0;
+        htrans = IDLE;
+      end
+      @(posedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        error($sformatf("STATUS read %0d of a stream did not complete at once", n));
+      status_reads.push_back(hrdata);
+    end
+  endtask
+
+  // One digit a read, bits 2:0 of STATUS
+  function automatic string status_digits();
+    string digits;
+    digits = "";
+    foreach (status_reads[n])
+      digits = {digits, $isunknown(status_reads[n][2:0]) ? "x" : $sformatf("%0d", status_reads[n][2:0])};
+    return digits;
+  endfunction
+
+  task automatic write_config_registers(config_t cfg);
+    write_register(ADDR_CUTOFF, {13'b0, cfg.cutoff});
+    write_register(ADDR_SCALE, {16'b0, cfg.scale});
+    write_register(ADDR_ORIGIN, {8'b0, cfg.origin_z, cfg.origin_y, cfg.origin_x});
+    register_cfg = cfg;
+  endtask
+
+  // COMMIT with the mode, or UNLOAD and CLEAR in spread mode
+  function automatic logic [31:0] commit_value(bit unload, config_t cfg);
+    return unload ? 32'h0000_000C : {30'b0, 1'b1, cfg.interp};
+  endfunction
+
+  // Commit with no reset, to place the apply against the write
+  task automatic time_apply(bit unload, config_t cfg);
+    string   kind;
+    realtime write_edge;
+    realtime first_beat;
+    int      first_zero;
+
+    kind = unload ? "unload" : "commit";
+    write_config_registers(cfg);
+    if (unload) begin
+      unload_taken = 0;
+      unload_armed = 1;
+    end
+    write_register(ADDR_CTRL, commit_value(unload, cfg));
+    write_edge = $realtime;
+    first_beat = 0.0;
+    fork
+      read_status_stream(12);
+      if (unload) begin
+        while (unload_taken == 0 && $realtime < write_edge + 200.0)
+          @(posedge core_clk);
+        first_beat = $realtime - write_edge;
+      end
+    join
+
+    first_zero = -1;
+    foreach (status_reads[n])
+      if (first_zero < 0 && status_reads[n][STATUS_PENDING] === 1'b0)
+        first_zero = n;
+    if (first_zero < 1)
+      error($sformatf("%s with no reset: STATUS %s", kind, status_digits()));
+    else
+      $display("%s with no reset: PENDING reads 1 at %0.1f ns and 0 at %0.1f ns after the write, STATUS %s", kind,
+               status_times[first_zero - 1] - write_edge, status_times[first_zero] - write_edge, status_digits());
+    applied_cfg = cfg;
+
+    if (unload) begin
+      $display("%s with no reset: first beat taken %0.1f ns after the write", kind, first_beat);
+      wait_unload();
+      check_unload(WORDS, "unload with no reset");
+      grid.clear();
+      core_cycles(140);
+    end
+    check_status(0, 0, 1, $sformatf("after the %s with no reset", kind));
+  endtask
+
+  // A core reset of the given width, delay after the edge that ends the
+  // commit write, with STATUS read at every hclk edge through it
+  task automatic commit_reset_point(bit unload, real delay, real width, config_t cfg,
+                                    output commit_outcome_t outcome);
+    string       kind;
+    int          count;
+    int          together_read;
+    int          ahead;
+    int unsigned release_cycle;
+    logic [31:0] final_status;
+
+    kind = unload ? "unload" : "commit";
+
+    // Known charges for the unload to carry
+    if (unload) begin
+      for (int i = 0; i < 2; i++)
+        particle_queue.push_back(random_particle(1 << 22));
+      drain();
+      unload_taken = 0;
+      unload_armed = 1;
+    end
+
+    write_config_registers(cfg);
+    write_register(ADDR_CTRL, commit_value(unload, cfg));
+
+    // Reads until about 40 ns after the release
+    count = int'((delay + width) / 2.0) + 20;
+
+    // The monitor disarms the unload at the reset edge, so the beats ahead
+    // of the reset are checked and the unload armed again one period later.
+    ahead = 0;
+    fork
+      read_status_stream(count);
+      begin
+        #(delay);
+        core_rst_n = 1'b0;
+        #(core_period);
+        ahead = unload_taken;
+        if (ahead > 0)
+          check_unload(ahead, $sformatf("%s d %0.1f ns, beats ahead of the reset", kind, delay));
+        unload_taken = 0;
+        unload_armed = unload;
+        #(width - core_period);
+        core_rst_n    = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+
+    while (cycle < release_cycle + 300)
+      @(posedge core_clk);
+    read_register(ADDR_STATUS, final_status);
+
+    together_read = -1;
+    foreach (status_reads[n])
+      if (together_read < 0 && status_reads[n][STATUS_PENDING] === 1'b1 && status_reads[n][STATUS_CORE_RESET] === 1'b1)
+        together_read = n;
+
+    if (final_status === status_value(0, 0, 1))
+      outcome = together_read >= 0 ? SHOWN_TOGETHER : APPLIED_AFTER_RESET;
+    else
+      outcome = LOST;
+    $display("%s d %4.1f ns low %4.1f ns: STATUS %s then %0d, %0d beats ahead, %s", kind, delay, width,
+             status_digits(), final_status[2:0], ahead, outcome.name());
+
+    // Once read together, PENDING falls only with the core out of reset and configured
+    if (together_read >= 0)
+      for (int n = together_read + 1; n < status_reads.size(); n++)
+        if (status_reads[n][STATUS_PENDING] !== 1'b1 && status_reads[n][2:0] !== 3'b100) begin
+          error($sformatf("%s d %0.1f ns low %0.1f ns: STATUS read %0d is %08h after PENDING and CORE_RESET read together",
+                          kind, delay, width, n, status_reads[n]));
+          break;
+        end
+
+    if (outcome != LOST) begin
+      applied_cfg  = cfg;
+      ports_closed = 0;
+      if (unload) begin
+        wait_unload();
+        check_unload(WORDS, $sformatf("%s d %0.1f ns, unload after the reset", kind, delay));
+        grid.clear();
+        core_cycles(140);
+      end
+    end else begin
+      if (together_read >= 0 || final_status !== status_value(0, 0, 0))
+        error($sformatf("%s d %0.1f ns low %0.1f ns: STATUS reads %08h 300 cycles after the reset", kind, delay, width,
+                        final_status));
+      if (unload_taken > 0)
+        error($sformatf("%s d %0.1f ns: %0d unload beats after a lost commit", kind, delay, unload_taken));
+      unload_armed = 0;
+      configure(cfg, 0);
+    end
+  endtask
+
+  task automatic test_commit_reset();
+    int              counts [2][3];
+    real             delay;
+    real             width;
+    real             last_together;
+    real             first_lost;
+    config_t         cfg;
+    commit_outcome_t outcome;
+
+    // The two sweeps take about 100,000 core cycles
+    watchdog_limit = 2 * WATCHDOG_CYCLE;
+    for (int unload = 0; unload < 2; unload++) begin
+      string kind;
+      kind = unload ? "unload" : "commit";
+      for (int k = 0; k < 3; k++)
+        counts[unload][k] = 0;
+
+      cfg = make_config(0, 16'h1000);
+      configure(cfg, 1);
+      time_apply(unload, cfg);
+
+      last_together = 0.0;
+      first_lost    = 0.0;
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        // Widths of 12 to 16 ns, scattered over the sweep
+        delay = SWEEP_START + 0.1 * step;
+        width = 12.0 + 0.1 * ((13 * step) % 41);
+        cfg   = make_config(unload ? 1'b0 : 1'(step), 16'h0E00 + 16'(4 * step), 19'h30000 + 19'(256 * step));
+        commit_reset_point(unload, delay, width, cfg, outcome);
+        counts[unload][outcome]++;
+        if (outcome == SHOWN_TOGETHER)
+          last_together = delay;
+        if (outcome == LOST && first_lost == 0.0)
+          first_lost = delay;
+      end
+
+      $display("%s: %0d points shown together, %0d applied after the reset, %0d lost", kind,
+               counts[unload][SHOWN_TOGETHER], counts[unload][APPLIED_AFTER_RESET], counts[unload][LOST]);
+      $display("%s: last point shown together at d = %0.1f ns, first lost at d = %0.1f ns", kind, last_together,
+               first_lost);
+      if (counts[unload][SHOWN_TOGETHER] == 0)
+        error($sformatf("%s: no point read PENDING and CORE_RESET together", kind));
+    end
+
+    // The clear of the last unload point, or the charges it kept
+    request_unload();
+    wait_unload();
+    check_unload(WORDS, "unload after the sweep");
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -707,6 +958,7 @@ module gse_directed_tb;
       "scale_digit":  test_scale_digit();
       "reset_read":   test_reset_read();
       "forward_sums": test_forward_sums();
+      "commit_reset": test_commit_reset();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     pass_run();
