@@ -388,3 +388,48 @@ $(COUNT_DIR)/pass: $(COUNT_DIR)/workload.log $(COUNT_SRAM)
 	cat $(@D)/counts.txt; \
 	test -z "$$problems" || { echo "SRAM access counts:$$problems"; exit 1; }
 	touch $@
+
+# ============================================================================
+# Core reset across a commit
+# ============================================================================
+
+# The directed bench's commit_reset run sweeps a core reset across the apply
+# of a commit. It must pass on the sources, and fail on a copy with
+# tests/cases/commit_reset_retire.patch, whose register domain retires a
+# commit on an acknowledge that it sees while the core shows reset.
+COMMIT_DIR   = $(BUILD)/commit_reset
+COMMIT_PATCH = tests/cases/commit_reset_retire.patch
+COMMIT_RTL   = $(foreach file,$(SIM_SOURCES),$(if $(filter rtl/ %/rtl/,$(dir $(file))),$(file)))
+COMMIT_BENCH = $(filter-out $(COMMIT_RTL) %/gse_tb.sv,$(SIM_SOURCES)) tests/gse_directed_tb.sv
+COMMIT_RUN   = $(SIM) sim --threads 1 $(CELL_MODELS) --top gse_directed_tb +test=commit_reset +period_ns=$(BENCH_PERIOD)
+
+.PHONY: commit_reset
+commit_reset: $(COMMIT_DIR)/pass
+
+$(COMMIT_DIR)/retire/patched: $(COMMIT_RTL) $(SIM_LIST) $(COMMIT_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(COMMIT_RTL) $(@D)/rtl/
+	patch --no-backup-if-mismatch -d $(@D)/rtl -p2 < $(COMMIT_PATCH)
+	touch $@
+
+# Each run is kept with its exit status, and judged below
+$(COMMIT_DIR)/mended.log: $(COMMIT_RTL) $(COMMIT_BENCH)
+	mkdir -p $(@D)
+	$(COMMIT_RUN) $(COMMIT_RTL) $(COMMIT_BENCH) > $@.run 2>&1; echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+$(COMMIT_DIR)/retire.log: $(COMMIT_DIR)/retire/patched $(COMMIT_BENCH)
+	$(COMMIT_RUN) $(addprefix $(@D)/retire/rtl/,$(notdir $(COMMIT_RTL))) $(COMMIT_BENCH) > $@.run 2>&1; \
+	  echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+$(COMMIT_DIR)/pass: $(COMMIT_DIR)/mended.log $(COMMIT_DIR)/retire.log
+	@grep -h '^\(commit\|unload\): ' $(@D)/mended.log || true
+	@grep -qx 'BENCH PASS' $(@D)/mended.log && tail -n 1 $(@D)/mended.log | grep -qx 'exit status 0' \
+	  || { tail -n 20 $(@D)/mended.log; echo "commit_reset failed on the sources"; exit 1; }
+	@echo "sources                 PASS"
+	@grep -q '^BENCH FAIL' $(@D)/retire.log \
+	  || { tail -n 20 $(@D)/retire.log; echo "commit_reset did not fail with the commit retired in reset"; exit 1; }
+	@echo "retired in reset        FAIL  $$(grep -m 1 '^ERROR' $(@D)/retire.log)"
+	touch $@
