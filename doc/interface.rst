@@ -108,7 +108,9 @@ Particle port
   each particle is accepted. A grid load offered in the same cycle as a
   particle is therefore served first. A load offered once ``particle_ready``
   is already high waits for that particle, and while it waits no new
-  particle is taken.
+  particle is taken. A particle or grid load may still start up to one
+  ``hclk`` period and three ``core_clk`` periods after the ``hclk`` edge that
+  ends a commit write, and it is then served before the commit is applied.
 
 Result port
   ``result_valid`` is high while the result FIFO holds a record. Results
@@ -165,17 +167,17 @@ reset. The registers are listed in the following table.
 
 .. table:: Register map
 
-   =======  ========  ======  ===========  ======================================
-   Offset   Name      Access  Reset        Fields
-   =======  ========  ======  ===========  ======================================
-   0x00     CTRL      RW      0x00000000   [0] MODE, [1] COMMIT, [2] CLEAR,
-                                           [3] UNLOAD
-   0x04     CUTOFF    RW      0x00040000   [18:0] rc2, 16 fractional bits
-   0x08     SCALE     RW      0x00001000   [15:0] scale, unsigned 4.12
-   0x0C     ORIGIN    RW      0x00000000   [7:0] x, [15:8] y, [23:16] z
-   0x10     STATUS    RO      see below    [0] PENDING, [1] CORE_RESET,
-                                           [2] CONFIGURED, [7:4] REVISION
-   =======  ========  ======  ===========  ======================================
+   =======  ========  ======  ======================  ======================================
+   Offset   Name      Access  Reset                   Fields
+   =======  ========  ======  ======================  ======================================
+   0x00     CTRL      RW      0x00000000              [0] MODE, [1] COMMIT, [2] CLEAR,
+                                                      [3] UNLOAD
+   0x04     CUTOFF    RW      0x00040000              [18:0] rc2, 16 fractional bits
+   0x08     SCALE     RW      0x00001000              [15:0] scale, unsigned 4.12
+   0x0C     ORIGIN    RW      0x00000000              [7:0] x, [15:8] y, [23:16] z
+   0x10     STATUS    RO      0, apart from REVISION  [0] PENDING, [1] CORE_RESET,
+                                                      [2] CONFIGURED, [7:4] REVISION
+   =======  ========  ======  ======================  ======================================
 
 Unlisted bits read as 0 and ignore writes. The fields behave as follows.
 
@@ -193,12 +195,18 @@ Unlisted bits read as 0 and ignore writes. The fields behave as follows.
                 follows the unload. Reads 0.
    UNLOAD       Writing 1 requests a commit exactly as COMMIT does, and one grid
                 unload of 128 beats once that commit has been applied. Reads 0.
-   rc2          Squared cutoff. A write above 0x40000 (two spacings) stores
-                0x40000.
+   rc2          Squared cutoff. Bits 31:19 of a write are ignored, and a value above
+                0x40000 (two spacings) in bits 18:0 stores 0x40000.
    scale        Factor from r2 to t.
    x, y, z      Grid coordinates of the local grid's point (0, 0, 0).
    PENDING      A commit has been requested and not yet applied. Same as COMMIT.
-   CORE_RESET   The core domain is in reset.
+                PENDING reads 0 in a read whose address phase is taken three
+                ``hclk`` cycles or more after the core applies the commit, unless
+                a core reset undoes the apply first (section 5).
+   CORE_RESET   The core domain is in reset. CORE_RESET and CONFIGURED are
+                synchronized into the register domain, so a read whose address
+                phase is taken two ``hclk`` cycles or more after a change in the
+                core shows it.
    CONFIGURED   The core has applied a commit since its last reset.
    REVISION     Metal revision of the block, a constant: 0 in release 1.0 and 1
                 in release 1.1. It reads the same in every cycle, in the first
@@ -234,7 +242,8 @@ address or resource.
    Commit while a particle is in the pipeline             New particles stop. The commit is applied once the last
                                                           point has been written or its result is in the FIFO.
    Commit during a load or unload                         The transfer runs to its 128th beat. The commit is applied
-                                                          after its last bank write or read.
+                                                          after its last bank write or read, and after the clear
+                                                          requested with that unload, if any.
    Commit with UNLOAD and CLEAR                           The unload starts once the engine is idle after the apply,
                                                           and the clear follows its last bank read. The beats carry
                                                           the charges from before the clear.
@@ -281,4 +290,6 @@ address or resource.
    Address phase in the first cycle after hresetn ends    The access is held with hreadyout low until one cycle after
                                                           the synchronized reset has ended, then performed as usual.
                                                           The registers read their defaults, and PENDING reads 0.
+                                                          CORE_RESET and CONFIGURED read 0 until the fourth hclk
+                                                          edge after hresetn rises, and then show the core's state.
    =====================================================  ===============================================================

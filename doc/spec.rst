@@ -214,9 +214,13 @@ copies the configuration and the two requests into snapshot registers at the
 commit, and they hold still until the core acknowledges it, so the core
 never captures a partial configuration.
 
-A pending commit stops a new particle, a new grid transfer and a new clear
-from starting. A transfer that has started runs to its 128th beat. The core
-applies the commit once no particle, transfer or clear is in flight. Applying
+A pending commit stops a new particle and a new grid load from starting. An
+unload and a clear that an applied commit requested still run first. A
+particle or grid load may still start up to one ``hclk`` period and three
+``core_clk`` periods after the ``hclk`` edge that ends the commit write, and
+it is then served before the commit is applied. A transfer that has started
+runs to its 128th beat. The core applies the commit once no particle,
+transfer or clear is in flight. Applying
 takes the snapshot into the core's configuration registers and starts the
 clear, if one was requested without an unload.
 
