@@ -270,17 +270,21 @@ address or resource.
                                                           accepted and stays pending until the core leaves reset.
    core_rst_n asserted while a commit is pending or       A commit still pending when STATUS first reads
    just after the core has applied it                     CORE_RESET = 1 stays pending through the reset and is
-                                                          applied after it, with its unload and clear. A commit that
-                                                          the core applied just before the reset may instead have
-                                                          PENDING read 0 before CORE_RESET reads 1. The reset then
-                                                          undoes it, and STATUS reads CONFIGURED = 0 after the reset.
+                                                          applied once after it, with its unload and clear. A commit
+                                                          that the core applied just before the reset may instead
+                                                          have PENDING read 0 first. The reset then undoes it, and
+                                                          STATUS reads CONFIGURED = 0 after the reset. A core reset
+                                                          shorter than two hclk periods may never show as
+                                                          CORE_RESET = 1.
    core_rst_n asserted in mid-traffic                     Every core ready and valid output falls in the same cycle.
                                                           Particles, results and beats in flight are dropped, and so
                                                           are an unload and a clear that wait. The register domain
                                                           is unaffected.
    First cycle after core_rst_n ends                      particle_ready and grid_load_ready stay low, and no unload
                                                           starts, until a commit has been applied. A commit pending
-                                                          across the reset is applied at once. A station whose load
+                                                          across the reset is applied at the eleventh core_clk edge
+                                                          after core_rst_n rises (the twelfth when the reset
+                                                          synchronizer takes the rise one edge late). A station whose load
                                                           was cut by the reset restarts it at beat 0 after that
                                                           commit.
    hresetn asserted in mid-traffic                        The core keeps running with its applied configuration.

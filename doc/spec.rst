@@ -328,6 +328,15 @@ leaves reset, with its unload and clear. A commit that the register domain
 retired before STATUS showed the reset is undone by it, as every applied
 configuration is.
 
+The core takes no request in the first eight ``core_clk`` edges after its
+synchronized reset ends. A reset too short for STATUS to show can follow an
+apply whose acknowledge the register domain still takes, and the retired
+commit's request then falls up to about 4.2 ns after the reset began. Taken
+before it falls, that request would apply the retired commit again and
+capture a snapshot that the next commit write may be changing. Eight edges
+are at least 7.3 ns at 0.909 ns, after the two edges of the reset
+synchronizer.
+
 The block has two modes. In ``func`` both clocks run at their rated
 frequency and ``scan_en`` is low. In ``shift`` both clock ports run at
 100 MHz and ``scan_en`` is high. Every flop except the reset synchronizers is

@@ -19,10 +19,13 @@ module gse_config_sync (
   output logic commit_request
 );
 
-  logic request;
-  logic acknowledge_bus;
-  logic request_core;
-  logic acknowledge;
+  localparam int SETTLE_EDGES = 8;
+
+  logic                    request;
+  logic                    acknowledge_bus;
+  logic                    request_core;
+  logic                    acknowledge;
+  logic [SETTLE_EDGES-1:0] settle;
 
   // ==========================================================================
   // Register domain
@@ -86,6 +89,20 @@ module gse_config_sync (
     end
   end
 
-  assign commit_request = request_core & ~acknowledge;
+  // Request ignored for eight edges after a core reset
+  // A reset too short for the register domain to show can follow an apply
+  // whose acknowledge retires the commit there, and the request then falls
+  // up to about 4.2 ns after the reset began. Taken before it falls, that
+  // request would apply the retired commit again, and capture a snapshot
+  // that the next commit write may be changing.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[SETTLE_EDGES-2:0], 1'b1};
+    end
+  end
+
+  assign commit_request = request_core & ~acknowledge & settle[SETTLE_EDGES-1];
 
 endmodule
