@@ -610,8 +610,10 @@ The following table gives the figures of these runs.
 10 Release 1.1
 ==============
 
-Release 1.0 (commit 218d953, tag v1.0) is the block that chip integration
-holds, and its base layers are fixed. Release 1.1 adds the read-only field
+Release 1.0 is the block whose base layers release 1.1 keeps. It is built
+by level ``gse`` from the RTL as it stands, with the commit handshake of
+section 5, and was laid out again with that handshake in run S10, so its
+layout is no longer that of commit 218d953 (tag v1.0). Release 1.1 adds the read-only field
 REVISION to STATUS (bits 7:4), which reads 0 in release 1.0 and 1 in release
 1.1, so that node software can tell the metal revisions apart. No offset, no
 error decode and no wait state changes (section 4 of the interface
@@ -630,62 +632,68 @@ multiplexer, which decodes the registered data-phase address bits 4 to 2
    hrdata[4] = m | (a4 & ~a3 & ~a2)
 
 with m the release 1.0 multiplexer output for bit 4. The address flops give
-~a4 on their QN pins, and release 1.0's decode already forms (a3 | a2) for
-the CTRL and STATUS rows, so an OAI21 with A1 = ~a4, A2 = (a3 | a2) and
-B = ~m gives the new bit, and an inverter gives ~m. Both are spare cells of
-cluster spare_00, the cluster nearest the read multiplexer (12.5 um from
-it), and the OAI21 goes ahead of the output buffer of ``hrdata[4]``, which
-keeps driving the port. The following table gives every pin that the change
-connects, by the names of release 1.0's netlist.
+~a4, ~a3 and ~a2 on their QN pins, so a NAND2 of ~a3 and ~a2 gives
+(a3 | a2), an OAI21 with A1 = ~a4, A2 = (a3 | a2) and B = ~m gives the new
+bit, and an inverter gives ~m. The decode is taken from the flops alone, so
+the change does not depend on how synthesis shaped the multiplexer's own
+decode. The three are spare cells of cluster spare_00, the cluster nearest
+the read multiplexer (11.4 um from it), and the OAI21 goes ahead of the
+output buffer of ``hrdata[4]``, which keeps driving the port. The following
+table gives every pin that the change connects, by the names of release
+1.0's netlist.
 
 .. table:: Connections of the change
 
-   ================  =======  ====  ================  =======================
-   Instance          Cell     Pin   Release 1.0       Release 1.1
-   ================  =======  ====  ================  =======================
-   spare_00_inv_0    INVx2    A     spare_00_low_0    rev1_hrdata4_mux
-   spare_00_inv_0    INVx2    Y     open              rev1_hrdata4_mux_n
-   spare_00_oai21_0  OAI21x1  A1    spare_00_low_0    _006227_ (~a4)
-   spare_00_oai21_0  OAI21x1  A2    spare_00_low_1    _029026_ (a3 | a2)
-   spare_00_oai21_0  OAI21x1  B     spare_00_low_1    rev1_hrdata4_mux_n
-   spare_00_oai21_0  OAI21x1  Y     open              net2866
-   _081407_          AO332x2  Y     net2866           rev1_hrdata4_mux
-   ================  =======  ====  ================  =======================
+   ================  ========  ====  ================  ==========================
+   Instance          Cell      Pin   Release 1.0       Release 1.1
+   ================  ========  ====  ================  ==========================
+   spare_00_nand2_0  NAND2x1   A     spare_00_low_0    _006234_ (~a3)
+   spare_00_nand2_0  NAND2x1   B     spare_00_low_0    _006233_ (~a2)
+   spare_00_nand2_0  NAND2x1   Y     open              rev1_status_decode
+   spare_00_inv_0    INVx2     A     spare_00_low_0    rev1_hrdata4_mux
+   spare_00_inv_0    INVx2     Y     open              rev1_hrdata4_mux_n
+   spare_00_oai21_0  OAI21x1   A1    spare_00_low_1    _006235_ (~a4)
+   spare_00_oai21_0  OAI21x1   A2    spare_00_low_1    rev1_status_decode
+   spare_00_oai21_0  OAI21x1   B     spare_00_low_1    rev1_hrdata4_mux_n
+   spare_00_oai21_0  OAI21x1   Y     open              net2973
+   _057695_          AO332x1   Y     net2973           rev1_hrdata4_mux
+   ================  ========  ====  ================  ==========================
 
-The net cut is net2866, from the read multiplexer's gate ``_081407_`` to the
-output buffer ``output2866`` of ``hrdata[4]``, at its driver. The change
+The net cut is net2973, from the read multiplexer's gate ``_057695_`` to the
+output buffer ``output2973`` of ``hrdata[4]``, at its driver. The change
 script finds every one of these nets by query on release 1.0's database: the
-port's buffer and the gate ahead of it, the QN nets of
-``u_regs.phase_addr[4:2]``, and the inverter after the AND2 of the inverted
-bits 3 and 2. It stops if any query finds none or more than one.
+port's buffer and the gate ahead of it, and the QN nets of
+``u_regs.phase_addr[4:2]``. It stops if any query finds none or more than
+one.
 
 10.2 Layout
 -----------
 
 The change starts from release 1.0's routed database as make rebuilds it from
 the unpatched sources, and stops unless release 1.0's final DEF has the MD5
-6a7033e92c81b9d35808fb07be63e4d0 and the database writes exactly that DEF.
+e5cc26856122ed69a27e44d7305aef7b and the database writes exactly that DEF.
 Its settings are in ``eco/rev1_settings.tcl``, apart from the flow's, so that
 nothing of release 1.0's layout is run again. The spares and their tie nets
-are held against change, so the script releases the two spares and both tie
-nets, reconnects them as above and holds them again.
+are held against change, so the script releases the three spares and both
+tie nets, reconnects them as above and holds them again.
 
-No cell is added, removed, moved or resized. Only the seven touched nets
-(net2866, rev1_hrdata4_mux, rev1_hrdata4_mux_n, _006227_, _029026_,
-spare_00_low_0 and spare_00_low_1) are routed again, on M2 to M5. The core_clk
+No cell is added, removed, moved or resized. Only the nine touched nets
+(net2973, rev1_hrdata4_mux, rev1_hrdata4_mux_n, rev1_status_decode,
+_006235_, _006234_, _006233_, spare_00_low_0 and spare_00_low_1) are routed
+again, on M2 to M5. The core_clk
 root buffer and its M6 trunk run over spare_00, and the router moves nearby
 wires to make way for new ones, so during the route every other net's wiring
 is set aside and its shapes stand in as special wiring, and the wiring is
 given back unchanged afterwards. Release 1.1's clock arrival files
 therefore equal release 1.0's, and its abstract is release 1.0's byte for
 byte. Only the coupling of the new wires to nearby clock wires moves the
-mean core_clk arrival, by 0.015 ps at SS in run E1.
+mean core_clk arrival, by 0.0002 ps at SS in run S10.
 
 The path through the new gates runs from the address flops on ``hclk``
 through spare_00 to the port, against the output budget of 1.0 ns. The
-detour of about 50 um costs 48 ps of setup at SS on the path to
-``hrdata[4]``, from 605.6 to 557.8 ps of slack in run E1, and hold on the
-touched paths stays above 22 ps at FF.
+detour costs 71.7 ps of setup at SS on the path to ``hrdata[4]``, from 568.4
+to 496.7 ps of slack in the change's own report of run S10, and hold on the
+touched paths stays above 29 ps at FF.
 
 11 Level gse4 (release 2.0)
 ===========================

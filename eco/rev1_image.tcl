@@ -11,7 +11,7 @@ read_def $::env(LAYOUT_DEF)
 
 # Only the touched nets keep their wiring, so that the detour through
 # spare_00 stands out over the cells of the register slave's corner.
-set touched {net2866 rev1_hrdata4_mux rev1_hrdata4_mux_n _006227_ _029026_ spare_00_low_0 spare_00_low_1}
+set touched {net2973 rev1_hrdata4_mux rev1_hrdata4_mux_n rev1_status_decode _006235_ _006234_ _006233_ spare_00_low_0 spare_00_low_1}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {

@@ -141,33 +141,9 @@ foreach name $rev1_address_flops {
 }
 lassign $address_nets address4_n address3_n address2_n
 
-# The read multiplexer's decode of bits 3 and 2: an AND2 of both inverted
-# bits and its inverter give (a3 | a2), which is low for CTRL and STATUS
-set decode_nets {}
-foreach iterm [$address3_n getITerms] {
-  set inst [$iterm getInst]
-  if {![string match AND2x* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set inputs [lmap input [signal_inputs $inst] {$input getNet}]
-  if {[llength $inputs] != 2 || $address2_n ni $inputs} {
-    continue
-  }
-  set and_net [[$inst findITerm Y] getNet]
-  foreach load [$and_net getITerms] {
-    if {[$load isInputSignal] && [string match INVx* [master_of $load]]} {
-      lappend decode_nets [[[$load getInst] findITerm Y] getNet]
-    }
-  }
-}
-if {[llength $decode_nets] != 1} {
-  error "[llength $decode_nets] decode nets of address bits 3 and 2 found, expected one"
-}
-set decode_net [lindex $decode_nets 0]
-
 puts "Read data: $rev1_port, buffer [plain_name $buffer], net [$mux_net getName] from\
   [plain_name [$mux_out getInst]]/[[$mux_out getMTerm] getName] ([master_of $mux_out])"
-puts "Address: [lmap net $address_nets {$net getName}], decode [$decode_net getName]"
+puts "Address: [lmap net $address_nets {$net getName}]"
 
 # ----------------------------------------------------------------------------
 # Spares
@@ -225,7 +201,7 @@ foreach entry [lsort -real -index 1 $clusters] {
 if {$chosen eq ""} {
   error "no cluster has a free [join $rev1_spare_kinds { and }]"
 }
-lassign $chosen inverter gate
+lassign $chosen decoder inverter gate
 
 # ----------------------------------------------------------------------------
 # Before
@@ -236,7 +212,7 @@ read_spef -corner fast $rev1_start_spef
 set ::clock_tree_built 1
 read_constraints $sdc_file
 report_corners {slow fast}
-report_touched before [list [$mux_net getName] [$address4_n getName] [$decode_net getName]]
+report_touched before [list [$mux_net getName] [$address4_n getName] [$address3_n getName] [$address2_n getName]]
 
 # ----------------------------------------------------------------------------
 # Reconnection
@@ -262,7 +238,13 @@ foreach inst $chosen {
   }
 }
 
-# hrdata[4] = mux | STATUS select, as OAI21(A1 = ~a4, A2 = a3 | a2, B = ~mux)
+# The STATUS row from the flops alone: NAND2(~a3, ~a2) gives (a3 | a2), and
+# hrdata[4] = mux | STATUS select = OAI21(A1 = ~a4, A2 = a3 | a2, B = ~mux)
+set decode [odb::dbNet_create $block $rev1_decode_net]
+[$decoder findITerm A] connect $address3_n
+[$decoder findITerm B] connect $address2_n
+[$decoder findITerm Y] connect $decode
+
 $mux_out disconnect
 set mux_kept [odb::dbNet_create $block $rev1_mux_net]
 $mux_out connect $mux_kept
@@ -272,14 +254,14 @@ set mux_inverted [odb::dbNet_create $block $rev1_mux_n_net]
 [$inverter findITerm Y] connect $mux_inverted
 [$gate findITerm B] connect $mux_inverted
 [$gate findITerm A1] connect $address4_n
-[$gate findITerm A2] connect $decode_net
+[$gate findITerm A2] connect $decode
 [$gate findITerm Y] connect $mux_net
 
 foreach object [concat $chosen $tie_nets] {
   $object setDoNotTouch 1
 }
 
-set touched [concat [list $mux_net $mux_kept $mux_inverted $address4_n $decode_net] $tie_nets]
+set touched [concat [list $mux_net $mux_kept $mux_inverted $decode $address4_n $address3_n $address2_n] $tie_nets]
 set touched_names [lmap net $touched {$net getName}]
 puts "Touched nets: $touched_names"
 
@@ -410,7 +392,7 @@ read_spef -corner fast $pnr_dir/9_eco.spef
 read_constraints $sdc_file
 check_constraints
 report_corners {slow fast}
-report_touched after [list [$mux_net getName] [$address4_n getName] [$decode_net getName] \
-  [$mux_kept getName] [$mux_inverted getName]]
+report_touched after [list [$mux_net getName] [$address4_n getName] [$address3_n getName] [$address2_n getName] \
+  [$mux_kept getName] [$mux_inverted getName] [$decode getName]]
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 -corner fast

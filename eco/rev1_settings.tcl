@@ -6,12 +6,12 @@
 # Start
 # ----------------------------------------------------------------------------
 
-# The change starts from release 1.0's routed database as make rebuilds it
-# from the unpatched sources, which must write exactly release 1.0's DEF.
+# The change starts from level gse's routed database as make rebuilds it
+# from the unpatched sources, which must write exactly this DEF.
 set rev1_start_db      $::env(REV1_START_DB)
 set rev1_start_def     $::env(REV1_START_DEF)
 set rev1_start_spef    $::env(REV1_START_SPEF)
-set rev1_release_md5   6a7033e92c81b9d35808fb07be63e4d0
+set rev1_release_md5   e5cc26856122ed69a27e44d7305aef7b
 
 # ----------------------------------------------------------------------------
 # Field
@@ -24,14 +24,15 @@ set rev1_address_flops {u_regs.phase_addr[4]$_DFFE_PP_ u_regs.phase_addr[3]$_DFF
 # New nets of the change
 set rev1_mux_net       rev1_hrdata4_mux
 set rev1_mux_n_net     rev1_hrdata4_mux_n
+set rev1_decode_net    rev1_status_decode
 
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
 
-# An inverter and an OAI21 of one cluster, the nearest to the read
-# multiplexer that has both free
-set rev1_spare_kinds   {inv oai21}
+# A NAND2, an inverter and an OAI21 of one cluster, the nearest to the
+# read multiplexer that has all three free
+set rev1_spare_kinds   {nand2 inv oai21}
 
 # ----------------------------------------------------------------------------
 # Route

@@ -20,17 +20,24 @@ gds   = "$build/rev1/final/gse.gds"
 name  = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# Directed run for the mutant and coverage checks, with the patched model:
+# a core reset swept across the apply of a commit
+[[extra_bench]]
+top      = "gse_directed_tb"
+files    = ["$build/rev1/src/tb/fakeregfile_128x64.sv", "$build/rev1/src/model/gse_model.sv", "tests/gse_directed_tb.sv"]
+plusargs = ["+test=commit_reset"]
+
 # ----------------------------------------------------------------------------
 # Change against release 1.0
 # ----------------------------------------------------------------------------
 
-# Release 1.0's routed layout, as make rebuilds it from the unpatched sources
+# Level gse's routed layout, as make rebuilds it from the unpatched sources
 [frozen]
 start  = "$build/final/gse.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-except = ["net2866", "rev1_hrdata4_mux", "rev1_hrdata4_mux_n", "_006227_", "_029026_", "spare_00_low_0", "spare_00_low_1"]
-reason = "the revision field is an OAI21 and an inverter of spare cluster spare_00 ahead of the hrdata[4] output buffer: net2866 gets the OAI21 as its driver, the read multiplexer's gate drives the new net rev1_hrdata4_mux into the inverter and on as rev1_hrdata4_mux_n, the OAI21 also loads the address bit 4 net _006227_ and the address decode net _029026_, and both spares leave the tie nets spare_00_low_0 and spare_00_low_1; these nets alone are routed again"
+except = ["net2973", "rev1_hrdata4_mux", "rev1_hrdata4_mux_n", "rev1_status_decode", "_006235_", "_006234_", "_006233_", "spare_00_low_0", "spare_00_low_1"]
+reason = "the revision field is a NAND2, an inverter and an OAI21 of spare cluster spare_00 ahead of the hrdata[4] output buffer: net2973 gets the OAI21 as its driver, the read multiplexer's gate drives the new net rev1_hrdata4_mux into the inverter and on as rev1_hrdata4_mux_n, the NAND2 decodes the address bit 3 and 2 nets _006234_ and _006233_ into the new net rev1_status_decode, the OAI21 also loads the address bit 4 net _006235_, and the spares leave the tie nets spare_00_low_0 and spare_00_low_1; these nets alone are routed again"
 
 [[goal]]
 figure = "cells_added"
