@@ -354,3 +354,45 @@ the test or run that covers it. Runs P10, S9, C9 and R6 are recorded under
                      0.909 ns.                                   landing, and mutants and coverage where
                                                                  its sources differ.
    ======  ========  ==========================================  =========================================  ==========================================
+
+10 Review of the commit handshake across a core reset
+=====================================================
+
+The commit handshake was changed so that a core reset that undoes an apply
+no longer loses a commit that STATUS showed pending (section 5 of the
+specification). The first form of the change retired a commit only while
+the register domain's copy of the core reset was low and held the request
+until then. It was reviewed by an engineer who had no part in it, with the
+requirements, the specification, the interface description and the RTL,
+who worked core resets of every length across the apply edge by edge and
+simulated each case with every synchronizer resolving early or late. The
+following table gives each case, its fix and the test that covers it. Bench
+runs are those of the directed bench (``tests/gse_directed_tb.sv``), which
+the sign-off configurations run as an extra bench.
+
+.. table:: Review of the commit handshake
+
+   ======  ========  ==========================================  =========================================  ==========================================
+   Item    Severity  Failing case                                Fix                                        Covered by
+   ======  ========  ==========================================  =========================================  ==========================================
+   H-1     serious   A 50 ps pulse on core_rst_n just after the  The core takes no request in the first     bench run ``commit_reset``: short resets
+                     apply of UNLOAD and CLEAR. The register     eight core_clk edges after its             of 0.05 to 3.0 ns swept in 50 ps steps
+                     domain retires the commit on the            synchronized reset ends, so the retired    across the apply; a retired commit must
+                     acknowledge and never shows the reset,      commit's request has fallen before the     stay undone with no unload after the
+                     while the core, out of reset two edges      core can see it.                           reset. It fails on the first form
+                     later, takes the old request and applies                                               (``make commit_reset`` runs it)
+                     the retired commit again, with its unload
+                     and clear.
+   H-2     serious   As H-1, with a second commit written at     As H-1.                                    bench run ``commit_reset``: a second
+                     the hclk edge that retires the first. The                                              commit written by a retry loop that lands
+                     acknowledge of the repeated apply retires                                              on the retire edge must deliver its own
+                     the second commit, which is never                                                      unload whole after PENDING read 1 for it
+                     applied.
+   H-3     serious   As H-2 at 1.0 ns: the core captures the     As H-1.                                    bench run ``commit_reset`` shows the
+                     snapshot for the old request in the cycle                                              effects only (a repeated apply, an extra
+                     in which the second commit's write                                                     unload); a partial capture cannot show in
+                     changes it.                                                                            a zero-delay simulation
+   H-4     minor     A core reset shorter than about two hclk    None in the logic. The interface           the interface description's section 5;
+                     periods may never show as CORE_RESET = 1    description says so, and STATUS still      no test requires CORE_RESET for such a
+                     in STATUS.                                  shows CONFIGURED = 0 after it.             pulse
+   ======  ========  ==========================================  =========================================  ==========================================

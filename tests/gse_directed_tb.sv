@@ -903,8 +903,8 @@ module gse_directed_tb;
     config_t         cfg;
     commit_outcome_t outcome;
 
-    // The two sweeps take about 100,000 core cycles
-    watchdog_limit = 2 * WATCHDOG_CYCLE;
+    // The sweeps take about 300,000 core cycles
+    watchdog_limit = 4 * WATCHDOG_CYCLE;
     for (int unload = 0; unload < 2; unload++) begin
       string kind;
       kind = unload ? "unload" : "commit";
@@ -942,6 +942,399 @@ module gse_directed_tb;
     request_unload();
     wait_unload();
     check_unload(WORDS, "unload after the sweep");
+
+    short_reset_sweeps();
+  endtask
+
+  // ==========================================================================
+  // Run: commit_reset, short core resets
+  // ==========================================================================
+
+  typedef enum int {PENDING_THROUGH, RETIRED_IN_RESET, RETIRED_AFTER_RESET} short_outcome_t;
+
+  localparam real HCLK_PERIOD = 2.0;
+  localparam int  SHORT_STEPS = 120;
+  localparam real SHORT_START = 3.013;
+  localparam int  RETRY_STEPS = 90;
+  localparam real RETRY_START = 4.013;
+  localparam int  RETRY_LIMIT = 60;
+
+  real     short_widths [9] = '{0.05, 0.35, 0.7, 1.05, 1.4, 1.8, 2.2, 2.6, 3.0};
+  realtime reset_fall;
+  realtime reset_release;
+
+  // COMMIT or UNLOAD, each with CLEAR, in spread mode
+  function automatic logic [31:0] short_commit_value(bit unload);
+    return unload ? 32'h0000_000C : 32'h0000_0006;
+  endfunction
+
+  // The synchronized reset ends at the second core_clk edge after the pin
+  // rises. With rearm set, the beats ahead of the reset are checked and the
+  // unload is armed again for a whole one after it.
+  task automatic short_reset_pulse(real delay, real width, bit rearm, string point, output int ahead);
+    #(delay);
+    ahead = unload_taken;
+    if (rearm && ahead > 0)
+      check_unload(ahead, $sformatf("%s, beats ahead of the reset", point));
+    core_rst_n = 1'b0;
+    reset_fall = $realtime;
+    #(width);
+    core_rst_n = 1'b1;
+    if (rearm) begin
+      unload_taken = 0;
+      unload_armed = 1;
+    end
+    repeat (2)
+      @(posedge core_clk);
+    reset_release = $realtime;
+  endtask
+
+  // An apply after the reset takes at least one core_clk edge after the
+  // release, and its acknowledge two hclk periods more to retire the commit,
+  // so PENDING reading 0 at an edge before that comes from the undone apply.
+  function automatic short_outcome_t retire_outcome(realtime zero_edge);
+    if (zero_edge >= reset_release + core_period + 2.0 * HCLK_PERIOD)
+      return PENDING_THROUGH;
+    if (zero_edge < reset_release)
+      return RETIRED_IN_RESET;
+    return RETIRED_AFTER_RESET;
+  endfunction
+
+  // One commit with a core reset of the given width, delay after the edge
+  // that ends its write, and STATUS read at every hclk edge through it
+  task automatic short_reset_point(bit unload, real delay, real width, config_t cfg,
+                                   output short_outcome_t outcome);
+    string       kind;
+    string       point;
+    int          count;
+    int          ahead;
+    int          first_zero;
+    realtime     write_edge;
+    realtime     zero_edge;
+    logic [31:0] final_status;
+
+    kind  = unload ? "unload" : "commit";
+    point = $sformatf("%s d %0.3f ns low %0.2f ns", kind, delay, width);
+
+    // Charges for the unload to carry or the clear to remove
+    for (int i = 0; i < 2; i++)
+      particle_queue.push_back(random_particle(1 << 22));
+    drain();
+    unload_taken = 0;
+    unload_armed = unload;
+
+    write_config_registers(cfg);
+    write_register(ADDR_CTRL, short_commit_value(unload));
+    write_edge = $realtime;
+    count      = int'((delay + width) / HCLK_PERIOD) + 20;
+    fork
+      read_status_stream(count);
+      short_reset_pulse(delay, width, unload, point, ahead);
+    join
+
+    while ($realtime < reset_release + 250.0 * core_period)
+      @(posedge core_clk);
+    read_register(ADDR_STATUS, final_status);
+
+    first_zero = -1;
+    foreach (status_reads[n])
+      if (first_zero < 0 && status_reads[n][STATUS_PENDING] === 1'b0)
+        first_zero = n;
+    zero_edge = first_zero >= 0 ? status_times[first_zero] : $realtime;
+    outcome   = retire_outcome(zero_edge);
+    $display("%s: STATUS %s then %0d, PENDING 0 at %0.1f ns, released at %0.1f ns, %0d beats ahead, %s", point,
+             status_digits(), final_status[2:0], zero_edge - write_edge, reset_release - write_edge, ahead,
+             outcome.name());
+
+    // Retired on the undone apply, so the station commits again
+    if (outcome != PENDING_THROUGH) begin
+      if (final_status !== status_value(0, 0, 0))
+        error($sformatf("%s: STATUS reads %08h after the reset, expected CONFIGURED 0 for a retired commit", point,
+                        final_status));
+      if (unload_taken > 0)
+        error($sformatf("%s: %0d unload beats after the reset of a retired commit", point, unload_taken));
+      unload_armed = 0;
+      configure(cfg, !unload);
+      return;
+    end
+
+    // Applied once after the reset, with its unload or clear whole
+    if (final_status !== status_value(0, 0, 1))
+      error($sformatf("%s: STATUS reads %08h after the reset, expected the commit applied", point, final_status));
+    applied_cfg  = cfg;
+    ports_closed = 0;
+    if (unload) begin
+      wait_unload();
+      check_unload(WORDS, $sformatf("%s, unload after the reset", point));
+      grid.clear();
+      core_cycles(140);
+    end else begin
+      grid.clear();
+      request_unload();
+      wait_unload();
+      check_unload(WORDS, $sformatf("%s, grid after the clear", point));
+    end
+  endtask
+
+  // STATUS read and CTRL write back to back until the write is taken. The
+  // read ahead of each write tells whether the write was taken at the edge
+  // where the pending commit was retired.
+  task automatic retry_commit(logic [31:0] value, output realtime taken_edge, output bit landed,
+                              output realtime clear_edge);
+    logic [31:0] status;
+    realtime     read_edge;
+
+    landed     = 0;
+    clear_edge = -1.0;
+    @(negedge hclk);
+    for (int attempt = 0; attempt < RETRY_LIMIT; attempt++) begin
+      hsel   = 1'b1;
+      htrans = NONSEQ;
+      hwrite = 1'b0;
+      haddr  = ADDR_STATUS;
+      hsize  = 3'd2;
+      @(posedge hclk);
+      read_edge = $realtime;
+
+      @(negedge hclk);
+      hwrite = 1'b1;
+      haddr  = ADDR_CTRL;
+      @(posedge hclk);
+      status     = hrdata;
+      taken_edge = $realtime;
+      if (clear_edge < 0.0 && status[STATUS_PENDING] === 1'b0)
+        clear_edge = read_edge;
+
+      @(negedge hclk);
+      hsel   = 1'b0;
+      htrans = IDLE;
+      hwrite = 1'b0;
+      hwdata = value;
+      @(posedge hclk);
+      if (hreadyout === 1'b1 && hresp === 1'b0) begin
+        landed = status[STATUS_PENDING] === 1'b1;
+        if (clear_edge < 0.0)
+          clear_edge = taken_edge;
+        return;
+      end
+
+      // Next read in the second cycle of the ERROR response
+      while (hreadyout !== 1'b0 || hresp !== 1'b1)
+        @(posedge hclk);
+      @(negedge hclk);
+    end
+    error($sformatf("CTRL write refused %0d times", RETRY_LIMIT));
+  endtask
+
+  // UNLOAD commit with no reset, for the time from PENDING reading 0 to the
+  // first beat on an idle engine
+  task automatic time_unload_lag(config_t cfg, output realtime lag);
+    realtime armed;
+    realtime first_beat;
+    int      first_zero;
+
+    write_config_registers(cfg);
+    unload_taken = 0;
+    unload_armed = 1;
+    write_register(ADDR_CTRL, 32'h0000_000C);
+    armed      = $realtime;
+    first_beat = 0.0;
+    fork
+      read_status_stream(20);
+      begin
+        while (unload_taken == 0 && $realtime < armed + 400.0)
+          @(posedge core_clk);
+        first_beat = $realtime;
+      end
+    join
+
+    first_zero = -1;
+    foreach (status_reads[n])
+      if (first_zero < 0 && status_reads[n][STATUS_PENDING] === 1'b0)
+        first_zero = n;
+    lag = 0.0;
+    if (first_zero < 0 || unload_taken == 0)
+      error($sformatf("unload with no reset: STATUS %s, %0d beats", status_digits(), unload_taken));
+    else
+      lag = first_beat - status_times[first_zero];
+    $display("retry with no reset: first unload beat %0.1f ns after PENDING reads 0", lag);
+
+    wait_unload();
+    check_unload(WORDS, "unload with no reset");
+    grid.clear();
+    core_cycles(140);
+  endtask
+
+  // A commit with a short core reset across its apply, and an UNLOAD commit
+  // written by a retry loop that starts offset hclk cycles after it. The
+  // first commit clears a grid that is already clear, or leaves charges for
+  // the second to unload.
+  task automatic retry_reset_point(real delay, real width, int offset, bit clear, config_t cfg, realtime lag,
+                                   output short_outcome_t outcome, output bit landed);
+    string       kind;
+    string       point;
+    string       where;
+    int          ahead;
+    int          seen_pending;
+    int          second_zero;
+    bit          unconfigured;
+    realtime     write_edge;
+    realtime     taken_edge;
+    realtime     clear_edge;
+    realtime     armed;
+    realtime     first_beat;
+    logic [31:0] final_status;
+
+    kind  = clear ? "clear" : "commit";
+    point = $sformatf("retry %s d %0.3f ns low %0.2f ns offset %0d", kind, delay, width, offset);
+
+    if (!clear) begin
+      for (int i = 0; i < 2; i++)
+        particle_queue.push_back(random_particle(1 << 22));
+      drain();
+    end
+
+    write_config_registers(cfg);
+    write_register(ADDR_CTRL, {29'b0, clear, 2'b10});
+    write_edge = $realtime;
+    first_beat = 0.0;
+    fork
+      short_reset_pulse(delay, width, 1'b0, point, ahead);
+      begin
+        repeat (offset)
+          @(posedge hclk);
+        retry_commit(32'h0000_000C, taken_edge, landed, clear_edge);
+        unload_taken = 0;
+        unload_armed = 1;
+        armed        = $realtime;
+        fork
+          read_status_stream(100);
+          begin
+            while (unload_taken == 0 && $realtime < armed + 400.0)
+              @(posedge core_clk);
+            first_beat = $realtime;
+          end
+        join
+      end
+    join
+
+    if (armed < reset_fall)
+      error($sformatf("%s: second commit written ahead of the reset", point));
+
+    // Exact only when the write was taken at the retire edge
+    outcome = retire_outcome(clear_edge);
+
+    // Second commit
+    seen_pending = -1;
+    second_zero  = -1;
+    unconfigured = 0;
+    foreach (status_reads[n]) begin
+      if (seen_pending < 0 && status_reads[n][STATUS_PENDING] === 1'b1)
+        seen_pending = n;
+      if (seen_pending >= 0 && status_reads[n][STATUS_CONFIGURED] === 1'b0) begin
+        unconfigured = 1;
+        if (status_reads[n][STATUS_PENDING] === 1'b0)
+          error($sformatf("%s: STATUS read %0d is %08h, PENDING fell with the core not configured", point, n,
+                          status_reads[n]));
+      end
+      if (seen_pending >= 0 && second_zero < 0 && status_reads[n][STATUS_PENDING] === 1'b0)
+        second_zero = n;
+    end
+    where = landed ? " on the retire edge" : "";
+    $display("%s: taken at %0.1f ns%s, STATUS %s, first beat at %0.1f ns, released at %0.1f ns, %s", point,
+             taken_edge - write_edge, where, status_digits(), first_beat - write_edge, reset_release - write_edge,
+             outcome.name());
+
+    // The first beat follows the apply by a fixed time on an idle engine,
+    // and PENDING falls at least two hclk periods after the apply
+    if (seen_pending < 0)
+      error($sformatf("%s: PENDING never read 1 for the second commit", point));
+    else if (second_zero < 0)
+      error($sformatf("%s: second commit still pending %0d reads after its write", point, status_reads.size()));
+    else if (unload_taken == 0)
+      error($sformatf("%s: PENDING fell with no unload from the second commit", point));
+    else if (first_beat <= status_times[seen_pending] + HCLK_PERIOD)
+      error($sformatf("%s: unload started before PENDING read 1 for its commit", point));
+    else if (first_beat - status_times[second_zero] > lag + HCLK_PERIOD)
+      error($sformatf("%s: PENDING fell %0.1f ns ahead of the first beat, %0.1f ns with no reset", point,
+                      first_beat - status_times[second_zero], lag));
+
+    // First commit retired on the undone apply
+    if (outcome != PENDING_THROUGH && !unconfigured)
+      error($sformatf("%s: CONFIGURED never read 0 after the reset of a retired commit", point));
+
+    wait_unload();
+    check_unload(WORDS, $sformatf("%s, unload of the second commit", point));
+    grid.clear();
+    applied_cfg  = cfg;
+    ports_closed = 0;
+    core_cycles(200);
+    read_register(ADDR_STATUS, final_status);
+    if (final_status !== status_value(0, 0, 1))
+      error($sformatf("%s: STATUS reads %08h after the second commit", point, final_status));
+  endtask
+
+  task automatic short_reset_sweeps();
+    int             counts [4][3];
+    int             later [4];
+    real            delay;
+    real            width;
+    bit             landed;
+    realtime        lag;
+    config_t        cfg;
+    short_outcome_t outcome;
+    string          kinds [4] = '{"commit", "unload", "unload", "unload"};
+    string          labels [4] = '{"short resets", "short resets", "retry after a commit",
+                                   "retry after a commit with CLEAR"};
+
+    foreach (counts[k, o])
+      counts[k][o] = 0;
+    foreach (later[k])
+      later[k] = 0;
+    cfg = make_config(0, 16'h1000);
+    configure(cfg, 1);
+
+    // Commits with CLEAR or UNLOAD, delays in 50 ps steps, widths scattered
+    for (int unload = 0; unload < 2; unload++)
+      for (int step = 0; step < SHORT_STEPS; step++) begin
+        delay = SHORT_START + 0.05 * step;
+        width = short_widths[(7 * step) % 9];
+        cfg   = make_config(0, 16'h0E00 + 16'(4 * step), 19'h30000 + 19'(256 * step));
+        short_reset_point(1'(unload), delay, width, cfg, outcome);
+        counts[unload][outcome]++;
+      end
+
+    // Retry loop started at each hclk phase in turn
+    cfg = make_config(0, 16'h1000);
+    configure(cfg, 1);
+    time_unload_lag(cfg, lag);
+    for (int step = 0; step < RETRY_STEPS; step++)
+      for (int clear = 0; clear < 2; clear++) begin
+        delay = RETRY_START + 0.05 * step;
+        width = short_widths[(5 * step + 4 * clear) % 9];
+        cfg   = make_config(0, 16'h0F00 + 16'(4 * step), 19'h34000 + 19'(256 * step));
+        retry_reset_point(delay, width, (step + 2 * clear) % 4, 1'(clear), cfg, lag, outcome, landed);
+        if (landed)
+          counts[2 + clear][outcome]++;
+        else
+          later[2 + clear]++;
+      end
+
+    // Retry counts are of writes taken at the retire edge alone
+    for (int k = 0; k < 4; k++) begin
+      string taken_later;
+      taken_later = k >= 2 ? $sformatf(", %0d taken later", later[k]) : "";
+      $display("%s: %s, %0d pending through, %0d retired in reset, %0d retired after the reset%s", kinds[k], labels[k],
+               counts[k][PENDING_THROUGH], counts[k][RETIRED_IN_RESET], counts[k][RETIRED_AFTER_RESET], taken_later);
+    end
+    for (int k = 0; k < 2; k++)
+      for (int o = 0; o < 3; o++)
+        if (counts[k][o] == 0)
+          error($sformatf("%s: no short reset point %s", kinds[k], short_outcome_t'(o)));
+    for (int k = 2; k < 4; k++)
+      if (counts[k][RETIRED_AFTER_RESET] == 0)
+        error($sformatf("%s: %s, no write taken at the edge that retired a commit after the reset", kinds[k],
+                        labels[k]));
   endtask
 
   // ==========================================================================
