@@ -11,6 +11,15 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 report_corners {slow fast}
 
+# A level may repair the register slave's inputs against an earlier launch
+# than the constraints give, for the views check's model (see its settings)
+if {[info exists eco_bus_hold_extra] && $eco_bus_hold_extra > 0} {
+  set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+  set_input_delay {*}[at_mean_arrival hclk] -min [expr {-$eco_bus_hold_extra}] $bus_inputs
+  puts [format "ECO: register slave inputs repaired for a launch %.1f ps early" $eco_bus_hold_extra]
+  report_checks -from $bus_inputs -path_delay min -corner slow -group_path_count 5 -format end -digits 1
+}
+
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
 

@@ -16,3 +16,11 @@ set level_name      gse4_lp
 # branch reaches its target, about this much (ps) at FF.
 set sram_clock_gates       1
 set sram_gate_allowance    45
+
+# The views check times the register slave's inputs through the block's
+# timing model against a station clocked at the mean hclk arrival, and
+# reads their hold about 10 ps tighter than the flow's timing does. On this
+# level's layout haddr[1] kept only 5.1 ps in the flow and -4.8 ps in the
+# views check, so the ECO stage repairs those inputs' hold against a
+# station that launches this much (ps) earlier.
+set eco_bus_hold_extra     15
