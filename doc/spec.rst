@@ -687,7 +687,7 @@ is set aside and its shapes stand in as special wiring, and the wiring is
 given back unchanged afterwards. Release 1.1's clock arrival files
 therefore equal release 1.0's, and its abstract is release 1.0's byte for
 byte. Only the coupling of the new wires to nearby clock wires moves the
-mean core_clk arrival, by 0.0002 ps at SS in run S10.
+mean core_clk arrival, by 0.13 ps at SS in run S10.
 
 The path through the new gates runs from the address flops on ``hclk``
 through spare_00 to the port, against the output budget of 1.0 ns. The
