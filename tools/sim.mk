@@ -314,6 +314,82 @@ $(GATE_DIR)/pass: $(foreach case,on_time $(GATE_CASES),$(GATE_RUNS:%=$(GATE_DIR)
 # ============================================================================
 # SRAM access counts
 # ============================================================================
+
+# The workload run with a macro model that counts each pin's rising edges,
+# the reads and writes on them, and the core clock edges with an enable
+# high. Where the SRAM wrapper holds the clock gates, every gated edge must
+# come with its enable and every enable with its edge, so edges, accesses
+# and requests are equal. Steps of a gated pin to x before reset are
+# counted apart.
+COUNT_DIR   = $(BUILD)/sram_counts
+COUNT_MODEL = tests/sram_counts/fakeregfile_128x64.sv
+COUNT_LIST  = $(patsubst tb/fakeregfile_128x64.sv,$(COUNT_MODEL),$(SIM_SOURCES))
+COUNT_SRAM  = $(filter %/gse_sram.sv,$(SIM_SOURCES))
+COUNT_BANKS = 8
+
+.PHONY: sram_access_counts
+sram_access_counts: $(COUNT_DIR)/pass
+
+$(COUNT_DIR)/workload.log: $(COUNT_LIST) $(SIM_LIST)
+	@test -n "$(filter tb/fakeregfile_128x64.sv,$(SIM_SOURCES))" \
+	  || { echo "$(SIM_LIST) names no tb/fakeregfile_128x64.sv to count with"; exit 1; }
+	mkdir -p $(@D)
+	$(SIM) sim --threads 1 $(COUNT_LIST) $(CELL_MODELS) --top gse_tb +test=workload +period_ns=$(BENCH_PERIOD) \
+	  > $@.run 2>&1; echo "exit status $$?" >> $@.run
+	mv $@.run $@
+
+# The table is written and printed before it is judged
+$(COUNT_DIR)/pass: $(COUNT_DIR)/workload.log $(COUNT_SRAM)
+	@rm -f $@
+	@test -n "$(COUNT_SRAM)" || { echo "$(SIM_LIST) names no gse_sram.sv"; exit 1; }
+	@gates=$$(grep -c '^  gse_clock_gate u_\(read\|write\)_gate ($$' $(COUNT_SRAM)); \
+	case $$gates in \
+	  0) gated=0 ;; \
+	  2) gated=1 ;; \
+	  *) echo "$(COUNT_SRAM) holds $$gates SRAM clock gates, expected 0 or 2"; exit 1 ;; \
+	esac; \
+	problems=$$(awk -v gated=$$gated -v banks=$(COUNT_BANKS) -v table=$(@D)/counts.txt ' \
+	  /^BENCH PASS$$/ { passed = 1 } \
+	  /^BENCH FAIL/   { failed = 1 } \
+	  /^exit status / { status = $$3 } \
+	  /^SRAM COUNTS / { \
+	    name = $$3; sub(/^gse_tb\.dut\./, "", name); \
+	    if (name in seen) { problem = problem "\n" name " reported twice" } \
+	    seen[name] = 1; order[++count] = name; \
+	    for (field = 4; field < NF; field += 2) value[name, $$field] = $$(field + 1) } \
+	  END { \
+	    format = "%-50s %7s %7s %7s %11s %11s\n"; \
+	    printf "Workload run, SRAM clocks %s\n\n", gated ? "gated" : "ungated" > table; \
+	    printf format, "instance", "cycles", "reads", "writes", "rclk edges", "wclk edges" > table; \
+	    for (row = 1; row <= count; row++) { \
+	      name = order[row]; \
+	      printf format, name, value[name, "cycles"], value[name, "reads"], value[name, "writes"], \
+	        value[name, "rclk_edges"], value[name, "wclk_edges"] > table; \
+	      total["reads"] += value[name, "reads"]; \
+	      total["writes"] += value[name, "writes"]; \
+	      total["rclk_edges"] += value[name, "rclk_edges"]; \
+	      total["wclk_edges"] += value[name, "wclk_edges"]; \
+	      for (port = 1; port <= 2; port++) { \
+	        pin = (port == 1) ? "rclk" : "wclk"; \
+	        access = (port == 1) ? "reads" : "writes"; \
+	        request = (port == 1) ? "read_requests" : "write_requests"; \
+	        if (value[name, access] != value[name, request]) \
+	          problem = problem sprintf("\n%s: %d %s of %d requests", name, value[name, access], access, value[name, request]); \
+	        if (gated && value[name, pin "_edges"] != value[name, access]) \
+	          problem = problem sprintf("\n%s: %d %s edges for %d %s, %d without the enable", name, \
+	            value[name, pin "_edges"], pin, value[name, access], access, value[name, "idle_" pin "_edges"]); \
+	      } \
+	    } \
+	    printf format, "total", "", total["reads"], total["writes"], total["rclk_edges"], total["wclk_edges"] > table; \
+	    close(table); \
+	    if (!passed || failed || status != "0") problem = problem "\nthe workload run did not end BENCH PASS"; \
+	    if (count != banks) problem = problem sprintf("\n%d count lines, expected %d", count, banks); \
+	    printf "%s", problem }' $<) || exit 1; \
+	cat $(@D)/counts.txt; \
+	test -z "$$problems" || { echo "SRAM access counts:$$problems"; exit 1; }
+	touch $@
+
+# ============================================================================
 # Core reset across a commit
 # ============================================================================
 
