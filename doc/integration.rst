@@ -6,30 +6,29 @@
 Integrating the gse block
 ==========================
 
-These notes go with release 1.0 of the block, commit 218d953. Each figure
-names the run that measured it: run S5 is the sign-off run of the frozen
-layout, and run V1 is ``make views`` and ``make check_views`` on that same
-layout at commit 357c878, which wrote and read the views that are
-committed. Run R1, the release run, rebuilt that layout and the views from a
-fresh checkout of commit 218d953; its sign-off figures equal run S5's, its
-rebuilt views equal the committed ones, and its views check gave run V1's
-figures. Section 9 gives what changes in release 1.1, the metal-only change
-of release 1.0 measured in runs E1 and R2, and section 10 gives every
-hand-off item again for level gse4, release 2.0 (commit c9b9fcd), measured
-in run S6. Run R4, the release run of release 2.0, rebuilt all three
-layouts and their views from a fresh clone of that commit, with the same
-final DEFs and views byte for byte, and its own checks gave the figures of
-section 10 again. Section 11 gives what differs in level gse4_lp, release
-2.1 (commit d63566c), release 2.0 with its SRAM clocks gated, measured in
-run S7. Run R5, the release run of release 2.1, rebuilt all four layouts
-and their views from a fresh clone of that commit, with the recorded final
-DEFs and the committed views byte for byte, and its own checks gave the
-figures of section 11 again. Section 12 gives what differs in level
-gse4_fast, release 2.2, release 2.1 closed at a 0.909 ns core clock,
-measured in run S9. Run R6, the release run of release 2.2, rebuilt all
-five layouts and their views from a fresh clone of that commit (ad52b75),
-with the recorded final DEFs and the committed views byte for byte, and
-its own checks gave the figures of section 12 again.
+These notes go with the layouts of run S10, which laid out all five levels
+again on the current main, from the RTL with the mended commit handshake
+(commits a81321b and 5956019, section 5 of the interface description). The
+views committed under ``views/`` and ``views_*/`` are those layouts' views.
+Sections 1 to 8 give level ``gse``, release 1.0, section 9 what changes in
+release 1.1, the metal-only change of that layout, and section 10 every
+hand-off item again for level ``gse4``, release 2.0. Section 11 gives what
+differs in level ``gse4_lp``, release 2.1, which is release 2.0 with its
+SRAM clocks gated, and section 12 what differs in level ``gse4_fast``,
+release 2.2, which is release 2.1 closed at a 0.909 ns core clock.
+
+Run S10 signed off every level and ran the project's own checks and the
+views check on each, and every figure of these notes is run S10's. On
+levels ``gse4_lp`` and ``gse4_fast`` the ECO stage repairs the register
+slave's input hold with 15 ps of margin for the views check (commit
+aa15a2b, section 11.2). Both levels were routed again through that stage
+before their sign-off, and their committed views are those of the repaired
+layouts.
+
+The tagged releases, v1.0 (commit 218d953) to v2.2 (commit ad52b75), predate
+the mended handshake. Their layouts were measured in runs S5, V1, E1, S6, S7
+and S9, and the release runs R1, R2, R4, R5 and R6 rebuilt them from fresh
+clones of the tagged commits.
 
 1 Views
 =======
@@ -91,8 +90,8 @@ CI, on the committed views, and after each sign-off run, on the rebuilt ones.
 ======
 
 The abstract is 227.448 by 92.880 um. Every signal pin is a single
-rectangle on the block's edge, and the check of run V1 found all 913 on
-their side and layer:
+rectangle on the block's edge, and the views check of run S10 found all
+913 on their side and layer:
 
 .. table:: Signal pins
 
@@ -141,22 +140,22 @@ early and late, which is also what the port budgets count from (section 4).
    ==========================================================  ======  ======
    Figure                                                      SS      FF
    ==========================================================  ======  ======
-   core_clk mean arrival, from a BUFx4 driving the pin (S5)    314.2   187.0
-   core_clk mean arrival, from the pin (V1, arrival files)     298.1   179.3
-   core_clk spread of the port registers about the mean (S5)    13.2    12.3
-   core_clk spread of all 9,195 registers, latest less          62.9    42.8
-   earliest (V1)
-   hclk mean arrival, from a BUFx4 driving the pin (S5)          83.7    48.9
-   hclk mean arrival, from the pin (V1, arrival files)           72.6    43.9
-   hclk spread of the port registers about the mean (S5)          1.2     3.1
-   hclk spread of all 149 registers (V1)                          1.6     4.1
+   core_clk mean arrival, from a BUFx4 driving the pin (S10)   323.7   194.2
+   core_clk mean arrival, from the pin (S10, arrival files)    305.9   185.7
+   core_clk spread of the port registers about the mean (S10)    9.1    11.5
+   core_clk spread of all 9,203 registers, latest less          61.8    42.0
+   earliest (S10, arrival files)
+   hclk mean arrival, from a BUFx4 driving the pin (S10)         84.3    49.1
+   hclk mean arrival, from the pin (S10, arrival files)          72.7    43.9
+   hclk spread of the port registers about the mean (S10)         0.8     3.5
+   hclk spread of all 149 registers (S10, arrival files)          1.3     4.3
    ==========================================================  ======  ======
 
-Sign-off's clock skew figure for run S5 was 23.3 ps, and its clock slew at
-most 25.4 ps at TT. The SRAM clock pins
-lead their bank flops by design, by 15 to 27 ps at FF and 39 to 65 ps at SS
-in run S5 (the specification, section 8.1), and are left out of the figures
-above. The timing models give the clock tree's longest and shortest paths as
+Sign-off's clock skew figure for run S10 was 21.1 ps, and its clock slew at
+most 22.1 ps at TT. The SRAM clock pins lead their bank flops by design
+(the specification, section 8.1), by 16 to 28 ps at FF and 40 to 67 ps at
+SS in the clock report of run S10, and are left out of the figures above.
+The timing models give the clock tree's longest and shortest paths as
 clock-tree-path arcs on each clock pin.
 
 Both resets are asynchronous and active low. Each reaches only the
@@ -185,8 +184,8 @@ from the mean clock arrival at the block's registers: the station's or the
 fabric's flop launches an input that many picoseconds before the block
 needs it, and has that long to take an output. The station's flops must
 therefore be clocked at the block's insertion delay after the block's clock
-pin (``gse_ss_arrival.txt`` and ``gse_ff_arrival.txt``: 298.1 ps at SS and
-179.3 ps at FF for ``core_clk``, from the pin), for example from the same
+pin (``gse_ss_arrival.txt`` and ``gse_ff_arrival.txt``: 305.9 ps at SS and
+185.7 ps at FF for ``core_clk``, from the pin), for example from the same
 level of the top's tree as the block's registers. A station clocked at the
 block's clock pin instead gives up that much of the output budget and gains
 it on the input side, and must check its hold the other way round.
@@ -203,7 +202,7 @@ it on the input side, and must check its hold the other way round.
    scan chain 16, functional          hclk      100 ps (the block's own)
    =================================  ========  ============================
 
-In run V1 the views check read both models and gave the following figures.
+In run S10 the views check read both models and gave the following figures.
 Setup and hold are the model's requirements at the input pins, from the
 block's clock pin; clock-to-output is the model's longest and shortest delay
 to the output pins at the specification's load (4 fF, 8 fF on the bus).
@@ -214,46 +213,49 @@ uncertainty. This is close to how sign-off times the ports, not the same:
 sign-off counts from one register's arrival near the mean, so its port
 slacks differ by a few picoseconds.
 
-.. table:: Model arcs and port budget slack, run V1 (ps)
+.. table:: Model arcs and port budget slack, run S10 (ps)
 
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
    Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
                                           longest    shortest   setup      hold       setup      hold
                                                                 slack      slack      slack      slack
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
-   particle    SS       142.1    204.6    633.0      427.4      73.7       57.9       154.1      121.1
-   particle    FF       54.1     138.2    365.8      240.9      281.6      19.3       317.5      51.2
-   grid        SS       70.3     202.9    615.3      416.7      93.6       61.3       121.8      110.4
-   grid        FF       15.3     137.3    368.4      235.0      269.7      20.4       264.9      45.3
-   bus         SS       359.0    48.7     446.8      237.8      510.2      3.7        549.2      164.8
-   bus         FF       174.4    25.2     229.6      125.2      722.1      4.6        746.3      76.3
-   scan 0-15   SS       -68.9    191.6    619.9      385.2      633.3      72.7       517.2      78.9
-   scan 0-15   FF       -69.3    133.9    332.7      230.9      754.6      23.8       700.5      41.2
-   scan 16     SS       23.4     26.1     194.5      180.3      1746.1     26.5       1701.5     107.3
-   scan 16     FF       4.6      24.8     102.7      98.2       1792.1     5.2        1773.1     49.2
+   particle    SS       104.1    227.1    636.2      465.7      102.8      43.9       157.4      152.2
+   particle    FF       44.8     154.3    367.0      259.0      283.6      9.3        322.0      62.9
+   grid        SS       62.4     240.0    634.0      421.5      94.9       31.3       109.5      108.0
+   grid        FF       19.0     154.7    377.6      239.5      259.3      8.8        261.4      43.4
+   bus         SS       360.9    34.9     477.6      258.6      507.5      18.1       518.2      186.1
+   bus         FF       158.9    20.6     243.8      130.7      737.3      9.3        732.0      82.0
+   scan 0-15   SS       -57.9    235.6    523.0      407.0      615.1      35.2       620.6      93.4
+   scan 0-15   FF       -71.5    148.1    293.9      241.9      750.2      15.2       745.1      45.9
+   scan 16     SS       21.0     26.6     240.3      225.3      1747.4     26.4       1655.1     152.8
+   scan 16     FF       1.4      26.9     122.2      115.8      1794.9     3.1        1753.4     67.1
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
 
-The register slave's input hold slack is the smallest, 3.7 ps at SS and
-4.6 ps at FF: the fabric must not launch its bus inputs earlier than the
-block's mean ``hclk`` arrival. ``scan_en`` has arcs against both clocks
-(setup 516.3 ps and hold 274.8 ps against ``core_clk`` at SS), and is held
-static in each mode. The inputs with no connection inside, which carry no
-arc, are the reserved ``particle_data[127:112]``, ``hwdata[31:24]`` and
-``htrans[0]`` (the slave treats SEQ as NONSEQ); ``hrdata[31:24]`` are tied
-low.
+Among the functional ports the input hold slacks are the smallest: the
+register slave's 18.1 ps at SS, and at FF 8.8 ps on the grid ports and
+9.3 ps on the particle ports and the register slave. The fabric and the
+station must therefore not launch their inputs earlier than the block's
+mean arrival of their clock. The smallest of all is chain 16's
+``scan_in`` hold in functional mode, 3.1 ps at FF, against the block's own
+100 ps budget for an idle scan port. ``scan_en`` has arcs against both
+clocks (setup 585.1 ps and hold 222.7 ps against ``core_clk`` at SS), and
+is held static in each mode. The inputs with no connection inside, which
+carry no arc, are the reserved ``particle_data[127:112]``, ``hwdata[31:24]``
+and ``htrans[0]`` (the slave treats SEQ as NONSEQ); ``hrdata[31:24]`` are
+tied low.
 
 5 Power
 =======
 
-Run S5 estimated 108.4 mW on the sign-off workload at 1.0 GHz, at TT with
+Run S10 estimated 108.6 mW on the sign-off workload at 1.0 GHz, at TT with
 its extracted parasitics. Of that, 92.1 mW is in the eight SRAMs: the
 sign-off command adds the specification's 6 mW for each SRAM to the SRAM's
 own Liberty power (about 5.5 mW on this workload). The block's cells draw
-16.3 mW. With
-each SRAM at the specification's 6 mW, the total is 16.3 + 8 x 6 = 64.3 mW,
-against the 108.4 mW that sign-off gives.
+16.5 mW. With each SRAM at the specification's 6 mW, the total is
+16.5 + 8 x 6 = 64.5 mW, against the 108.6 mW that sign-off gives.
 
-The static drop in run S5 was 1.18% on VDD and 1.18% on VSS, with ideal
+The static drop in run S10 was 1.18% on VDD and 1.14% on VSS, with ideal
 supplies on the block's 20 VDD and 21 VSS M9 pins, and with the SRAMs at the
 sign-off figure above, so it errs high. The top-level grid's own drop to
 those pins is left to the top: it must stay within the rest of the
@@ -266,12 +268,12 @@ typical-only view and are estimates.
 Scan has 16 chains on ``core_clk`` and one on ``hclk``, all mux-scan flops
 that drive QN, so each stage inverts. ``scan_in[n]`` feeds chain n and
 ``scan_out[n]`` ends it. Chains 0 to 15 hold 574 or 575 flops and chain 16
-holds 147 (run S5); a chain of odd length returns its input inverted.
+holds 147 (run S10); a chain of odd length returns its input inverted.
 ``scan_en`` high selects shift in every scan flop and opens every clock gate
 through its test enable; it is static in each mode, low in functional mode
 and high for all of shift mode, which runs both clocks at 100 MHz
 (``gse_shift.sdc``, 2 ns outside budget on each side of the scan ports). The
-four reset synchronizer flops and the spare flops are not scanned. In run S5
+four reset synchronizer flops and the spare flops are not scanned. In run S10
 a scan shift simulation of the final netlist, with both resets released,
 pushed 1,214 random bits through all 17 chains at once and read every one
 back at ``scan_out``, inverted where a chain's length is odd.
@@ -279,8 +281,8 @@ back at ``scan_out``, inverted where a chain's length is odd.
 7 Spare cells
 =============
 
-The block carries 544 spare cells (1.0% of the 56,204 cells placed in run
-S5) for later metal-only fixes, in 32 clusters on a grid of eight by four
+The block carries 544 spare cells (1.0% of the 55,879 cells placed in run
+S10) for later metal-only fixes, in 32 clusters on a grid of eight by four
 across the core, so that every point of the core outside the SRAMs lies
 within 20 um of a cluster. Clusters whose grid point meets an SRAM move
 sideways, clear of its halo. Each cluster holds two INVx2, two BUFx2, two
@@ -292,7 +294,7 @@ and then south to north), and their tie nets ``spare_NN_low_N``. The spare
 flops are off the scan chains and their clocks are tied low, so a fix that
 uses one must connect its clock to a branch of the core clock tree. The
 floorplan check lists the clusters and their reach, 19.1 um at most in run
-S5.
+S10.
 
 8 Limits of the views
 =====================
@@ -328,9 +330,10 @@ specification). STATUS gains the read-only field REVISION in bits 7:4,
 which reads 1, where release 1.0 reads 0 in those bits. Software reads
 STATUS and takes REVISION to tell the two apart; no offset, error response
 or wait state changes. The base layers, pins, outline and clock tree are
-release 1.0's, and the change uses two spare cells of cluster spare_00
-(spare_00_inv_0 and spare_00_oai21_0), so the cells that a later fix can
-take there are one fewer inverter and no OAI21.
+release 1.0's, and the change uses three spare cells of cluster spare_00
+(spare_00_nand2_0, spare_00_inv_0 and spare_00_oai21_0), so the cells that
+a later fix can take there are one fewer NAND2, one fewer inverter and no
+OAI21.
 
 The following table gives what changes in each view. Release 1.1's views
 come from ``make rev1_views`` into ``build/rev1/views``, and ``make
@@ -343,13 +346,17 @@ update_views_rev1`` commits them under ``views_rev1/``, apart from release
    View                 Change from release 1.0
    ===================  ===============================================================
    gse.lef              none; equal to release 1.0's byte for byte
-   gse.gds              the wiring of seven nets around spare_00 and the read
+   gse.gds              the wiring of nine nets around spare_00 and the read
                         multiplexer; every other shape unchanged
-   gse.v                the two spares connected, one new net pair, net2866 driven
-                        by the OAI21
-   gse_ss.lib,          the arcs of ``hrdata[4]``, and the bus outputs' shortest
-   gse_ff.lib           clock-to-output (224.9 ps SS and 117.3 ps FF, from 237.8
-                        and 125.2), since the OAI21 offers a faster path to the port
+   gse.v                the three spares connected, three new nets
+                        (rev1_hrdata4_mux, rev1_hrdata4_mux_n and
+                        rev1_status_decode), net2973 driven by the OAI21
+   gse_ss.lib,          the arcs of ``hrdata[4]``, which now give the bus outputs'
+   gse_ff.lib           longest and shortest clock-to-output: 495.3 and 253.5 ps
+                        at SS (from 477.6 and 258.6), 251.0 and 128.0 ps at FF
+                        (from 243.8 and 130.7), since the multiplexer's path
+                        now runs through spare_00 and the OAI21 offers a
+                        faster path from the address flops
    gse_*_arrival.txt    none; equal to release 1.0's value for value
    gse_*.spef           the touched nets and the coupling of their neighbours
    gse_func.sdc,        none
@@ -357,14 +364,16 @@ update_views_rev1`` commits them under ``views_rev1/``, apart from release
    ===================  ===============================================================
 
 The views check on the committed release 1.1 views (``make
-check_views_rev1``, runs E1 and R2) passes with the bus group's smallest budget slack still
-the input hold of 3.7 ps at SS and 4.6 ps at FF, as in release 1.0, and the
-bus outputs' hold slack at 151.9 ps SS and 68.3 ps FF. A top balanced to
-release 1.0's clock arrivals needs no change for release 1.1, since the
-arrivals are equal (core_clk 298.1 ps SS and 179.3 ps FF, hclk 72.6 ps and
-43.9 ps). The clock wiring is release 1.0's; the new wires' coupling to a
-few clock nets moves sign-off's mean core_clk arrival by 0.015 ps at SS, far
-below the files' 0.1 ps (run E1).
+check_views_rev1``, run S10) passes with the bus group's smallest budget
+slack still the input hold of 18.1 ps at SS and 9.3 ps at FF, as in release
+1.0. The bus outputs' setup slack falls to 500.5 ps at SS and 724.7 ps at FF
+(release 1.0: 518.2 and 732.0 ps), and their hold slack to 181.0 and
+79.3 ps (186.1 and 82.0 ps). A top balanced to release 1.0's clock
+arrivals needs no change for release 1.1, since the arrival files are equal
+(core_clk 305.9 ps SS and 185.7 ps FF, hclk 72.7 ps and 43.9 ps). The
+clock wiring is release 1.0's. Only the new wires' coupling to nearby
+clock wires moves sign-off's mean core_clk arrival, from a BUFx4 driving
+the pin, by 0.13 ps at SS and 0.08 ps at FF in run S10.
 
 10 Level gse4 (release 2.0)
 ===========================
@@ -375,8 +384,8 @@ specification): one particle each 16 cycles and an interpolate latency of
 name ``gse`` and the same port list, the 17 scan chains included, so a chip
 takes one level's library or the other's, never both. The sections below
 give each hand-off item of sections 1 to 8 for the level. Its figures come
-from run S6, the sign-off run of the frozen four-lane layout, and from the
-own checks and the views check of that run.
+from run S10, which laid out the frozen four-lane floorplan again and
+signed it off, and from the own checks and the views check of that run.
 
 10.1 Views
 ----------
@@ -408,7 +417,7 @@ gse4-check_views_broken`` shows it failing on the two damaged copies.
 10.2 Pins
 ---------
 
-The abstract is 279.504 by 114.480 um. The views check of run S6 found all
+The abstract is 279.504 by 114.480 um. The views check of run S10 found all
 913 signal pins on their side and layer, each a single rectangle of the
 sizes that section 2 gives, neighbours alternating between the two layers of
 their edge.
@@ -465,72 +474,72 @@ figures of the four-lane trees follow.
    ==========================================================  ======  ======
    Figure                                                      SS      FF
    ==========================================================  ======  ======
-   core_clk mean arrival, from a BUFx4 driving the pin (S6)    314.6   187.5
-   core_clk mean arrival, from the pin (S6, arrival files)     301.8   180.9
-   core_clk spread of all 13,680 registers, latest less         45.8    28.0
-   earliest (S6, arrival files)
-   hclk mean arrival, from a BUFx4 driving the pin (S6)          85.7    49.7
-   hclk mean arrival, from the pin (S6, arrival files)           71.8    43.6
-   hclk spread of all 149 registers (S6, arrival files)           3.8     2.7
+   core_clk mean arrival, from a BUFx4 driving the pin (S10)   331.4   198.8
+   core_clk mean arrival, from the pin (S10, arrival files)    319.1   192.0
+   core_clk spread of all 13,688 registers, latest less         57.3    41.3
+   earliest (S10, arrival files)
+   hclk mean arrival, from a BUFx4 driving the pin (S10)        103.5    60.7
+   hclk mean arrival, from the pin (S10, arrival files)          89.3    54.5
+   hclk spread of all 149 registers (S10, arrival files)          3.2     6.0
    ==========================================================  ======  ======
 
-Sign-off's clock skew figure for run S6 was 19.2 ps, its port skew 10.0 ps
-and its clock slew at most 23.6 ps at TT. The SRAM clock pins lead their
-bank flops by 40.3 to 46.7 ps at SS and 16.6 to 19.5 ps at FF (the clock
-report of run S6), and are left out of the figures above. A top balanced to
-release 1.0's arrivals must be balanced again for ``gse4``: its core_clk
-arrival is 3.7 ps later at SS and 1.6 ps later at FF, and hclk's 0.8 ps and
-0.3 ps earlier.
+Sign-off's clock skew figure for run S10 was 26.8 ps, its port skew 11.3 ps
+and its clock slew at most 25.0 ps at TT. The SRAM clock pins lead their
+bank flops by 41.5 to 60.1 ps at SS and 16.4 to 24.8 ps at FF (the clock
+report of run S10), and are left out of the figures above. A top balanced
+to release 1.0's arrivals must be balanced again for ``gse4``: its core_clk
+arrival is 13.2 ps later at SS and 6.3 ps later at FF, and hclk's 16.6 ps
+and 10.6 ps later.
 
 10.4 Port budgets
 -----------------
 
 The port budgets are the specification's, as section 4 gives them, counted
-from the mean arrival of section 10.3. In run S6 the views check read both
+from the mean arrival of section 10.3. In run S10 the views check read both
 models of ``views_gse4/`` and gave the following arcs and budget slacks,
 taken as section 4 describes.
 
-.. table:: Model arcs and port budget slack of level gse4, run S6 (ps)
+.. table:: Model arcs and port budget slack of level gse4, run S10 (ps)
 
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
    Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
                                           longest    shortest   setup      hold       setup      hold
                                                                 slack      slack      slack      slack
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
-   particle    SS       156.9    207.2    659.1      433.3      49.7       64.4       135.1      119.0
-   particle    FF       71.9     139.7    378.4      243.7      260.0      20.8       307.8      50.7
-   grid        SS       84.4     211.7    639.2      424.1      73.7       59.0       105.0      110.3
-   grid        FF       37.4     136.5    385.3      242.7      245.1      24.2       250.9      49.6
-   bus         SS       369.4    35.3     492.0      270.4      503.0      15.2       501.3      200.6
-   bus         FF       183.7    21.6     251.1      139.4      714.1      7.4        723.6      91.7
-   scan 0-15   SS       -79.8    221.2    573.7      420.2      636.9      50.4       570.6      106.3
-   scan 0-15   FF       -76.2    148.4    309.9      244.9      758.3      12.2       726.3      51.9
-   scan 16     SS       21.1     29.5     230.3      215.1      1749.9     20.9       1662.6     145.3
-   scan 16     FF       2.3      27.3     113.1      107.8      1794.9     1.8        1761.5     60.1
+   particle    SS       125.8    218.9    680.4      451.2      61.4       69.8       131.5      117.6
+   particle    FF       46.5     146.4    388.2      255.1      273.3      25.1       309.0      49.9
+   grid        SS       49.7     222.7    653.2      441.1      87.4       67.2       108.7      107.5
+   grid        FF       -3.3     145.4    400.6      250.2      272.7      26.5       246.7      45.0
+   bus         SS       341.1    48.0     499.5      285.3      512.2      17.2       509.8      197.7
+   bus         FF       163.8    30.9     247.1      150.1      722.5      7.8        737.7      91.3
+   scan 0-15   SS       -85.3    231.8    568.0      439.2      623.1      57.4       593.9      105.6
+   scan 0-15   FF       -79.0    157.3    311.3      257.0      749.0      14.2       736.0      51.8
+   scan 16     SS       12.5     37.8     233.3      218.5      1740.6     28.7       1675.7     130.9
+   scan 16     FF       -3.1     34.3     116.7      111.9      1789.2     5.0        1768.0     53.0
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
 
-Among the functional ports the register slave's input hold slack is again
-the smallest, 15.2 ps at SS and 7.4 ps at FF, more than release 1.0's 3.7 and
-4.6 ps. The smallest of all is chain 16's ``scan_in`` hold in functional
-mode, 1.8 ps at FF, against the block's own 100 ps budget for an idle scan
-port (5.2 ps in release 1.0). ``scan_en`` has arcs against both clocks
-(setup 813.6 ps and hold 73.5 ps against ``core_clk`` at SS), and is held
-static in each mode. The unconnected inputs and the tied outputs are
+Among the functional ports the register slave's input hold slack is the
+smallest, 17.2 ps at SS and 7.8 ps at FF, a little less than release 1.0's
+18.1 and 9.3 ps. The smallest of all is chain 16's ``scan_in`` hold in
+functional mode, 5.0 ps at FF, against the block's own 100 ps budget for an
+idle scan port (3.1 ps in release 1.0). ``scan_en`` has arcs against both
+clocks (setup 658.1 ps and hold 153.5 ps against ``core_clk`` at SS), and
+is held static in each mode. The unconnected inputs and the tied outputs are
 release 1.0's (section 4).
 
 10.5 Power
 ----------
 
-Run S6 estimated 121.7 mW on the sign-off workload, the bench's ``workload``
-run (4,798.5 ns, 584.0 nJ), at 1.0 GHz and TT with extracted parasitics.
-As for release 1.0, the sign-off command counts each SRAM at the
-specification's 6 mW plus its own Liberty power, which gives 92.2 mW for
-the eight SRAMs. The block's cells draw 29.5 mW, of which the clock trees
-take 7.0 mW and leakage 1.2 mW. With each SRAM at the specification's
-6 mW, the total is 29.5 + 8 x 6 = 77.5 mW.
+Run S10 estimated 121.0 mW on the sign-off workload, the bench's
+``workload`` run (4,798.5 ns, 580.8 nJ), at 1.0 GHz and TT with extracted
+parasitics. As for release 1.0, the sign-off command counts each SRAM at
+the specification's 6 mW plus its own Liberty power, which gives 92.2 mW
+for the eight SRAMs. The block's cells draw 28.8 mW, of which the clock
+trees take 6.7 mW and leakage 1.1 mW. With each SRAM at the
+specification's 6 mW, the total is 28.8 + 8 x 6 = 76.8 mW.
 
-The static drop in run S6 was 1.10% on VDD and 1.22% on VSS (7.7 mV and
-8.6 mV), with ideal supplies on the block's 25 VDD and 26 VSS M9 pins and the
+The static drop in run S10 was 1.03% on VDD and 1.22% on VSS (7.2 mV and
+8.5 mV), with ideal supplies on the block's 25 VDD and 26 VSS M9 pins and the
 SRAMs at the sign-off figure above, so it errs high. The top's own grid
 must keep its drop to those pins within the rest of the specification's
 3%, 1.78%. Power and drop rest on the SRAM's typical-only view and are
@@ -542,10 +551,10 @@ estimates.
 Scan has release 1.0's 17 chains and ports: chains 0 to 15 on
 ``core_clk``, chain 16 on ``hclk``, ``scan_in[n]`` feeding chain n and
 ``scan_out[n]`` ending it, every stage inverting. At four lanes chains 0
-to 15 hold 854 or 855 flops (chains 2, 5, 7, 10, 13 and 15 hold 855) and
-chain 16 holds 147, 13,817 scan flops in all (run S6). A load therefore
-takes 855 shifts, 8.55 us at the 100 MHz of shift mode, against 5.75 us at
-two lanes. ``scan_en`` and shift mode are release 1.0's. In run S6 a scan
+to 15 hold 854 or 855 flops (chains 0 and 8 hold 854) and chain 16 holds
+147, 13,825 scan flops in all (run S10). A load therefore takes 855
+shifts, 8.55 us at the 100 MHz of shift mode, against 5.75 us at two
+lanes. ``scan_en`` and shift mode are release 1.0's. In run S10 a scan
 shift simulation of the final netlist pushed 1,774 random bits through all
 17 chains at once and compared every bit that left them (919 or 920 on each
 core chain, 1,627 on chain 16), with no mismatch.
@@ -555,7 +564,7 @@ core chain, 1,627 on chain 16), with no mismatch.
 
 The level carries 850 spare cells in 50 clusters, on a grid of ten by five
 across the core, so that every point of the core outside the SRAMs lies
-within 20 um of a cluster (19.7 um at most in run S6). The clusters stand
+within 20 um of a cluster (19.5 um at most in run S10). The clusters stand
 about 27.5 um apart from east to west and 22 um from south to north, the
 first at (13.0, 13.2) um and the last at (260.4, 101.3) um, and move
 sideways clear of an SRAM's halo where their grid point meets one. Each
@@ -565,7 +574,7 @@ DFFHQNx1 flops and two TIELOx1 cells, all RVT, every input tied low and
 every output open. Instances are named ``spare_NN_KIND_N``, where NN is the
 cluster (00 to 49, west to east and then south to north), and their tie
 nets ``spare_NN_low_N``. As in release 1.0, the spare flops are off the
-scan chains with their clocks tied low. The floorplan check of run S6 found
+scan chains with their clocks tied low. The floorplan check of run S10 found
 all 850 in place, none used.
 
 10.8 Limits of the views
@@ -588,8 +597,9 @@ Level ``gse4_lp`` is release 2.0 with each SRAM clock pin behind a clock
 gate of its own (section 12 of the specification). Its ports, pins,
 outline, function, latency and throughput are release 2.0's, so a chip
 takes it in place of release 2.0 with the views below. Its figures come
-from run S7, its first full pass and sign-off, and from the own checks and
-the views check of that run.
+from run S10, which laid the level out again, repaired the register slave's
+input hold in the ECO stage (section 11.2), signed the layout off and ran
+the project's own checks and the views check on it.
 
 11.1 What differs from release 2.0
 ----------------------------------
@@ -604,14 +614,15 @@ The following table gives each hand-off item that changes.
    SRAM clocks               ``rclk`` and ``wclk`` of each macro come from an ICGx1 clock gate
                              enabled by the bank's registered read or write enable, with
                              ``scan_en`` as test enable, through a BUFx12f driver beside the
-                             macro (16 gates, 16 drivers, 18 BUFx2 ahead of the gates)
-   layout                    placed and routed afresh on release 2.0's floorplan: 94,399
-                             standard cells against 94,582
+                             macro (16 gates, 16 drivers, 20 BUFx2 ahead of the gates)
+   layout                    placed and routed afresh on release 2.0's floorplan: 97,805
+                             standard cells against 93,884, the 609 hold buffers of the
+                             ECO stage included
    gse.gds, gse.v,           the new layout
    gse_*.spef
    gse_ss.lib, gse_ff.lib    the new layout's arcs, committed under ``views_gse4_lp/``
    gse_*_arrival.txt         the new trees' arrivals (table below)
-   power                     86.8 mW on the workload run against 121.7 mW (section 11.3)
+   power                     87.0 mW on the workload run against 121.0 mW (section 11.3)
    ========================  ==================================================================
 
 The clock trees are built anew, so a top balanced to release 2.0 must be
@@ -623,81 +634,87 @@ both levels.
    =================================================  =======  =======  =========  =========
    Figure                                             2.0 SS   2.0 FF   2.1 SS     2.1 FF
    =================================================  =======  =======  =========  =========
-   core_clk mean arrival                              301.8    180.9    305.4      182.7
-   core_clk spread of all 13,680 registers            45.8     28.0     56.0       41.2
-   hclk mean arrival                                  71.8     43.6     72.1       43.9
-   hclk spread of all 149 registers                   3.8      2.7      4.5        2.7
+   core_clk mean arrival                              319.1    192.0    312.8      187.0
+   core_clk spread of all 13,688 registers            57.3     41.3     58.7       42.4
+   hclk mean arrival                                  89.3     54.5     71.9       43.8
+   hclk spread of all 149 registers                   3.2      6.0      6.3        2.2
    =================================================  =======  =======  =========  =========
 
-Sign-off's clock skew figure for run S7 was 23.0 ps, its port skew
-15.1 ps and its clock slew at most 27.3 ps at TT. The SRAM clock pins lead
-their bank flops by 16.2 to 26.4 ps at FF and 33.8 to 52.8 ps at SS, and
-their rising edges take at most 27.1 ps at SS. They are left out of the
-figures above.
+Sign-off's clock skew figure for run S10 was 22.8 ps, its port skew
+14.5 ps and its clock slew at most 25.6 ps at TT. The SRAM clock pins lead
+their bank flops by 17.1 to 25.0 ps at FF and 29.9 to 50.8 ps at SS (the
+clock report of run S10), and their rising edges take at most 27.1 ps at
+SS. They are left out of the figures above.
 
 11.2 What stays
 ---------------
 
 The abstract's pins are release 2.0's: ``make gse4_lp_lef_pins`` compares
 name, direction, use, layer and shape of every pin of the two abstracts,
-and found all 915 pins and 984 shapes equal, with the same size of
-279.504 x 114.480 um. The supply straps and the obstructions are release
+and in run S10 found all 915 pins and 984 shapes equal, with the same size
+of 279.504 x 114.480 um. The supply straps and the obstructions are release
 2.0's, as section 10.2 gives them.
 
-The port budgets are the specification's, as section 4 gives them. In run
-S7 the views check read both models of ``views_gse4_lp/`` and gave the
-following arcs and budget slacks, taken as section 4 describes.
+The port budgets are the specification's, as section 4 gives them. The
+views check reads the register slave's input hold through the timing model
+about 10 ps tighter than the layout flow's own timing does, so the ECO
+stage of this level repairs those inputs for a fabric that launches 15 ps
+before the mean ``hclk`` arrival. Once started, the repair works on every
+endpoint below the flow's hold margin, and in run S10 it added 609 hold
+buffers and resized 97 cells across the block. The views check then read
+both models of ``views_gse4_lp/`` and gave the following arcs and budget
+slacks, taken as section 4 describes.
 
-.. table:: Model arcs and port budget slack of level gse4_lp, run S7 (ps)
+.. table:: Model arcs and port budget slack of level gse4_lp, run S10 (ps)
 
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
    Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
                                           longest    shortest   setup      hold       setup      hold
                                                                 slack      slack      slack      slack
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
-   particle    SS       132.1    223.7    662.3      445.7      74.7       47.4       131.4      132.0
-   particle    FF       61.7     138.0    397.2      249.3      270.0      22.6       289.2      56.1
-   grid        SS       92.4     223.8    661.7      423.6      64.2       47.2       82.0       109.9
-   grid        FF       22.0     140.1    393.7      238.9      259.2      20.6       242.6      45.7
-   bus         SS       356.6    31.4     467.7      262.6      514.5      19.0       525.3      192.7
-   bus         FF       167.8    20.5     232.4      134.0      729.2      8.7        742.4      86.1
-   scan 0-15   SS       -73.1    242.7    576.2      393.8      630.3      28.6       567.5      80.1
-   scan 0-15   FF       -68.9    151.8    312.1      228.2      750.7      9.1        724.3      35.0
-   scan 16     SS       29.7     19.1     217.6      202.8      1741.2     31.4       1675.3     132.9
-   scan 16     FF       6.2      23.4     107.2      102.4      1790.9     5.9        1767.6     54.5
+   particle    SS       126.6    223.8    665.7      443.2      70.5       55.8       137.0      119.5
+   particle    FF       50.3     142.3    398.9      248.1      275.7      23.3       292.4      49.5
+   grid        SS       88.4     213.1    658.3      428.5      58.1       67.0       94.4       104.8
+   grid        FF       20.8     140.9    394.3      240.4      255.0      24.7       246.9      42.0
+   bus         SS       386.1    13.7     437.6      253.6      485.9      35.6       555.3      183.7
+   bus         FF       182.7    7.1      230.0      133.0      714.8      22.0       744.8      85.2
+   scan 0-15   SS       -63.6    220.9    632.5      430.8      611.1      57.5       520.2      107.1
+   scan 0-15   FF       -61.4    142.3    330.6      245.3      737.9      23.3       710.6      46.6
+   scan 16     SS       37.5     11.1     209.3      192.5      1733.6     39.4       1683.6     122.7
+   scan 16     FF       9.7      19.4     105.7      100.2      1787.3     9.7        1769.1     52.3
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
 
-Among the functional ports the register slave's input hold slack is the
-smallest, 19.0 ps at SS and 8.7 ps at FF (release 2.0: 15.2 and 7.4 ps).
-The smallest of all is chain 16's ``scan_in`` hold in functional mode,
-5.9 ps at FF (release 2.0: 1.8 ps).
+Among the functional ports the register slave's input hold slack is
+still the smallest, 35.6 ps at SS and 22.0 ps at FF (release 2.0: 17.2
+and 7.8 ps). The smallest of all is chain 16's ``scan_in`` hold in
+functional mode, 9.7 ps at FF (release 2.0: 5.0 ps).
 
 The test items are release 2.0's (section 10.6): 17 chains, chains 0 to
-15 of 854 or 855 flops (chains 2, 5, 7, 10, 13 and 15 hold 855) and chain
-16 of 147, 13,817 scan flops in all, so a load takes 8.55 us at 100 MHz.
-In shift mode ``scan_en`` opens the SRAM gates, and the scan shift
-simulation of run S7 compared every bit that left the 17 chains of the
-final netlist with no mismatch.
+15 of 854 or 855 flops (chains 0 and 8 hold 854) and chain 16 of 147,
+13,825 scan flops in all, so a load takes 8.55 us at 100 MHz. In shift
+mode ``scan_en`` opens the SRAM gates, and the scan shift simulation of
+run S10 compared every bit that left the 17 chains of the final netlist
+with no mismatch.
 
 The spare list is release 2.0's (section 10.7): the same 850 cells of the
 same kinds in the same 50 clusters on the same grid, with the same names
 ``spare_NN_KIND_N`` and tie nets ``spare_NN_low_N``, none used. Placement
-legalized each cell afresh, within 3.2 um of its place in release 2.0,
+legalized each cell afresh, within 3.8 um of its place in release 2.0,
 and every core point lies within 19.6 um of a cluster. The limits of
 section 10.8 hold as written there.
 
 11.3 Power
 ----------
 
-Run S7 estimated 86.8 mW on the sign-off workload, the bench's
-``workload`` run (4,798.5 ns, 416.6 nJ), at 1.0 GHz and TT with extracted
+Run S10 estimated 87.0 mW on the sign-off workload, the bench's
+``workload`` run (4,798.5 ns, 417.4 nJ), at 1.0 GHz and TT with extracted
 parasitics, the same run, corner and extraction as release 2.0's
-121.7 mW. As for the earlier releases, the sign-off command counts each
+121.0 mW. As for the earlier releases, the sign-off command counts each
 SRAM at the specification's 6 mW plus its own Liberty power, which gives
 57.8 mW for the eight: 48 mW added and 9.8 mW of their own, against
-44.2 mW in release 2.0. The cells draw 29.1 mW, of which the clock trees
-take 6.6 mW and leakage 1.2 mW. With each SRAM at the specification's
-6 mW, the total is 29.1 + 8 x 6 = 77.1 mW.
+44.2 mW in release 2.0. The cells draw 29.2 mW, of which the clock trees
+take 6.8 mW and leakage 1.1 mW. With each SRAM at the specification's
+6 mW, the total is 29.2 + 8 x 6 = 77.2 mW.
 
 Each macro's own power follows its clock edges, which the gates pass only
 when it reads or writes: 1,229 to 1,279 read edges and 629 to 690 write
@@ -705,9 +722,9 @@ edges on the workload run, against 4,798 of each in release 2.0. A
 workload that reads or writes more often draws more, up to release 2.0's
 figure for a macro that acts in every cycle.
 
-The static drop in run S7 was 0.65% on VDD and 0.55% on VSS (4.6 mV and
-3.8 mV), with ideal supplies on the block's M9 pins, so the top's own grid
-must keep its drop to those pins within 2.35% of the specification's 3%.
+The static drop in run S10 was 0.74% on VDD and 0.89% on VSS (5.2 mV and
+6.2 mV), with ideal supplies on the block's M9 pins, so the top's own grid
+must keep its drop to those pins within 2.11% of the specification's 3%.
 Power and drop rest on the SRAM's typical-only view and are estimates.
 
 12 Level gse4_fast (release 2.2)
@@ -717,8 +734,9 @@ Level ``gse4_fast`` is release 2.1 closed at a core clock period of
 0.909 ns (section 13 of the specification). Its ports, pins, outline,
 function, latency and throughput are release 2.1's, so a chip takes it in
 place of release 2.1, at 1.0 GHz or at 1.1 GHz, with the views below. Its
-figures come from run S9, its first full pass and sign-off, and from the
-own checks and the views check of that run.
+figures come from run S10, which laid the level out again, repaired the
+register slave's input hold in the ECO stage as for release 2.1, signed
+the layout off and ran the project's own checks and the views check on it.
 
 12.1 What differs from release 2.1
 ----------------------------------
@@ -732,16 +750,17 @@ The following table gives each hand-off item that changes.
    ========================  ==================================================================
    core clock                signed off at 0.909 ns (``constraints/gse4_fast_func.sdc``);
                              the fabric clock, scan shift and every port budget are unchanged
-   layout                    placed and routed afresh on release 2.1's floorplan: 97,242
-                             standard cells against 94,399
-   Vt mix                    53.8% RVT, 34.6% LVT and 11.7% SLVT cells, against 62.0%,
-                             31.7% and 6.2%
+   layout                    placed and routed afresh on release 2.1's floorplan: 95,686
+                             standard cells against 97,805, the 712 hold buffers of the
+                             ECO stage included
+   Vt mix                    53.6% RVT, 36.1% LVT and 10.3% SLVT cells, against 67.7%,
+                             27.2% and 5.1%
    gse.gds, gse.v,           the new layout
    gse_*.spef
    gse_ss.lib, gse_ff.lib    the new layout's arcs at 0.909 ns, committed under
                              ``views_gse4_fast/``
    gse_*_arrival.txt         the new trees' arrivals (table below)
-   power                     90.9 mW on the workload run at 0.909 ns (section 12.3)
+   power                     90.8 mW on the workload run at 0.909 ns (section 12.3)
    ========================  ==================================================================
 
 The timing models carry the block's arcs, which do not depend on the
@@ -755,76 +774,81 @@ following table gives the arrival files' figures of both levels.
    =================================================  =======  =======  =========  =========
    Figure                                             2.1 SS   2.1 FF   2.2 SS     2.2 FF
    =================================================  =======  =======  =========  =========
-   core_clk mean arrival                              305.4    182.7    340.5      203.5
-   hclk mean arrival                                  72.1     43.9     72.1       43.9
+   core_clk mean arrival                              312.8    187.0    302.9      180.3
+   hclk mean arrival                                  71.9     43.8     71.6       43.4
    =================================================  =======  =======  =========  =========
 
-Sign-off's clock skew figure for run S9 was 22.1 ps, its port skew
-13.0 ps and its clock slew at most 26.0 ps at TT. The SRAM clock pins lead
-their bank flops by 16.3 to 24.7 ps at FF and 28.3 to 45.9 ps at SS, and
-their rising edges take at most 27.0 ps at SS.
+Sign-off's clock skew figure for run S10 was 23.4 ps, its port skew
+11.6 ps and its clock slew at most 27.0 ps at TT. The SRAM clock pins lead
+their bank flops by 16.9 to 22.1 ps at FF and 34.3 to 45.2 ps at SS (the
+clock report of run S10), and their rising edges take at most 27.5 ps at
+SS.
 
 The port budgets are the specification's, and the station's 450 and 500 ps
-do not shrink with the period. In run S9 the views check read both models
-of ``views_gse4_fast/`` at 0.909 ns and gave the following arcs and budget
+do not shrink with the period. The ECO stage repairs the register slave's
+inputs for a fabric that launches 15 ps early, as for release 2.1
+(section 11.2), and in run S10 it added 712 hold buffers and resized 92
+cells across the block. The views check then read both models of
+``views_gse4_fast/`` at 0.909 ns and gave the following arcs and budget
 slacks, taken as section 4 describes.
 
-.. table:: Model arcs and port budget slack of level gse4_fast, run S9 (ps)
+.. table:: Model arcs and port budget slack of level gse4_fast, run S10 (ps)
 
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
    Group       Corner   Setup    Hold     Output     Output     Input      Input      Output     Output
                                           longest    shortest   setup      hold       setup      hold
                                                                 slack      slack      slack      slack
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
-   particle    SS       34.2     257.8    650.6      467.9      40.0       51.2       90.2       112.1
-   particle    FF       8.7      161.1    385.1      261.8      207.9      21.5       231.9      44.7
-   grid        SS       -7.5     243.1    620.3      439.5      31.5       66.4       70.5       83.8
-   grid        FF       -25.1    154.9    381.8      254.2      191.5      27.6       185.2      37.0
-   bus         SS       312.8    44.5     513.4      284.7      556.9      7.1        480.9      213.8
-   bus         FF       145.0    24.2     250.2      145.3      751.5      5.5        725.0      97.0
-   scan 0-15   SS       -99.4    244.0    594.0      465.8      523.8      65.1       496.8      110.1
-   scan 0-15   FF       -89.1    159.2    327.5      268.4      656.1      23.1       639.6      51.3
-   scan 16     SS       19.1     31.2     226.6      210.2      1750.7     20.3       1667.3     139.3
-   scan 16     FF       1.3      28.2     111.5      105.8      1795.3     1.5        1763.8     57.5
+   particle    SS       76.4     211.7    590.9      428.3      38.4       63.7       115.3      111.0
+   particle    FF       40.3     141.1    356.2      241.1      201.4      19.7       239.2      47.9
+   grid        SS       23.6     214.4    603.0      416.2      38.7       60.0       53.3       99.3
+   grid        FF       0.2      136.6    361.9      239.4      190.5      24.0       183.5      46.2
+   bus         SS       355.3    12.8     460.8      274.8      517.1      36.5       531.7      205.5
+   bus         FF       172.2    9.5      236.0      140.6      726.1      19.0       738.3      93.2
+   scan 0-15   SS       -76.7    210.8    671.1      405.5      539.5      63.7       385.1      88.6
+   scan 0-15   FF       -71.3    132.2    342.9      233.4      662.3      28.5       602.5      40.2
+   scan 16     SS       34.6     13.6     225.8      211.0      1736.9     36.4       1666.6     141.7
+   scan 16     FF       8.0      20.5     110.7      105.8      1789.6     8.1        1763.6     58.4
    ==========  =======  =======  =======  =========  =========  =========  =========  =========  =========
 
-The particle and grid ports keep 31.5 to 90.2 ps of budget slack at SS,
-against 64.2 to 131.4 ps in release 2.1. Among the functional ports the
-register slave's input hold slack is the smallest, 7.1 ps at SS and 5.5 ps
-at FF (release 2.1: 19.0 and 8.7 ps). The smallest of all is chain 16's
-``scan_in`` hold in functional mode, 1.5 ps at FF (release 2.1: 5.9 ps).
+The particle and grid ports keep 38.4 to 115.3 ps of setup budget slack
+at SS, against 58.1 to 137.0 ps in release 2.1. Among the functional ports
+the register slave's input hold slack is the smallest, 36.5 ps at SS and
+19.0 ps at FF (release 2.1: 35.6 and 22.0 ps). The smallest of all is
+chain 16's ``scan_in`` hold in functional mode, 8.1 ps at FF (release 2.1:
+9.7 ps).
 
 12.2 What stays
 ---------------
 
 The abstract's pins are release 2.1's: ``make gse4_fast_lef_pins`` compares
 name, direction, use, layer and shape of every pin of the two abstracts,
-and found all 915 pins and 984 shapes equal, with the same size of
-279.504 x 114.480 um. The supply straps and the obstructions are release
+and in run S10 found all 915 pins and 984 shapes equal, with the same size
+of 279.504 x 114.480 um. The supply straps and the obstructions are release
 2.0's, as section 10.2 gives them.
 
 The cycle behaviour at every port is release 2.1's: the same RTL, an
 interpolate latency of 34 cycles with no spread, and one particle each 16
 cycles, which sign-off's bench figures gave at 0.909 ns. The test items are
-release 2.0's (section 10.6): 17 chains of 854 or 855 flops and 147,
-13,817 scan flops in all, and the scan shift simulation of run S9 compared
-every bit that left them with no mismatch. The spare list is release
-2.0's (section 10.7): the same 850 cells of the same kinds in the same 50
-clusters with the same names, none used, every core point within 19.6 um of
-a cluster.
+release 2.0's (section 10.6): 17 chains of 854 or 855 flops (chains 0 and
+8 hold 854) and 147, 13,825 scan flops in all, and the scan shift
+simulation of run S10 compared every bit that left them with no mismatch.
+The spare list is release 2.0's (section 10.7): the same 850 cells of the
+same kinds in the same 50 clusters with the same names, none used, every
+core point within 19.6 um of a cluster.
 
 12.3 Power
 ----------
 
-Run S9 estimated 90.9 mW on the sign-off workload, the bench's
-``workload`` run at 0.909 ns (4,377.6 ns, 398.1 nJ), at TT with extracted
+Run S10 estimated 90.8 mW on the sign-off workload, the bench's
+``workload`` run at 0.909 ns (4,377.6 ns, 397.6 nJ), at TT with extracted
 parasitics. Sign-off counts each SRAM at the specification's 6 mW plus its
 own Liberty power, 58.5 mW for the eight (10.5 mW of their own). The cells
-draw 32.4 mW, of which the clock trees take 7.2 mW and leakage 1.2 mW. With
-each SRAM at the specification's 6 mW, the total is 32.4 + 8 x 6 =
-80.4 mW. The 48 mW that sign-off adds for the SRAMs does not scale with the
-clock, and the rest rose from 38.8 to 42.9 mW.
+draw 32.3 mW, of which the clock trees take 7.2 mW and leakage 1.2 mW. With
+each SRAM at the specification's 6 mW, the total is 32.3 + 8 x 6 =
+80.3 mW. The 48 mW that sign-off adds for the SRAMs does not scale with the
+clock, and the rest rose from 39.0 to 42.8 mW.
 
-The static drop in run S9 was 0.66% on VDD and 0.56% on VSS (4.6 mV and
+The static drop in run S10 was 0.66% on VDD and 0.56% on VSS (4.6 mV and
 3.9 mV), with ideal supplies on the block's M9 pins. Power and drop rest on
 the SRAM's typical-only view and are estimates.

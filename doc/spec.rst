@@ -962,15 +962,16 @@ over release 2.1's, and starts at 53.75% (run P10).
 The rest of the speed comes from placement's repair at the new period,
 which swaps threshold voltages, sizes, buffers and may clone, and from
 the port paths being repaired at their pins. It closed every path class
-at global route with no clone, and left 11.7% SLVT cells against the
-limit of 28%. Useful skew is not used: the SRAM branches lead their bank
+at global route with no clone, and left 11.7% SLVT cells in run S9 and
+10.3% in run S10, against the limit of 28%. Useful skew is not used: the SRAM branches lead their bank
 flops by about 20 ps at FF for hold into the macros, and a skewed
 register tree would have to be balanced again against them.
 
 13.3 Results
 ------------
 
-Run S9 signed the level off at 0.909 ns with +12.5 ps of setup at SS, +5.5
-ps of hold at FF and 90.9 mW on the workload run. The lane stages take
-748.8 to 822.6 ps, above the floor of 70% of the period (636 ps), and the
-accumulate loops close in one cycle with +72.6 ps.
+Run S10 signed the level off at 0.909 ns, with the mended commit
+handshake, with +17.7 ps of setup at SS, +8.0 ps of hold at FF and
+90.8 mW on the workload run. The lane stages take 745.6 to 825.8 ps, above
+the floor of 70% of the period (636 ps), and the accumulate loops close in
+one cycle with +80.2 ps.

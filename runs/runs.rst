@@ -72,6 +72,17 @@ the placed standard cell area with scan flops, in um2.
    C10    c76d4cf   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI again before landing, 678 s
    R6     ad52b75   release bars     +12.5     0.0         +5.5    0         0    15,158   release 2.2: gse4_fast signed off with
                                                                                            release bars from a fresh clone
+   S10a   7b597d9   sign-off         +20.3     0.0         +6.8    0         0    8,953    gse and gse_rev1 on the first form of
+                                                                                           the handshake mend, stopped by its review
+   S10    2154b89   sign-off         +41.5     0.0         +6.3    0         0    8,923    gse: mended commit handshake, laid out
+                                                                                           again, signed off
+   S10    2154b89   sign-off         +41.5     0.0         +6.3    0         0    8,923    gse_rev1: release 1.1's change again on
+                                                                                           gse's new layout, signed off
+   S10    2154b89   sign-off         +39.5     0.0         +6.7    0         0    14,733   gse4: laid out again, signed off
+   S10    aa15a2b   sign-off         +30.4     0.0         +7.5    0         0    15,098   gse4_lp: laid out again, bus input hold
+                                                                                           repaired for the views check, signed off
+   S10    aa15a2b   sign-off         +17.7     0.0         +8.0    0         0    14,936   gse4_fast: as gse4_lp, signed off at
+                                                                                           0.909 ns
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
@@ -100,7 +111,10 @@ flow changes. Run R6, the release run of release 2.2, rebuilt all five
 layouts with their final DEFs and views and signed off level gse4_fast
 with its release bars; its row gives that level's figures, and its record
 shows from the history and a build of release 2.1's commit why the earlier
-configurations' sign-offs were not repeated. Runs up to R2 and run
+configurations' sign-offs were not repeated. Run S10 laid all five
+levels out again with the mended commit handshake and signed each off; its
+rows name the level, and its record also holds run S10a, a first sign-off
+of the first form of the mend. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
 hand-off views of run S5's layout and judged no timing of its own. Run R0
 is described in run R1's record.

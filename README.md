@@ -10,20 +10,80 @@ Level `gse4` builds the same RTL with four lanes on an outline of its own
 (release 2.0, commit c9b9fcd), level `gse4_lp` is release 2.0 with
 each SRAM clock pin behind a clock gate of its own (release 2.1, commit
 d63566c), and level `gse4_fast` is release 2.1 closed at a 0.909 ns core
-clock, 1.1 GHz (release 2.2).
+clock, 1.1 GHz (release 2.2). Every level holds the mended commit
+handshake and was laid out again and signed off with it in run S10.
 
 ![Routed layout](doc/layout.png)
 
 ## Status
 
-The block has five configurations, each with its own sign-off
-configuration under `signoff/`. Runs are listed in
-[runs/runs.rst](runs/runs.rst), and [signoff/pending](signoff/pending)
-holds one row for each four-lane level, the surviving mutant 91, which the
-project now proves changes no output. The figures of level gse4_fast in
-this README are from runs P10, S9, S9a and S9b (layout on the content of
-commit 8233c49, figures recorded in commit dc87802), which run R6, the
-release run on commit ad52b75, gave again; the other levels name theirs.
+Every level holds the mended commit handshake (section 5 of the
+[interface description](doc/interface.rst)): a commit that STATUS shows
+pending while the core is in reset is applied after the reset, and the
+core takes no commit request in the first eight `core_clk` edges after a
+core reset. Run S10 ([runs/S10.rst](runs/S10.rst)) laid all five levels
+out again from that RTL, made release 1.1's metal-only change again on
+level gse's new layout, and signed every level off with
+`SIGNOFF_FLAGS=--record` and the project's own checks. Every level ended
+SIGNOFF PASS and every own check passed. The following table gives run
+S10's figures; the layouts are those of commits 2154b89 (gse, gse_rev1,
+gse4) and aa15a2b (gse4_lp, gse4_fast), and the views and records are
+committed with them.
+
+| Target | Limit | gse (1.0) | gse_rev1 (1.1) | gse4 (2.0) | gse4_lp (2.1) | gse4_fast (2.2) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | 29 passed | 30 passed | 29 passed | 29 passed | 29 passed |
+| Core clock period | 1.0 ns; 0.909 ns for gse4_fast | 1.0 ns | 1.0 ns | 1.0 ns | 1.0 ns | 0.909 ns |
+| Setup at SS, func and shift | slack >= 0 | +41.5, +515.9 ps | +41.5, +515.9 ps | +39.5, +471.7 ps | +30.4, +447.8 ps | +17.7, +483.7 ps |
+| Hold at FF and SS | slack >= 0 | +6.3, +11.7 ps | +6.3, +11.7 ps | +6.7, +11.6 ps | +7.5, +22.0 ps | +8.0, +19.0 ps |
+| Interpolate latency, fixed | at most 24 + 64/L | 50 (56) | 50 (56) | 34 (40) | 34 (40) | 34 (40) |
+| Particle rate | 64/L cycles | 32 | 32 | 16 | 16 | 16 |
+| Lane stages | at least 70% of the period | 785.1 to 885.9 ps | as gse | 815.3 to 899.1 ps | 804.6 to 899.3 ps | 745.6 to 825.8 ps |
+| Accumulate loop; select, one cycle | slack >= 0 | +102.7 ps | as gse | +66.6; +520.3 ps | +104.2; +497.3 ps | +80.2; +413.7 ps |
+| SLVT share | at most 28% | 7.1% | 7.1% | 4.7% | 5.1% | 10.3% |
+| Placed cells | about 50,000; at most 200,000 at four lanes | 55,879 | 55,879 | 93,884 | 97,805 | 95,686 |
+| Power on the workload run, TT | gse4_lp at most 92 mW, gse4_fast 96 mW | 108.6 mW | 108.6 mW | 121.0 mW | 87.0 mW | 90.8 mW |
+| Static IR drop, SRAMs at 6 mW | at most 3% per rail | 1.18% | 1.18% | 1.22% | 0.89% | 0.66% |
+| SRAM clock lead at FF; hold into the SRAMs at FF | about 20 ps; slack >= 0 | 16.0 to 28.1 ps; +13.6 ps | as gse | 16.4 to 24.8 ps; +13.7 ps | 17.1 to 24.5 ps; +17.5 ps | 17.5 to 22.0 ps; +18.1 ps |
+| Smallest functional port budget slack, views check | >= 0 | 8.8 ps, grid input hold, FF | 8.8 ps, grid input hold, FF | 7.8 ps, bus input hold, FF | 22.0 ps, bus input hold, FF | 19.0 ps, bus input hold, FF |
+| Mutants caught, all and control | at least 26 of 30 and 14 of 20 | 93.3%, 100% | 93.3%, 100% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% |
+| Line and branch coverage | at least 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% |
+| Final DEF MD5 | | e5cc2685... | 5d1ee078... | 52829cef... | 6ea75939... | 08be3558... |
+
+Open in sign-off: nothing. [signoff/pending](signoff/pending) holds one
+row for each four-lane level, the surviving control mutant 91, which
+`make bank_reset_equiv` proves changes no output. Known and left as they
+are:
+
+- Mutants 9 and 25 survive at two lanes, and 9, 32 and 91 at four. Mutant
+  9 only moves the cycle in which a particle waiting behind a load is
+  taken, within the three to six cycles that the interface description
+  leaves free; the recoding flag (25, and 32 at four lanes) is proved to
+  change no output by `make lane_negate_equiv` and `make
+  gse4-lane_negate_equiv`.
+- Lane stages run up to 885.9 ps (gse), 899.1 ps (gse4) and 899.3 ps
+  (gse4_lp), above the plan's ceiling of 880 ps and over the
+  specification's floor.
+- On levels gse4_lp and gse4_fast the ECO stage repairs the register
+  slave's input hold against a launch 15 ps earlier than the constraints
+  give, for the views check's model. Once it runs it repairs every
+  endpoint under its margin: it added 609 and 712 hold buffers and resized
+  97 and 92 cells.
+- A core reset shorter than about two `hclk` periods may never show as
+  CORE_RESET in STATUS.
+- Power and IR drop are estimates, because the SRAM has only a typical
+  view and no power model beyond its Liberty.
+- The held AHB access relies on the master driving IDLE while `hresetn` is
+  low, as the interface description requires.
+- The release bars (`make release_check` and its level targets) were not
+  run on run S10's layouts, and no release run on a fresh clone was made.
+
+The tagged releases, v1.0 (commit 218d953) to v2.2 (commit ad52b75),
+predate the mended handshake: a core reset just after the core applies a
+commit can lose that commit there. The subsections below and the release
+sections further down describe each of them as released, with the figures
+of its own runs. A chip that holds one of them takes the current level's
+views to get the mend; the pins and outlines are the same.
 
 ### Release 1.0: `gse`, two lanes
 
@@ -605,9 +665,10 @@ views' limits.
 
 ## Targets and results of release 1.0
 
-Release 1.0 is **signed off**. The table gives run R1, the release run on
-commit 218d953 (the same figures as run S5 on commit 67535c1, the first run
-of this layout). Runs are listed in [runs/runs.rst](runs/runs.rst).
+Release 1.0 was **signed off** as released. The table gives run R1, the
+release run on commit 218d953 (the same figures as run S5 on commit
+67535c1, the first run of that layout). The current layout's figures are
+run S10's, in the section Status. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured in run R1 | Status |
 |---|---|---|---|
@@ -644,8 +705,10 @@ synthesis through detailed placement with its gates (unconstrained
 endpoint, constraint that matches nothing, illegal macro, unconnected
 supply), the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, the floorplan and scan check, and the
-views check on the committed views and on two damaged copies of them.
-Beside these, in a make of its own, it runs level gse4's function checks
+views check on the committed views and on two damaged copies of them, the
+proof of the bank mutant, and the directed run that sweeps core resets
+across a commit with its failure on two earlier handshakes
+(`make commit_reset`). Beside these, in a make of its own, it runs level gse4's function checks
 (lock, design, bench, coverage and mutants at four lanes), its synthesis
 from the copy, its flow through detailed placement, the early sign-off of
 that placement, the floorplan check, the equivalence proof of the placed
@@ -712,6 +775,7 @@ Other targets:
 | `make vt_share` | SLVT share of the final netlist |
 | `make sim`, `make sim_xcheck` | bench runs and the four-state reset check in the simulator |
 | `make sim_lanes` | every bench run and the four-state check at four and at eight lanes |
+| `make commit_reset` | the directed run that sweeps long and short core resets across a commit, on the sources and on two copies with earlier handshakes, which must fail |
 | `make lane_negate_equiv` | the proof that the lane's recoding mutant changes no output |
 | `make gse4-TARGET` | release 1.0's rule TARGET on level gse4: its sources' copy in `build/gse4/src/`, its settings and its build folder `build/gse4/` (`gse4-synth`, `gse4-place`, `gse4-global_route`, `gse4-final`, `gse4-views`, `gse4-update_views`, `gse4-check_views`, `gse4-own_checks`, `gse4-transport_paths`, `gse4-cell_share`, ...) |
 | `make signoff_gse4`, `make release_check_gse4` | level gse4's layout, views, whole sign-off and own checks; its release bars |
