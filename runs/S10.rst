@@ -222,7 +222,16 @@ workload run at TT.
 Slack is in ps and power in mW. Lane stages, loops, SLVT shares, SRAM
 clock leads and port budget slacks stand in the README's table.
 
-7 Not checked
+7 CI
+====
+
+Run C11 ran ``.ci/run`` on a fresh clone of commit 818c210, which holds
+this record's layouts, views and figures, with an empty build folder and an
+empty home folder: 670 s, every make exit 0 (gse 640 s, gse4 670 s, gse4_lp
+647 s, gse4_fast 459 s), ``make commit_reset`` passing on the sources and
+failing on both earlier handshakes as in section 2, and the clone clean.
+
+8 Not checked
 =============
 
 The release bars (``make release_check`` and the level targets) were not

@@ -83,6 +83,7 @@ the placed standard cell area with scan flops, in um2.
                                                                                            repaired for the views check, signed off
    S10    aa15a2b   sign-off         +17.7     0.0         +8.0    0         0    14,936   gse4_fast: as gse4_lp, signed off at
                                                                                            0.909 ns
+   C11    818c210   CI               n/a       n/a         n/a     n/a       n/a  n/a      CI with the commit_reset run, 670 s
    =====  ========  ===============  ========  ==========  ======  ========  ===  =======  ========================================
 
 2 Records
@@ -114,7 +115,7 @@ shows from the history and a build of release 2.1's commit why the earlier
 configurations' sign-offs were not repeated. Run S10 laid all five
 levels out again with the mended commit handshake and signed each off; its
 rows name the level, and its record also holds run S10a, a first sign-off
-of the first form of the mend. Runs up to R2 and run
+of the first form of the mend, and run C11, CI on its commit. Runs up to R2 and run
 R3 are of level gse, releases 1.0 and 1.1. Run V1 built and checked the
 hand-off views of run S5's layout and judged no timing of its own. Run R0
 is described in run R1's record.
