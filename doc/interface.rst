@@ -108,8 +108,8 @@ Particle port
   each particle is accepted. A grid load offered in the same cycle as a
   particle is therefore served first. A load offered once ``particle_ready``
   is already high waits for that particle, and while it waits no new
-  particle is taken. A particle or grid load may still start up to one
-  ``hclk`` period and three ``core_clk`` periods after the ``hclk`` edge that
+  particle is taken. A particle or grid load may still start up to three
+  ``hclk`` periods and three ``core_clk`` periods after the ``hclk`` edge that
   ends a commit write, and it is then served before the commit is applied.
 
 Result port

@@ -216,8 +216,8 @@ never captures a partial configuration.
 
 A pending commit stops a new particle and a new grid load from starting. An
 unload and a clear that an applied commit requested still run first. A
-particle or grid load may still start up to one ``hclk`` period and three
-``core_clk`` periods after the ``hclk`` edge that ends the commit write, and
+particle or grid load may still start up to three ``hclk`` periods and three
+``core_clk`` periods after the ``hclk`` edge that ends a commit write, and
 it is then served before the commit is applied. A transfer that has started
 runs to its 128th beat. The core applies the commit once no particle,
 transfer or clear is in flight. Applying
